@@ -1,0 +1,63 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst  Review findings on the plan and their cover
+.. ---------------------------------------------------------------------------
+
+=====================
+Design review record
+=====================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by working concrete cases through
+it: area and pin counts against the floorplan, budgets across boundaries and
+corners, clock and power plans, and the design's own hazards. A second reading
+added findings S1 to S5. Each finding below gives the failing case, its
+severity, the fix, and the test or run that covers it. Bench runs are named as in
+the testbench document, and cases as folders under tests/cases.
+
+=====  ==========================================  ========  ===================================================  ======================================
+ID     Failing case                                Severity  Fix                                                  Cover
+=====  ==========================================  ========  ===================================================  ======================================
+R1     F = 20; list 0 erased 16 and could never    high      F <= 16: one list of all failed; F > 16: list k      run lists: f15, f16, f17, f20, f32,
+       fail, so later lists were never tried                 erases 14 - 2k; degree, roots and limit checked      list3
+R2     F = 16 needs 33 values; a 3t+1 array of     high      33 processing elements, started from Gamma and T     run lists: erasure16, erasure14_e1,
+       25 holds e + f <= 12 only                                                                                  errors9_fail; solver unit bench
+R3     3,277 uncorrected reported as 205           high      12-bit count in track done                           run retry: many_uncorrected
+R4     L = 4: word 0 read again before its write   high      pending writes forwarded; weights double-buffered;   run short: short4, short5, short8,
+       lands; weights took 16 cycles a sector                full rate from 256 symbols                           short12; ingest figure of workload
+R5     co_ready low at a pass end; hints left      high      hints and track done wait for every correction       run backpressure
+       first and a correction was sent twice                 credit; records refused during a pass
+R6     a lost sector kept the queue one record     high      match against every queued record, drop the ones     run resync: resync_lost,
+       ahead, or sector n+16 matched record n                ahead of the match, or drop the beats; sticky flag   resync_duplicate, resync_no_beats
+R7     ring_rst_n in mid-track changed the         medium    core working copy loaded only between tracks         run ring; run core_reset
+       sector length under running logic
+R8     parity symbol 3,276 was masked              medium    no symbol is masked                                  run issues: parity_top_bits
+R9     north slices had no path to the arbiter     high      85 um column, decoder 85 x 90 um at its north end,   first top placement and global route
+                                                             every interface corner on the centre region          (run record)
+R10    hold buffers on 1,252 macro inputs per      medium    macros clocked from an earlier tap of the tree       slice clock-tree run (not run yet)
+       slice were not in its size
+S1     F = 32, two errors outside list 0: one      high      F > 16: accept only when 2 L_e - f <= 14             run issues: miscorrect_list0
+       wrong error fitted, accepted in 16/1,023
+S2     T_14 = a, T_15 = 0 at f = 14: locator       high      accept only when deg Lambda = L_e and the root       run issues: degree_drop
+       degree fell back to 14 and e read as 0                count is L_e; e = L_e - f
+S3     F = 17 scratch; a retry recovers one        high      kind passed with a failed slot in the retry phase    run retry: retry_recovered
+       sector but F stays 17                                 removes the slot from the failed set
+S4     Revision B's frozen tree leaves si_ready    medium    budgets count from the mean clock arrival, so        rule in the specification, section
+       and correction-out no room                            latency is not spent; Revision A keeps 94 ps of     10; checked before the tree is frozen
+                                                             slack on those paths                                 (not run yet)
+S5     rst_n alone; a record accepted before the   high      ss_ready and si_ready stay low after rst_n until     run core_reset; STATUS.APPLIED in
+       working copy reloaded from the ring                   the copy is loaded; STATUS.APPLIED                   run ring
+=====  ==========================================  ========  ===================================================  ======================================
+
+2. Notes
+========
+
+With the acceptance limit of S1, f = 0 with e = 8 is no longer accepted at the
+system level, since f = 0 arises only as list 7 with F > 16, where the limit is
+14. The solver still solves that pattern, and its unit bench checks it.
+
+S4 held for the plan in a weaker form. With budgets measured from the clock port
+the tree's latency would be spent; sign-off counts from the mean arrival at the
+port registers, so only their spread about the mean and the slack of the paths
+matter.

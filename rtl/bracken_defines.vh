@@ -1,0 +1,7 @@
+// ---------------------------------------------------------------------------
+// bracken_defines.vh  Build parameters shared across levels
+// ---------------------------------------------------------------------------
+
+`define BRACKEN_EVAL_LANES   8
+`define BRACKEN_SLICE_CHAINS 8
+`define BRACKEN_DEC_CHAINS   12
