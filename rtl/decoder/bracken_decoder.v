@@ -162,6 +162,20 @@ module bracken_decoder #(
     );
 
     // -----------------------------------------------------------------------
+    // Configuration registers
+    // -----------------------------------------------------------------------
+
+    // The working copy in the top changes only between tracks, but its wires
+    // cross the channel, so it is captured here before any compare.
+    reg [11:0] sector_len;
+    reg [2:0]  retry_max;
+
+    always @(posedge clk) begin
+        sector_len <= cf_sector_len;
+        retry_max  <= cf_retry_max;
+    end
+
+    // -----------------------------------------------------------------------
     // Sequencer
     // -----------------------------------------------------------------------
 
@@ -179,7 +193,7 @@ module bracken_decoder #(
     ) u_sequencer (
         .clk                  (clk),
         .rst_n                (rst_n),
-        .cf_sector_len        (cf_sector_len),
+        .cf_sector_len        (sector_len),
         .pass_start           (pass_start),
         .failed_count         (failed_count),
         .response_valid       (response_valid),
@@ -316,7 +330,7 @@ module bracken_decoder #(
     bracken_retry_hints u_hints (
         .clk                  (clk),
         .rst_n                (rst_n),
-        .cf_retry_max         (cf_retry_max),
+        .cf_retry_max         (retry_max),
         .track_start          (track_start),
         .pass_start           (pass_start),
         .pass_done            (pass_done),
