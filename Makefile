@@ -1,0 +1,87 @@
+# ---------------------------------------------------------------------------
+# Makefile  Bracken-TLC build, tests and sign-off
+# ---------------------------------------------------------------------------
+
+SHELL  := /bin/bash
+PYTHON ?= python3
+JOBS   ?= 4
+
+RTL    := $(wildcard rtl/*.v rtl/slice/*.v rtl/decoder/*.v rtl/top/*.v)
+MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+LEVELS := bracken_slice bracken_decoder bracken_top
+
+.PHONY: all ci cases model-test case-check unit bench early signoff clean
+
+all: ci
+
+include flow/flow.mk
+
+# ---------------------------------------------------------------------------
+# Reference model and cases
+# ---------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+model-test:
+	cd model && $(PYTHON) -m unittest -v 2>&1 | tail -4
+
+case-check:
+	$(PYTHON) model/check_case.py
+
+# ---------------------------------------------------------------------------
+# Unit benches
+# ---------------------------------------------------------------------------
+
+UNIT_BENCHES := solver evaluator rank locator_former popcount31 gf_inverse decoder slice top_units
+UNIT_BUILD   := build/unit
+
+unit: $(UNIT_BENCHES:%=unit-%)
+
+unit-%:
+	@mkdir -p $(UNIT_BUILD)/$*
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Irtl \
+	  --top-module $*_tb -Mdir $(UNIT_BUILD)/$* -o bench \
+	  $(RTL) $(MODELS) tb/unit/$*_tb.sv > $(UNIT_BUILD)/$*/build.log 2>&1
+	$(UNIT_BUILD)/$*/bench > $(UNIT_BUILD)/$*/run.log 2>&1; \
+	  tail -1 $(UNIT_BUILD)/$*/run.log | grep -q "^BENCH PASS" || { tail -5 $(UNIT_BUILD)/$*/run.log; exit 1; }
+	@echo "unit $*: BENCH PASS"
+
+# ---------------------------------------------------------------------------
+# Sign-off groups used while working and in CI
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+bench: $(LEVELS:%=bench-%)
+
+bench-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) -j $(JOBS) --out build/signoff/$*.ci
+
+early: early-bracken_slice early-bracken_decoder early-bracken_top
+
+early-bracken_slice:
+	signoff run signoff/bracken_slice.toml -j $(JOBS) \
+	  --early $(call flow_results,bracken_slice)/3_place.odb --out build/signoff/bracken_slice.early
+
+early-bracken_decoder early-bracken_top: early-%:
+	signoff run signoff/$*.toml -j $(JOBS) \
+	  --early $(call flow_results,$*)/1_synth.v --out build/signoff/$*.early
+
+# ---------------------------------------------------------------------------
+# CI
+# ---------------------------------------------------------------------------
+
+ci:
+	$(MAKE) model-test case-check
+	$(MAKE) -j3 flow-ci unit-sequence bench-sequence
+	$(MAKE) early
+
+unit-sequence:
+	$(MAKE) -j4 unit
+
+bench-sequence:
+	$(MAKE) bench
+
+clean:
+	rm -rf build/unit build/signoff build/flow

@@ -1,0 +1,29 @@
+# ---------------------------------------------------------------------------
+# bracken_decoder.toml  Sign-off configuration of the decoder partition
+# ---------------------------------------------------------------------------
+
+include  = "signoff/bracken_decoder.limits.toml"
+design   = "designs/bracken_decoder.json"
+patience = 3
+
+[files]
+synth = "build/flow/bracken_decoder/results/asap7/bracken_decoder/base/1_synth.v"
+odb   = "build/flow/bracken_decoder/results/asap7/bracken_decoder/base/6_final.odb"
+gds   = "build/flow/bracken_decoder/results/asap7/bracken_decoder/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bracken_decoder_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bracken_decoder_shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and clock-gate test enables are added after synthesis"
+
+[power]
+workload = "test=workload"
