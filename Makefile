@@ -44,7 +44,8 @@ unit-%:
 	  --top-module $*_tb -Mdir $(UNIT_BUILD)/$* -o bench \
 	  $(RTL) $(MODELS) tb/unit/$*_tb.sv > $(UNIT_BUILD)/$*/build.log 2>&1
 	$(UNIT_BUILD)/$*/bench > $(UNIT_BUILD)/$*/run.log 2>&1; \
-	  tail -1 $(UNIT_BUILD)/$*/run.log | grep -q "^BENCH PASS" || { tail -5 $(UNIT_BUILD)/$*/run.log; exit 1; }
+	  grep -q "BENCH PASS" $(UNIT_BUILD)/$*/run.log && ! grep -q "BENCH FAIL" $(UNIT_BUILD)/$*/run.log \
+	  || { tail -5 $(UNIT_BUILD)/$*/run.log; exit 1; }
 	@echo "unit $*: BENCH PASS"
 
 # ---------------------------------------------------------------------------

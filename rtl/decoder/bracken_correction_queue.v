@@ -83,14 +83,19 @@ module bracken_correction_queue #(
         end
     end
 
+    // Buffers are written one at a time with constant indices.
+    integer buffer;
+
     always @(posedge clk) begin
-        if (fill) begin
-            buffer_values[320*write_select +: 320]   <= values;
-            buffer_mask[32*write_select +: 32]       <= nonzero;
-            buffer_interleave[12*write_select +: 12] <= verdict_interleave;
-        end
-        if (pick) begin
-            buffer_mask[32*read_select +: 32] <= read_mask & ~lowest;
+        for (buffer = 0; buffer < BUFFERS; buffer = buffer + 1) begin
+            if (fill && write_select == buffer) begin
+                buffer_values[320*buffer +: 320]   <= values;
+                buffer_mask[32*buffer +: 32]       <= nonzero;
+                buffer_interleave[12*buffer +: 12] <= verdict_interleave;
+            end
+            if (pick && read_select == buffer) begin
+                buffer_mask[32*buffer +: 32] <= read_mask & ~lowest;
+            end
         end
     end
 

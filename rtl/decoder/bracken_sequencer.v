@@ -152,42 +152,49 @@ module bracken_sequencer #(
     wire       locator_response  = response_valid && (response_kind == KIND_LOCATOR);
     wire       first_list        = (context_list[3*response_context +: 3] == 3'd0);
 
+    // Context tables are written one entry at a time with constant indices.
+    integer entry;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             context_state <= {2*CONTEXTS{1'b0}};
         end else begin
-            if (issue) begin
-                context_state[2*issue_context +: 2] <= issue_clear ? STATE_FREE : STATE_BUSY;
-            end
+            for (entry = 0; entry < CONTEXTS; entry = entry + 1) begin
+                if (issue && issue_context == entry) begin
+                    context_state[2*entry +: 2] <= issue_clear ? STATE_FREE : STATE_BUSY;
+                end
 
-            if (zero_response) begin
-                context_state[2*response_context +: 2] <= STATE_FREE;
-            end
+                if (zero_response && response_context == entry) begin
+                    context_state[2*entry +: 2] <= STATE_FREE;
+                end
 
-            if (verdict_valid) begin
-                if (verdict_accept) begin
-                    context_state[2*verdict_context +: 2] <= STATE_CLEAR;
-                end else if (another_list) begin
-                    context_state[2*verdict_context +: 2] <= STATE_SOLVE;
-                end else begin
-                    context_state[2*verdict_context +: 2] <= STATE_FREE;
+                if (verdict_valid && verdict_context == entry) begin
+                    if (verdict_accept) begin
+                        context_state[2*entry +: 2] <= STATE_CLEAR;
+                    end else if (another_list) begin
+                        context_state[2*entry +: 2] <= STATE_SOLVE;
+                    end else begin
+                        context_state[2*entry +: 2] <= STATE_FREE;
+                    end
                 end
             end
         end
     end
 
     always @(posedge clk) begin
-        if (start_new) begin
-            context_interleave[12*free_context +: 12] <= next_interleave;
-            context_list[3*free_context +: 3]         <= 3'd0;
-        end
+        for (entry = 0; entry < CONTEXTS; entry = entry + 1) begin
+            if (start_new && free_context == entry) begin
+                context_interleave[12*entry +: 12] <= next_interleave;
+                context_list[3*entry +: 3]         <= 3'd0;
+            end
 
-        if (verdict_valid && !verdict_accept && another_list) begin
-            context_list[3*verdict_context +: 3] <= verdict_list + 3'd1;
-        end
+            if (verdict_valid && !verdict_accept && another_list && verdict_context == entry) begin
+                context_list[3*entry +: 3] <= verdict_list + 3'd1;
+            end
 
-        if (locator_response && first_list) begin
-            context_erasures[32*response_context +: 32] <= response_erasures;
+            if (locator_response && first_list && response_context == entry) begin
+                context_erasures[32*entry +: 32] <= response_erasures;
+            end
         end
     end
 
@@ -208,8 +215,10 @@ module bracken_sequencer #(
     end
 
     always @(posedge clk) begin
-        if (issue) begin
-            outstanding_context[3*issue_slice +: 3] <= issue_context;
+        for (entry = 0; entry < 4; entry = entry + 1) begin
+            if (issue && issue_slice == entry) begin
+                outstanding_context[3*entry +: 3] <= issue_context;
+            end
         end
     end
 

@@ -8,14 +8,6 @@ module bracken_popcount31 (
     output reg  [4:0]  count
 );
 
-    // Full adder: {carry, sum}
-    function [1:0] count3;
-        input a;
-        input b;
-        input c;
-        count3 = {(a & b) | (a & c) | (b & c), a ^ b ^ c};
-    endfunction
-
     // ---------------------------------------------------------------------
     // Stage 1: two counter levels, 31 bits down to 15
     // ---------------------------------------------------------------------
@@ -29,28 +21,45 @@ module bracken_popcount31 (
     // The register between the stages holds the carry-save columns.
 
     // Level 1, weight 1: ten counters
-    reg [9:0] level1_sum;
-    reg [9:0] level1_carry;
+    wire [9:0] level1_sum;
+    wire [9:0] level1_carry;
 
     // Level 2, weights 1 and 2: three counters each
-    reg [2:0] level2_sum1;
-    reg [2:0] level2_carry2;
-    reg [2:0] level2_sum2;
-    reg [2:0] level2_carry4;
+    wire [2:0] level2_sum1;
+    wire [2:0] level2_carry2;
+    wire [2:0] level2_sum2;
+    wire [2:0] level2_carry4;
 
-    integer i;
-
-    always @(*) begin
-        for (i = 0; i < 10; i = i + 1)
-            {level1_carry[i], level1_sum[i]} = count3(bits[3 * i], bits[3 * i + 1], bits[3 * i + 2]);
-
-        for (i = 0; i < 3; i = i + 1) begin
-            {level2_carry2[i], level2_sum1[i]} = count3(level1_sum[3 * i], level1_sum[3 * i + 1], level1_sum[3 * i + 2]);
-            {level2_carry4[i], level2_sum2[i]} = count3(level1_carry[3 * i], level1_carry[3 * i + 1], level1_carry[3 * i + 2]);
+    genvar i;
+    generate
+        for (i = 0; i < 10; i = i + 1) begin : g_level1
+            bracken_counter3 u_counter (
+                .a     (bits[3 * i]),
+                .b     (bits[3 * i + 1]),
+                .c     (bits[3 * i + 2]),
+                .sum   (level1_sum[i]),
+                .carry (level1_carry[i])
+            );
         end
-    end
 
-    // Carry-save register: columns of weight 1, 2 and 4
+        for (i = 0; i < 3; i = i + 1) begin : g_level2
+            bracken_counter3 u_ones (
+                .a     (level1_sum[3 * i]),
+                .b     (level1_sum[3 * i + 1]),
+                .c     (level1_sum[3 * i + 2]),
+                .sum   (level2_sum1[i]),
+                .carry (level2_carry2[i])
+            );
+            bracken_counter3 u_twos (
+                .a     (level1_carry[3 * i]),
+                .b     (level1_carry[3 * i + 1]),
+                .c     (level1_carry[3 * i + 2]),
+                .sum   (level2_sum2[i]),
+                .carry (level2_carry4[i])
+            );
+        end
+    endgenerate
+
     reg [4:0] column1;
     reg [6:0] column2;
     reg [2:0] column4;
@@ -66,31 +75,76 @@ module bracken_popcount31 (
     // ---------------------------------------------------------------------
 
     // Level 3: 15 bits down to 11
-    reg       level3_sum1;
-    reg       level3_carry2;
-    reg [1:0] level3_sum2;
-    reg [1:0] level3_carry4;
-    reg       level3_sum4;
-    reg       level3_carry8;
+    wire       level3_sum1;
+    wire       level3_carry2;
+    wire [1:0] level3_sum2;
+    wire [1:0] level3_carry4;
+    wire       level3_sum4;
+    wire       level3_carry8;
 
     // Level 4: 11 bits down to two rows and a carry in
-    reg       level4_sum1;
-    reg       level4_carry2;
-    reg       level4_sum2;
-    reg       level4_carry4;
-    reg       level4_sum4;
-    reg       level4_carry8;
+    wire       level4_sum1;
+    wire       level4_carry2;
+    wire       level4_sum2;
+    wire       level4_carry4;
+    wire       level4_sum4;
+    wire       level4_carry8;
 
-    always @(*) begin
-        {level3_carry2, level3_sum1}       = count3(column1[0], column1[1], column1[2]);
-        {level3_carry4[0], level3_sum2[0]} = count3(column2[0], column2[1], column2[2]);
-        {level3_carry4[1], level3_sum2[1]} = count3(column2[3], column2[4], column2[5]);
-        {level3_carry8, level3_sum4}       = count3(column4[0], column4[1], column4[2]);
+    bracken_counter3 u_level3_ones (
+        .a     (column1[0]),
+        .b     (column1[1]),
+        .c     (column1[2]),
+        .sum   (level3_sum1),
+        .carry (level3_carry2)
+    );
 
-        {level4_carry2, level4_sum1} = count3(level3_sum1, column1[3], column1[4]);
-        {level4_carry4, level4_sum2} = count3(level3_sum2[0], level3_sum2[1], level3_carry2);
-        {level4_carry8, level4_sum4} = count3(level3_sum4, level3_carry4[0], level3_carry4[1]);
-    end
+    bracken_counter3 u_level3_twos0 (
+        .a     (column2[0]),
+        .b     (column2[1]),
+        .c     (column2[2]),
+        .sum   (level3_sum2[0]),
+        .carry (level3_carry4[0])
+    );
+
+    bracken_counter3 u_level3_twos1 (
+        .a     (column2[3]),
+        .b     (column2[4]),
+        .c     (column2[5]),
+        .sum   (level3_sum2[1]),
+        .carry (level3_carry4[1])
+    );
+
+    bracken_counter3 u_level3_fours (
+        .a     (column4[0]),
+        .b     (column4[1]),
+        .c     (column4[2]),
+        .sum   (level3_sum4),
+        .carry (level3_carry8)
+    );
+
+    bracken_counter3 u_level4_ones (
+        .a     (level3_sum1),
+        .b     (column1[3]),
+        .c     (column1[4]),
+        .sum   (level4_sum1),
+        .carry (level4_carry2)
+    );
+
+    bracken_counter3 u_level4_twos (
+        .a     (level3_sum2[0]),
+        .b     (level3_sum2[1]),
+        .c     (level3_carry2),
+        .sum   (level4_sum2),
+        .carry (level4_carry4)
+    );
+
+    bracken_counter3 u_level4_fours (
+        .a     (level3_sum4),
+        .b     (level3_carry4[0]),
+        .c     (level3_carry4[1]),
+        .sum   (level4_sum4),
+        .carry (level4_carry8)
+    );
 
     // Two rows from weight 2 up, with the last bit of weight 2 as carry in
     wire [3:0] row_sum   = {1'b0, level3_carry8, level4_sum4, level4_sum2};

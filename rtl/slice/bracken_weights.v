@@ -189,13 +189,17 @@ module bracken_weights (
     // Weight i + 1 of the spare buffer, written in step i
     wire [9:0] weight = (step == 4'd0) ? power : product;
 
+    // Tables are written one entry at a time with constant indices.
+    integer index;
+
     always @(posedge clk)
-        if (phase == PHASE_WEIGHT) begin
-            if (active_buffer)
-                weights0[10 * step +: 10] <= weight;
-            else
-                weights1[10 * step +: 10] <= weight;
-        end
+        for (index = 0; index < 16; index = index + 1)
+            if (phase == PHASE_WEIGHT && step == index) begin
+                if (active_buffer)
+                    weights0[10 * index +: 10] <= weight;
+                else
+                    weights1[10 * index +: 10] <= weight;
+            end
 
     // Buffer in use
     always @(posedge clk)
@@ -210,8 +214,9 @@ module bracken_weights (
 
     // Locators and failed marks
     always @(posedge clk)
-        if (sector_start && sector_kind == KIND_FAILED)
-            locators[10 * sector_slot +: 10] <= locator;
+        for (index = 0; index < 32; index = index + 1)
+            if (sector_start && sector_kind == KIND_FAILED && sector_slot == index)
+                locators[10 * index +: 10] <= locator;
 
     always @(posedge clk)
         if (!rst_n || track_start)
