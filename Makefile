@@ -67,7 +67,7 @@ early-bracken_slice:
 
 early-bracken_decoder early-bracken_top: early-%:
 	signoff run signoff/$*.toml -j $(JOBS) \
-	  --early $(call flow_results,$*)/1_synth.v --out build/signoff/$*.early
+	  --early $(call flow_results,$*)/1_2_yosys.v --out build/signoff/$*.early
 
 # ---------------------------------------------------------------------------
 # CI

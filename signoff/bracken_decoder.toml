@@ -7,7 +7,7 @@ design   = "designs/bracken_decoder.json"
 patience = 3
 
 [files]
-synth = "build/flow/bracken_decoder/results/asap7/bracken_decoder/base/1_synth.v"
+synth = "build/flow/bracken_decoder/results/asap7/bracken_decoder/base/1_2_yosys.v"
 odb   = "build/flow/bracken_decoder/results/asap7/bracken_decoder/base/6_final.odb"
 gds   = "build/flow/bracken_decoder/results/asap7/bracken_decoder/base/6_final.gds"
 
@@ -27,3 +27,22 @@ reason = "scan flops, chains and clock-gate test enables are added after synthes
 
 [power]
 workload = "test=workload"
+
+# Port budgets of the partition: each port is one end of a flop-to-flop path
+# shared with the top, which takes 65% of the period (doc/constraints.rst)
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0, 65]
+output_pct = [0, 65]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

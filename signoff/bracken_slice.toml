@@ -7,7 +7,7 @@ design   = "designs/bracken_slice.json"
 patience = 3
 
 [files]
-synth = "build/flow/bracken_slice/results/asap7/bracken_slice/base/1_synth.v"
+synth = "build/flow/bracken_slice/results/asap7/bracken_slice/base/1_2_yosys.v"
 odb   = "build/flow/bracken_slice/results/asap7/bracken_slice/base/6_final.odb"
 gds   = "build/flow/bracken_slice/results/asap7/bracken_slice/base/6_final.gds"
 
@@ -35,3 +35,22 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+
+# Port budgets of the partition: each port is one end of a flop-to-flop path
+# shared with the top, which takes 65% of the period (doc/constraints.rst)
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0, 65]
+output_pct = [0, 65]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

@@ -7,7 +7,7 @@ design  = "designs/bracken_top.json"
 patience = 4
 
 [files]
-synth = "build/flow/bracken_top/results/asap7/bracken_top/base/1_synth.v"
+synth = "build/flow/bracken_top/results/asap7/bracken_top/base/1_2_yosys.v"
 odb   = "build/flow/bracken_top/results/asap7/bracken_top/base/6_final.odb"
 gds   = "build/flow/bracken_top/results/asap7/bracken_top/base/6_final.gds"
 
