@@ -61,28 +61,43 @@ bench-%:
 
 early: early-bracken_slice early-bracken_decoder early-bracken_top
 
-early-bracken_slice:
-	signoff run signoff/bracken_slice.toml -j $(JOBS) \
-	  --early $(call flow_results,bracken_slice)/3_place.odb --out build/signoff/bracken_slice.early
-
-early-bracken_decoder early-bracken_top: early-%:
+early-bracken_slice early-bracken_decoder: early-%:
 	signoff run signoff/$*.toml -j $(JOBS) \
-	  --early $(call flow_results,$*)/1_2_yosys.v --out build/signoff/$*.early
+	  --early $(call flow_results,$*)/3_place.odb --out build/signoff/$*.early
+
+early-bracken_top:
+	signoff run signoff/bracken_top.toml -j $(JOBS) \
+	  --early $(call flow_results,bracken_top)/1_2_yosys.v --out build/signoff/bracken_top.early
+
+# ---------------------------------------------------------------------------
+# Top synthesis
+# ---------------------------------------------------------------------------
+
+# The top maps its partitions through their abstracts, so it follows them.
+.PHONY: flow-top-synth
+flow-top-synth: flow-abstracts
+	$(call orfs,bracken_top) synth
 
 # ---------------------------------------------------------------------------
 # CI
 # ---------------------------------------------------------------------------
 
+.PHONY: ci-flow ci-unit ci-function
+
 ci:
 	$(MAKE) model-test case-check
-	$(MAKE) -j3 flow-ci unit-sequence bench-sequence
+	$(MAKE) -j3 ci-flow ci-unit ci-function
 	$(MAKE) early
 
-unit-sequence:
-	$(MAKE) -j4 unit
+ci-flow:
+	$(MAKE) -j2 flow-ci flow-decoder-place
+	$(MAKE) flow-top-synth
 
-bench-sequence:
-	$(MAKE) bench
+ci-unit:
+	$(MAKE) -j2 unit
+
+ci-function:
+	$(MAKE) -j3 bench SIGNOFF_CI_CHECKS=lock,design,bench,mutants
 
 clean:
 	rm -rf build/unit build/signoff build/flow

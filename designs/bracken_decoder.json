@@ -47,7 +47,10 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/bracken_model.py",
-  "macros": [],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/bracken_decoder/config.mk",

@@ -16,6 +16,7 @@ options = db.LoadLayoutOptions()
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.lef_files = lef_paths
 options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.produce_special_routing = False
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

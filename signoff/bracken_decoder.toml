@@ -46,3 +46,12 @@ output_pct = [0, 50]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# The slices' macros, for the bench that tests the decoder where it stands
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]

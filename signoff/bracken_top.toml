@@ -33,6 +33,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and clock-gate test enables are added after synthesis"
 
+# Scan ports in mission mode: scan_en is 0 there, and the chains are timed at
+# the shift budget, as in mode shift
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
@@ -41,3 +49,10 @@ reason = "asynchronous reset pins, each synchronized to its own clock"
 
 [power]
 workload = "test=workload"
+
+# Hardened partitions; their views come from each partition's own run
+[[macro]]
+name = "bracken_slice"
+
+[[macro]]
+name = "bracken_decoder"

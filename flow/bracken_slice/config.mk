@@ -1,0 +1,54 @@
+# ---------------------------------------------------------------------------
+# config.mk  ORFS settings for the slice partition
+# ---------------------------------------------------------------------------
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = bracken_slice
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+export VERILOG_FILES = $(sort $(wildcard $(BRACKEN_ROOT)/rtl/slice/*.v)) \
+                       $(BRACKEN_ROOT)/rtl/bracken_gf_multiply.v \
+                       $(BRACKEN_ROOT)/rtl/bracken_sram_256x128.v \
+                       $(BRACKEN_ROOT)/rtl/bracken_sram_256x64.v \
+                       $(BRACKEN_ROOT)/rtl/bracken_sync.v
+export MODE_SDC      = $(BRACKEN_ROOT)/constraints/bracken_slice_func.sdc
+export SDC_FILE      = $(BRACKEN_FLOW)/scripts/flow.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export SCAN_CHAINS = clk:0-7
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Utilization counts cells, taps and macros over the core, and the outline
+# keeps the plan's 23:13.
+export CORE_UTILIZATION  = 52
+export CORE_ASPECT_RATIO = 0.565
+export CORE_MARGIN       = 1.08
+
+export MACRO_PLACEMENT_TCL = $(BRACKEN_FLOW)/scripts/slice_macros.tcl
+export IO_CONSTRAINTS      = $(BRACKEN_FLOW)/scripts/slice_pins.tcl
+export IO_PLACER_H         = M4 M6
+export PDN_TCL             = $(BRACKEN_FLOW)/scripts/partition_pdn.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.55
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,57 @@
+# ---------------------------------------------------------------------------
+# common.mk  ORFS settings shared by every level
+# ---------------------------------------------------------------------------
+
+BRACKEN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BRACKEN_FLOW := $(BRACKEN_ROOT)/flow
+
+export PLATFORM = asap7
+
+# ---------------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------------
+
+# LVT comes first, so flops, clock buffers, ties and fill are LVT. The platform
+# would synthesize at the fast corner.
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# No adder map, so that counters and comparators are not built from the kit's
+# slow full adders, and no quick ABC pass inside synth. The netlist is mapped
+# once, by ABC's delay script, against the core period.
+export SYNTH_SCRIPT           = $(BRACKEN_FLOW)/scripts/synth.tcl
+export VERILOG_INCLUDE_DIRS   = $(BRACKEN_ROOT)/rtl
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export CLOCK_GATE_CELL        = ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS   = 8
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+export POST_SYNTH_TCL        = $(BRACKEN_FLOW)/scripts/scan_insert.tcl
+export POST_GLOBAL_PLACE_TCL = $(BRACKEN_FLOW)/scripts/scan_insert.tcl
+export SCAN_MAX_FLOPS        = 800
+export SCAN_BUFFER_CELL      = BUFx2_ASAP7_75t_L
+
+# ---------------------------------------------------------------------------
+# Clock tree and timing repair
+# ---------------------------------------------------------------------------
+
+# ORFS unsets SDC_FILE before the tree step, where post_cts.tcl reads it again.
+export FLOW_SDC               = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(BRACKEN_FLOW)/scripts/post_cts.tcl
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 20
+export TNS_END_PERCENT        = 100

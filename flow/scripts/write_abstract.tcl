@@ -1,0 +1,49 @@
+# ---------------------------------------------------------------------------
+# write_abstract.tcl  Partition views for the top, one corner a session
+# ---------------------------------------------------------------------------
+
+# Run through ORFS with CORNERS set to one corner and ABSTRACT_SOURCE to the
+# stage. With several corners loaded, every view would get the slow corner's
+# clock-to-output.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage  $::env(ABSTRACT_SOURCE)
+set view_corner $::env(CORNERS)
+lassign [find_sdc_file $stage.odb] number sdc
+
+# write_timing_model counts the clock port's driving cell into every arc, and
+# no command removes a driving cell, so the views are written from a copy of
+# the SDC without it.
+set handle [open $sdc]
+set lines [split [read $handle] "\n"]
+close $handle
+set ideal_sdc $::env(OBJECTS_DIR)/abstract_$view_corner.sdc
+set handle [open $ideal_sdc w]
+foreach line $lines {
+  if {![regexp {^set_driving_cell .*\[get_ports \{?clk\}?\]} $line]} {
+    puts $handle $line
+  }
+}
+close $handle
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$stage.odb
+read_sdc $ideal_sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Before the tree the clock is ideal, at the top as here, so the clock net gets
+# no wire and the view no clock tree delay.
+if {$number < 4} {
+  set_wire_rc -clock -resistance 0 -capacitance 0
+}
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+if {$number >= 4} {
+  set_propagated_clock [all_clocks]
+}
+
+write_timing_model -scene $view_corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+if {$view_corner eq [lindex $::env(FLOW_CORNERS) 0]} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}

@@ -1,0 +1,43 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst  Table of flow and sign-off runs
+.. ---------------------------------------------------------------------------
+
+==========
+Run table
+==========
+
+1. Flow runs
+============
+
+Each row is one ORFS run of one level, judged at the stage it reached. Timing is
+at the slow corner with ideal clocks, scan flops, clock gates, 5% derates and
+28 ps of setup uncertainty. Overflow, DRC and routed figures are empty where the
+run did not reach global or detailed routing. Area is the placed cell count and
+the utilization over the core (cells, taps and macros).
+
+====  ================  =======  =========  ========  =========  ========  ========  ====  =========================
+Run   Level             Commit   Stage      WNS ps    TNS ps     Hold ps   Overflow  DRC   Area
+====  ================  =======  =========  ========  =========  ========  ========  ====  =========================
+P1a   bracken_slice     2a3b17f  placement  -21.3     -97.7      -8.2      --        --    36,906 cells, 52.4%
+P2a   bracken_decoder   2a3b17f  placement  -133.1    -4,736.4   -10.8     --        --    44,943 cells, 49.3%
+P1    bracken_slice     d9f09d9  placement  +10.2     0.0        -9.2      --        --    38,977 cells, 52.5%
+P2    bracken_decoder   d9f09d9  placement  +43.6     0.0        -10.3     --        --    40,282 cells, 49.5%
+P3a   bracken_top       d9f09d9  placement  -815.4    -341,150   -1,256.5  --        --    9,491 cells, 82.0%
+P3    bracken_top       d9f09d9  placement  -48.8     -124.1     -24.6     --        --    9,477 cells, 82.0%
+====  ================  =======  =========  ========  =========  ========  ========  ====  =========================
+
+Hold figures at placement are before any hold repair and are not judged.
+
+2. Records
+==========
+
+The runs that decided something have records beside this table.
+
+=================  ==========================================================
+Record             Decision
+=================  ==========================================================
+decoder_lanes      evaluation lanes set to 4 from the first cell counts
+decoder_config     cf_ inputs registered in the decoder after P2a
+mutant_forms       RTL forms changed so the mutant flow reads them alike
+placement          floorplans and the first placement of every level
+=================  ==========================================================
