@@ -112,7 +112,7 @@ class TrackPlan:
     """One track of a case, with its failed sectors and the data as corrected."""
 
     def __init__(self, writer, sector_len, data_sectors, failed_count,
-                 reliability_range=(0, 15), failed_positions=None):
+                 reliability_range=(0, 15), failed_positions=None, slots=None):
         self.writer = writer
         self.rng = writer.rng
         self.sector_len = sector_len
@@ -121,7 +121,8 @@ class TrackPlan:
         if failed_positions is None:
             failed_positions = self.rng.sample(positions, failed_count)
         self.failed_positions = list(failed_positions)
-        slots = self.rng.sample(range(bm.SLOT_COUNT), len(self.failed_positions))
+        if slots is None:
+            slots = self.rng.sample(range(bm.SLOT_COUNT), len(self.failed_positions))
         self.slot_of = dict(zip(self.failed_positions, slots))
         low, high = reliability_range
         for p in self.failed_positions:
@@ -237,6 +238,58 @@ def pattern_most_reliable(plan, j, erased, top):
     ranked = plan.ranked_positions(j)
     low = plan.rng.sample(ranked[:erased], plan.rng.randint(0, erased)) if erased else []
     plan.corrupt(j, low + ranked[len(ranked) - top:])
+
+
+# ---------------------------------------------------------------------------
+# Reliability shapes around the list-0 limit
+# ---------------------------------------------------------------------------
+
+
+def set_slot_reliabilities(plan, j, values):
+    for p in plan.failed_positions:
+        plan.image.set_reliability(p, j, values[plan.slot_of[p]])
+
+
+def rank_boundary(plan, j, last, ahead):
+    """List 0 ends at slot 'last'; the slots in 'ahead' rank before it.
+
+    Ties with slot 'last' at reliability 7 are placed on the side that the
+    slot numbers give, so the tie order is exercised as well.
+    """
+    values = {}
+    for t in range(bm.SLOT_COUNT):
+        if t == last:
+            values[t] = 7
+        elif t in ahead:
+            values[t] = plan.rng.randint(0, 7 if t < last else 6)
+        else:
+            values[t] = plan.rng.randint(7 if t > last else 8, 15)
+    set_slot_reliabilities(plan, j, values)
+
+
+def rank_rotation(plan):
+    """Every slot ends list 0 twice in each slice, after two disjoint sets.
+
+    Local interleave m of a slice puts slot m mod 32 at rank 13. The two
+    interleaves that do so take the 13 slots before it from disjoint parts of
+    the others, so every other slot ranks behind it at least once.
+    """
+    for j in range(plan.sector_len):
+        m = j // 4
+        last = (m + 8 * (j % 4)) % bm.SLOT_COUNT
+        others = [(last + 1 + i) % bm.SLOT_COUNT for i in range(bm.SLOT_COUNT - 1)]
+        first = 13 * ((m // bm.SLOT_COUNT) % 2)
+        rank_boundary(plan, j, last, set(others[first:first + 13]))
+
+
+def step_boundary(plan, j, ahead, value):
+    """Slots in 'ahead' at 'value', the others one step above.
+
+    A raised bit of an erased slot or a lowered bit of a kept one then moves
+    the slot across the list-0 limit.
+    """
+    set_slot_reliabilities(plan, j, {t: value if t in ahead else value + 1
+                                     for t in range(bm.SLOT_COUNT)})
 
 # ---------------------------------------------------------------------------
 # Cases
@@ -435,16 +488,23 @@ def case_list3(w):
 
 
 def case_many_uncorrected(w):
-    w.configure(1025, 0)
-    plan = TrackPlan(w, 1025, 1, 1)
+    w.configure(1025, 1)
+    plan = TrackPlan(w, 1025, 2, 15, slots=range(2, 32, 2))
     passed = plan.passed_positions()
     for j in range(1025):
         plan.corrupt(j, [plan.rng.choice(passed)])
-        if j % 5 == 0:
-            plan.corrupt(j, plan.failed_positions)
     plan.send()
-    result = plan.end()
-    assert result.uncorrected == 1025
+    first = plan.end()
+    assert first.uncorrected == 1025 and first.retry
+    assert set(first.hint_counts.values()) == {1025}
+
+    # Passed sectors decoded again, so the retry pass finds every syndrome zero
+    free = [s for s in range(bm.SLOT_COUNT) if s not in plan.slot_of.values()]
+    for p in passed:
+        plan.image.errors[p] = [0] * 1025
+        plan.send_retry(bm.KIND_PASSED, p, list(plan.image.codeword[p]), [15] * 1025, free[0])
+    second = plan.end()
+    assert second.uncorrected == 0 and second.zero_count == 1025
 
 
 def case_parity_top_bits(w):
@@ -754,11 +814,31 @@ def case_degree_drop(w):
     many.assert_no_miscorrection()
 
 
+def case_stalled_sectors(w):
+    w.configure(20, 0)
+    plan = TrackPlan(w, 20, 20, 32, slots=range(bm.SLOT_COUNT))
+    # Local interleave 4 of each slice is the word that the pending registers write
+    steps = (2, 6, 4, 8)
+    for j in range(20):
+        if j >= 16:
+            slice_number = j % 4
+            step_boundary(plan, j, {(8 * slice_number + i) % bm.SLOT_COUNT for i in range(14)},
+                          steps[slice_number])
+            pattern_erased(plan, j, 14)
+        else:
+            pattern_erased(plan, j, plan.rng.randint(1, 14))
+    plan.send()
+    result = plan.end()
+    assert result.uncorrected == 0 and result.list_count == 20
+    plan.assert_no_miscorrection()
+
+
 def case_workload(w):
     w.configure(256, 0)
     plan = TrackPlan(w, 256, 24, 32)
+    rank_rotation(plan)
     for j in range(256):
-        pattern_erased(plan, j, plan.rng.randint(8, 14))
+        pattern_erased(plan, j, 14)
     plan.send()
     result = plan.end()
     assert result.uncorrected == 0 and result.list_count == 256
@@ -805,6 +885,7 @@ CASES = {
     "protocol_kinds":    (163, case_protocol_kinds),
     "miscorrect_list0":  (170, case_miscorrect_list0),
     "degree_drop":       (171, case_degree_drop),
+    "stalled_sectors":   (220, case_stalled_sectors),
     "workload":          (190, case_workload),
 }
 

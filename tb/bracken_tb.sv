@@ -18,6 +18,7 @@ module bracken_tb;
     localparam int FULL_BEATS       = 820;
     localparam int RING_HISTORY     = 64;
     localparam int READY_GRACE      = 1024;
+    localparam int SHORT_FULL_RATE  = 256;
     localparam int RECORD_LEAD      = 2;
 
     localparam logic [3:0] OP_RING_WRITE  = 4'd1;
@@ -118,6 +119,9 @@ module bracken_tb;
     int     record_gap_percent = 0;
     int     beat_gap_percent   = 0;
     int     gap_longest        = 6;
+    int     first_stall        = 0;
+    int     beat_spacing       = 0;
+    bit     sparse_errors      = 1'b0;
     int     co_mode            = CO_HELD;
     int     co_ready_percent   = 100;
     int     rh_ready_percent   = 100;
@@ -451,6 +455,8 @@ module bracken_tb;
     longint      ss_rose_cycle    = 0;
     longint      si_rose_cycle    = 0;
     bit          track_open       = 1'b0;
+    int          track_length     = 0;
+    int          stream_sectors   = 0;
     int          sectors_taken    = 0;
     int          corrections_seen = 0;
     bit          co_waiting       = 1'b0;
@@ -568,6 +574,7 @@ module bracken_tb;
         rh_waiting    = 1'b0;
         full_sectors  = 0;
         sector_beats  = 0;
+        stream_sectors = 0;
     endfunction
 
     always @(posedge clk) begin : core_monitor
@@ -607,6 +614,11 @@ module bracken_tb;
                 fail("co_valid withdrawn or co_data changed before the transfer");
             if (rh_waiting && (seen_rh_valid !== 1'b1 || seen_rh_data !== rh_waiting_data))
                 fail("rh_valid withdrawn or rh_data changed before the transfer");
+            // Full rate from SHORT_FULL_RATE symbols. The first sector of a stream may wait for the syndrome
+            // clear or its weights, so si_ready is judged from the second sector's first beat on.
+            if (track_length >= SHORT_FULL_RATE && stream_sectors >= 2 && si_valid && seen_si_ready !== 1'b1)
+                fail($sformatf("si_ready low in sector %0d of a stream of %0d-symbol sectors", stream_sectors, track_length));
+
             co_waiting      = seen_co_valid === 1'b1 && !co_ready;
             co_waiting_data = seen_co_data;
             rh_waiting      = seen_rh_valid === 1'b1 && !rh_ready;
@@ -623,8 +635,9 @@ module bracken_tb;
                 if (pass_left[pass_number] != 0)
                     fail($sformatf("record 0x%05h offered while %0d corrections of pass %0d have not left",
                                    seen_rh_data, pass_left[pass_number], pass_number));
-                hints_open    = 1'b1;
-                end_taken     = 1'b0;
+                hints_open     = 1'b1;
+                end_taken      = 1'b0;
+                stream_sectors = 0;
                 ss_rose_cycle = 0;
                 si_rose_cycle = 0;
             end
@@ -660,6 +673,8 @@ module bracken_tb;
             if (ss_transfer) begin
                 if (end_taken)
                     fail($sformatf("record 0x%05h accepted after the end record of pass %0d", ss_data, pass_number));
+                if (!track_open)
+                    track_length = int'(model_sector_len);
                 track_open = 1'b1;
                 if (ss_data[16:15] == KIND_END) begin
                     end_taken = 1'b1;
@@ -674,7 +689,8 @@ module bracken_tb;
                     fail($sformatf("beat accepted after the end record of pass %0d", pass_number));
                 last_beat_cycle = cycle;
                 if (si_data[63]) begin
-                    sectors_taken = sectors_taken + 1;
+                    sectors_taken  = sectors_taken + 1;
+                    stream_sectors = stream_sectors + 1;
                     sector_beats  = 0;
                     if (full_sectors == 1)
                         full_second_sop = cycle;
@@ -833,9 +849,12 @@ module bracken_tb;
         end
     endtask
 
-    // A first beat goes out only once every record ahead of it in the script was accepted
+    // A first beat goes out only once every record ahead of it in the script was accepted. With first_stall
+    // set, the second beat of a sector waits that long, and beat_spacing idles before every beat.
     task automatic drive_beats(int first, int last);
         bit taken;
+        bit after_first;
+        after_first = 1'b0;
         for (int index = first; index < last; index++) begin
             if (abort_script)
                 break;
@@ -845,6 +864,12 @@ module bracken_tb;
                 while (records_through <= index && !abort_script)
                     @(negedge clk);
             pause(beat_gap_percent);
+            if (after_first && !script_word[index][63])
+                repeat (first_stall)
+                    @(negedge clk);
+            repeat (beat_spacing)
+                @(negedge clk);
+            after_first = script_word[index][63];
             si_data  = script_word[index][63:0];
             si_valid = 1'b1;
             do begin
@@ -1018,8 +1043,10 @@ module bracken_tb;
                     symbol       = 10'($urandom);
                     reliability  = 4'($urandom);
                     if (symbol_index < length) begin
-                        if (!carries || chance(40))
+                        if (!carries || (sparse_errors ? symbol_index != length - 1 : chance(40)))
                             symbol = 10'd0;
+                        else if (symbol == 10'd0)
+                            symbol = 10'h001;
                         if (failed_count > 16 && kind == KIND_FAILED)
                             reliability = carries ? 4'($urandom_range(7, 0)) : 4'($urandom_range(15, 8));
                     end
@@ -1185,6 +1212,14 @@ module bracken_tb;
         reset_both();
         run_generated("generated_6", 6, 12, 20, 1'b1);
         run_generated("generated_7", 7, 20, 12, 1'b1);
+
+        // Sectors held after their first beat
+        first_stall = 40;
+        run_generated("stalled_8", 8, 14, 4, 1'b1);
+        beat_spacing = 1;
+        run_case("stalled_sectors");
+        first_stall  = 0;
+        beat_spacing = 0;
     endtask
 
     task automatic test_retry();
@@ -1522,7 +1557,9 @@ module bracken_tb;
     endtask
 
     task automatic run_generated_quiet(int length, int failed_count, int passed_count);
+        sparse_errors = 1'b1;
         build_track(length, failed_count, passed_count, 1'b0, 0);
+        sparse_errors = 1'b0;
         @(negedge clk);
         arm_expectations();
         run_script();
