@@ -248,7 +248,9 @@ A beat with sop = 0 outside a taken sector is dropped and sets the flag. A taken
 sector is exactly ceil(L/4) beats. A beat with sop = 1 inside it is still taken as
 data, and a missing or misplaced eop sets the protocol error flag. At most three
 consecutive lost sectors can be recovered, since a fifth record cannot enter a
-full queue.
+full queue. A record whose beats never come, directly ahead of an end
+record, holds the end record, since no later first beat drops it; only
+``rst_n`` clears that state.
 
 6.4 Correction-out back-pressure at a pass end
 ----------------------------------------------

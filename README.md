@@ -11,41 +11,63 @@ decoder partition and the top.
 ![Placed slice partition](runs/pictures/bracken_slice_placed.png)
 
 The picture shows the placed slice (run P1 in runs/runs.rst): the ten macros
-along its long edges and the logic between them.
+along its north edge, pins facing the logic to the south.
 
 ## Targets and results
 
-Figures come from the runs named, on commit `FIGURES_COMMIT`. Timing at
-placement is with ideal clocks at the slow corner (SS), scan flops, clock gates,
-5% derates and 28 ps uncertainty; it is not sign-off timing.
+Bench figures come from the top-level bench on commit 4c20d43. Placement figures
+come from runs P1 to P3 on commit d9f09d9 (runs/runs.rst); the RTL changes since
+then keep the function and were not placed again. Timing at placement is with
+ideal clocks at the slow corner (SS), scan flops, clock gates, 5% derates and
+28 ps of uncertainty; it is not sign-off timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Decoder rate x lanes | <= 544 | 136 x 4 = 544 | bench, run workload |
-| Ingest per full-length sector | <= 836 cycles | 820 | bench, run workload |
-| Bench runs on RTL | pass | 10 of 10 pass | bench |
-| Mutants | 26 of 30, 14 of 20 | see status | mutants |
-| Slice placed WNS | >= -47 ps | -21.3 ps | P1 |
-| Decoder placed WNS | >= -47 ps | -133.1 ps (before the cf fix) | P2 |
-| Top placed WNS | >= -47 ps | -815 ps | P3 |
-| Slice cells | plan 20,000, ceiling 40,000 | 36,906 placed | P1 |
-| Decoder cells | plan 24,000, ceiling 48,000 | 44,943 placed at 8 lanes | P2 |
-| Top cells of its own | plan 9,000, ceiling 18,000 | 9,491 placed | P3 |
-| Slice utilization | 52% | 52.4% | P1 |
-| Decoder utilization | 50% | 49.3% | P2 |
-| SLVT share | <= 28% | see runs | P1, P2 |
+| Decoder cycles per interleave x lanes | <= 544 | 136 x 4 = 544 | bench, workload |
+| Ingest per full-length sector | <= 836 cycles | 820 | bench, workload |
+| Bench runs on RTL, every level | pass | 10 of 10 | bench |
+| Mutants, slice and decoder | 85% and 70% | pass | mutants |
+| Mutants, top | 85% and 70% | 24 of 30 (80%), control pass | mutants, open |
+| Slice placed setup WNS | >= -47 ps | +10.2 ps | P1 |
+| Decoder placed setup WNS | >= -47 ps | +43.6 ps | P2 |
+| Top placed setup WNS | >= -47 ps | -48.8 ps | P3, open |
+| Slice cells | plan 20,000, ceiling 40,000 | 38,977 placed | P1 |
+| Decoder cells | plan 24,000, ceiling 48,000 | 40,282 placed | P2 |
+| Top cells of its own | plan 9,000, ceiling 18,000 | 9,477 placed | P3 |
+| Slice utilization | 52% | 52.5% | P1 |
+| Decoder utilization | 50% | 49.5% | P2 |
+| Early checks (sdc, constrained, exceptions, taps) | pass | pass, all levels | early |
+| SLVT share, IR drop, DRC, LVS, sign-off timing | per limits | not run | -- |
+
+The decoder's evaluation lanes are 4, the count that brings it nearest its
+planned size (runs/decoder_lanes.rst); the solver alone is about 16,000 cells, so
+the decoder exceeds its plan by about 70% and the slice by about 95%. Both stay
+under their limits' ceilings.
 
 ## Status
 
+Nothing is signed off: no level has been routed, and `signoff` has run only the
+groups lock, design, bench and mutants and the early checks.
+
 Closed:
-- Interface, specification and review record (doc/).
-- Reference model and 28 top-level cases (model/, tests/cases/).
+- Interface, specification and review record, with the five cases of the
+  second review (doc/).
+- Reference model and 29 top-level cases (model/, tests/cases/).
 - Full-size RTL of all three levels (rtl/), unit benches (tb/unit/) and the
-  top-level bench (tb/), all passing on RTL.
+  top-level bench (tb/), all passing on RTL; EVAL_LANES set from the counts.
+- Constraints for both modes at every level, and every level placed on its
+  floorplan.
 
 Open:
-- Sign-off has not been run in full at any level; nothing is signed off.
-- See signoff/pending for every open item with its figure.
+- The top's mutant draw (24 of 30), in signoff/pending.
+- The top's placed setup slack, -48.8 ps against -47 ps: paths from the
+  partitions' abstract pins into the hints and status queues, through 12 to 13
+  stages of the top's logic.
+- Routing, clock trees, views, full sign-off, coverage and RTL freeze.
+- Known weakness: a record without beats directly ahead of an end record
+  blocks the end record, since no rule drops it (doc/interface.rst 6.3).
+- Known weakness: the bench runs take about 53 s of CPU in the sign-off run,
+  over the 40 s aimed at, because four lanes double the decoder's pass time.
 
 ## Use
 
@@ -56,7 +78,7 @@ signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, case checks, unit benches, sign-off groups lock, design, bench and mutants at every level, the slice through global placement with its floorplan check, and the early checks |
+| `make ci` | the test command: model self-tests, case checks, unit benches, sign-off groups lock, design, bench and mutants at every level, the slice and decoder through placement with the floorplan check, the top through synthesis, and the early checks |
 | `make cases` | regenerates tests/cases from the model |
 | `make unit` | runs the unit benches |
 | `make flow-slice-place` | slice from RTL through placement (also decoder, top) |
