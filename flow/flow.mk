@@ -15,7 +15,9 @@ FLOW_SLVT_MAX = 28
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
 # ORFS for one level: $(call orfs,LEVEL) TARGET
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs serially: its floorplan copies name a file that only a sibling
+# target writes, which a parallel make looks for too early.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(FLOW_BUILD)/$(1) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \

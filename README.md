@@ -27,7 +27,7 @@ ideal clocks at the slow corner (SS), scan flops, clock gates, 5% derates and
 | Ingest per full-length sector | <= 836 cycles | 820 | bench, workload |
 | Bench runs on RTL, every level | pass | 10 of 10 | bench |
 | Mutants, slice and decoder | 85% and 70% | pass | mutants |
-| Mutants, top | 85% and 70% | 24 of 30 (80%), control pass | mutants, open |
+| Mutants, top | 85% and 70% | pass; 4 survivors named below | mutants |
 | Slice placed setup WNS | >= -47 ps | +10.2 ps | P1 |
 | Decoder placed setup WNS | >= -47 ps | +43.6 ps | P2 |
 | Top placed setup WNS | >= -47 ps | -48.8 ps | P3, open |
@@ -59,7 +59,10 @@ Closed:
   floorplan.
 
 Open:
-- The top's mutant draw (24 of 30), in signoff/pending.
+- Four surviving mutants at the top, within the bars but still owed better
+  tests: the solver's wrap mask in element 21, the list-0 mask table's write
+  select, the syndrome drain's pending-write condition and the end-of-hints
+  select.
 - The top's placed setup slack, -48.8 ps against -47 ps: paths from the
   partitions' abstract pins into the hints and status queues, through 12 to 13
   stages of the top's logic.
