@@ -24,9 +24,12 @@ P1    bracken_slice     d9f09d9  placement  +10.2     0.0        -9.2      --   
 P2    bracken_decoder   d9f09d9  placement  +43.6     0.0        -10.3     --        --    40,282 cells, 49.5%
 P3a   bracken_top       d9f09d9  placement  -815.4    -341,150   -1,256.5  --        --    9,491 cells, 82.0%
 P3    bracken_top       d9f09d9  placement  -48.8     -124.1     -24.6     --        --    9,477 cells, 82.0%
+P3b   bracken_top       fccdc1c  placement  -497      -12,217    --        0         --    die about 627 x 304 um
 ====  ================  =======  =========  ========  =========  ========  ========  ====  =========================
 
-Hold figures at placement are before any hold repair and are not judged.
+P3b reshaped the decoder to a 0.73 aspect ratio, which took the top's global
+route from 17,985 overflows to none; its setup paths lie in the top's ingest
+logic (README, open items). Hold figures at placement are before any hold repair and are not judged.
 
 2. Records
 ==========

@@ -30,7 +30,7 @@ ideal clocks at the slow corner (SS), scan flops, clock gates, 5% derates and
 | Mutants, top | 85% and 70% | pass; 4 survivors named below | mutants |
 | Slice placed setup WNS | >= -47 ps | +10.2 ps | P1 |
 | Decoder placed setup WNS | >= -47 ps | +43.6 ps | P2 |
-| Top placed setup WNS | >= -47 ps | -48.8 ps | P3, open |
+| Top placed setup WNS | >= -47 ps | -48.8 ps (P3); -497 ps in the later run P3b | P3, P3b, open |
 | Slice cells | plan 20,000, ceiling 40,000 | 38,977 placed | P1 |
 | Decoder cells | plan 24,000, ceiling 48,000 | 40,282 placed | P2 |
 | Top cells of its own | plan 9,000, ceiling 18,000 | 9,477 placed | P3 |
@@ -63,9 +63,24 @@ Open:
   tests: the solver's wrap mask in element 21, the list-0 mask table's write
   select, the syndrome drain's pending-write condition and the end-of-hints
   select.
-- The top's placed setup slack, -48.8 ps against -47 ps: paths from the
-  partitions' abstract pins into the hints and status queues, through 12 to 13
-  stages of the top's logic.
+- The top's placed setup slack. P3 gave -48.8 ps; the later run P3b, with the
+  decoder reshaped to a 0.73 aspect ratio so that top global routing has no
+  overflow, gave -497 ps. The paths are in the top's ingest RTL: ss_valid into
+  the status queue's ss_ready through 17 stages with no pin register, the beat
+  buffer's skid count into the status queue through up to 27 stages, and
+  rh_ready into the hints counter. Registering those pins and cutting the
+  skid-to-queue logic is the next RTL change.
+- The partitions' rst_n inputs are their worst paths (slice weights phase
+  register, 7 stages; decoder sequencer, 5 stages), since rst_n reaches every
+  register without a local register stage.
+- The ten slice macros stand upright in one row along the north edge, in
+  back-to-back pairs with 15 um channels between facing pin edges: turned on
+  their side, the router found no access point on their pins. The outlines
+  follow the RTL's larger size, so the top die is about 627 x 304 um, with
+  11.7 um channels and an 11.88 um strip kept for Revision B.
+- Clock trees: hold repair after the tree left -87 ps on the slice with 1,052
+  buffers and ran out of buffers on the decoder; the macros' clock pins are not
+  yet moved to an earlier tap.
 - Routing, clock trees, views, full sign-off, coverage and RTL freeze.
 - Known weakness: a record without beats directly ahead of an end record
   blocks the end record, since no rule drops it (doc/interface.rst 6.3).
