@@ -51,7 +51,7 @@ reason = "asynchronous reset pins, each synchronized to its own clock"
 # flag crosses through its own two-stage synchronizer
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_config.acknowledge", "u_config.dirty", "u_config.load_request", "u_config.loaded", "u_ingest.flags"]
+from   = ["u_config.acknowledge", "u_config.dirty", "u_config.load_request", "u_config.loaded", "u_config.track_active_launch", "u_ingest.flags"]
 modes  = ["func"]
 reason = "handshake and status flags between ring_clk and clk, one bracken_sync each"
 

@@ -89,9 +89,19 @@ module bracken_config (
         .q   (core_ready_sync)
     );
 
+    // track_active is logic of two registers; the crossing takes it from a
+    // register of its own, so that the synchronizer never samples a glitch.
+    reg track_active_launch;
+
+    always @(posedge clk)
+        if (!rst_n)
+            track_active_launch <= 1'b0;
+        else
+            track_active_launch <= track_active;
+
     bracken_sync u_track_active_sync (
         .clk (ring_clk),
-        .d   (track_active),
+        .d   (track_active_launch),
         .q   (ring_track_active)
     );
 
