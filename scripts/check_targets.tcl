@@ -320,7 +320,7 @@ proc check_chains {level block} {
 
 # As CORE_UTILIZATION sizes the core: the netlist's cells and macros over the
 # core. Cells that the flow adds for the layout alone are left out.
-proc check_utilization {level block target} {
+proc check_utilization {level block target {judged 1}} {
   global utilization_tolerance
   set cells  0.0
   set macros 0.0
@@ -340,7 +340,8 @@ proc check_utilization {level block target} {
   set space [expr {double([$core dx]) * [$core dy]}]
   set share [expr {100.0 * ($cells + $macros) / $space}]
   set scale [expr {pow([$block getDbUnitsPerMicron], -2)}]
-  result [verdict [expr {abs($share - $target) <= $utilization_tolerance}]] $level utilization "cells and macros" \
+  set status [expr {$judged ? [verdict [expr {abs($share - $target) <= $utilization_tolerance}]] : "INFO"}]
+  result $status $level [expr {$judged ? "utilization" : "utilization_now"}] "cells and macros" \
     [format "%.1f %%" $share] "$target +- $utilization_tolerance %" \
     [format "%.0f um2 of cells and %.0f um2 of macros over %.0f um2 of core; taps (%.1f %% more), fill and decaps left out" \
       [expr {$cells * $scale}] [expr {$macros * $scale}] [expr {$space * $scale}] [expr {100.0 * $taps / $space}]]
@@ -487,8 +488,24 @@ foreach level $levels {
     "[file tail $odb][expr {[llength $passed] ? ", passed over: [join $passed {; }]" : ""}]"
 
   if {[catch {
+    # The utilization target sets the outline at RTL freeze, so it is judged on
+    # the placed database. Tree, hold and repair cells added later are shown
+    # at the stage read, not judged.
     if {[dict exists $utilization_targets $level]} {
-      check_utilization $level $block [dict get $utilization_targets $level]
+      set target [dict get $utilization_targets $level]
+      if {$stage eq "3_place"} {
+        check_utilization $level $block $target
+      } else {
+        set placed "$build/$level/results/asap7/$level/$variant/3_place.odb"
+        if {![file exists $placed]} {
+          error "utilization: no placed database $placed"
+        }
+        set placed_db [odb::dbDatabase_create]
+        odb::read_db $placed_db $placed
+        check_utilization $level [[$placed_db getChip] getBlock] $target
+        odb::dbDatabase_destroy $placed_db
+        check_utilization $level $block $target 0
+      }
     }
     if {$level eq "bracken_top"} {
       check_channels $level $block

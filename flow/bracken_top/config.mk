@@ -50,6 +50,12 @@ export PLACE_DENSITY = 0.60
 # partition, further than the legalizer's default reach from a free row.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 300}
 
+# Repair aims 30% under the Liberty's slew and 20% under its capacitance
+# limits. In run T1, top nets that met 320 ps on the placement estimate reached
+# up to 496 ps at SS once routed round the partitions.
+export SLEW_MARGIN = 30
+export CAP_MARGIN  = 20
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
