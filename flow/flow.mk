@@ -57,13 +57,23 @@ flow_eco = test $(call flow_results,$(1))/6_eco.stamp -nt $(call flow_results,$(
 	  $(call orfs,$(1)) do-6_report do-gds && \
 	  touch $(call flow_results,$(1))/6_eco.stamp; }
 
+# Then a port register whose clock arrives more than 5% of the period after
+# the mean gets its clock buffer swapped faster (eco_port_skew.tcl); the final
+# report and GDS are made again only when a cell was swapped.
+flow_eco_skew = test $(call flow_results,$(1))/6_eco_skew.stamp -nt $(call flow_results,$(1))/6_eco.stamp || { \
+	  $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_port_skew.tcl run && \
+	  { test ! -e $(call flow_results,$(1))/6_eco_skew.changed || $(call orfs,$(1)) do-6_report do-gds; } && \
+	  touch $(call flow_results,$(1))/6_eco_skew.stamp; }
+
 flow-slice-final:
 	$(call orfs,bracken_slice) finish
 	$(call flow_eco,bracken_slice)
+	$(call flow_eco_skew,bracken_slice)
 
 flow-decoder-final:
 	$(call orfs,bracken_decoder) finish
 	$(call flow_eco,bracken_decoder)
+	$(call flow_eco_skew,bracken_decoder)
 
 flow-abstracts: $(if $(filter 6_final,$(FLOW_ABSTRACT_SOURCE)),flow-slice-final flow-decoder-final,flow-slice-place flow-decoder-place)
 	for level in bracken_slice bracken_decoder; do \
@@ -76,8 +86,18 @@ flow-abstracts: $(if $(filter 6_final,$(FLOW_ABSTRACT_SOURCE)),flow-slice-final 
 flow-top-place: flow-abstracts
 	$(call orfs,bracken_top) place
 
+# At the top, slews and loads over the Liberty's limits on nets routed round
+# the partitions are repaired first (eco_repair_design.tcl). That round drops
+# the Vt-swap stamp, so that the swap always follows it.
+flow_eco_repair = test $(call flow_results,$(1))/6_eco_repair.stamp -nt $(call flow_results,$(1))/5_route.odb || { \
+	  $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair_design.tcl run && \
+	  $(call orfs,$(1)) do-6_report && \
+	  rm -f $(call flow_results,$(1))/6_eco.stamp && \
+	  touch $(call flow_results,$(1))/6_eco_repair.stamp; }
+
 flow-top-final: flow-abstracts
 	$(call orfs,bracken_top) finish
+	$(call flow_eco_repair,bracken_top)
 	$(call flow_eco,bracken_top)
 
 # ---------------------------------------------------------------------------

@@ -61,6 +61,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set changes {}
   foreach path_end $ends {
     foreach pin [[$path_end path] pins] {
+      # A path from an input port starts on the port, which has no cell
+      if {[$pin is_top_level_port]} {
+        continue
+      }
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
       if {$inst eq "NULL" || [dict exists $changes [$inst getName]]} {
         continue
