@@ -387,9 +387,60 @@ if {[llength $failures]} {
 # Constraints
 # ---------------------------------------------------------------------------
 
-# The SDC counts port budgets from the mean arrival of the built tree
+# The SDC counts port budgets from the mean arrival of the built tree. At the
+# top level the partitions are macros, whose registers that mean leaves out; in
+# the flat session it would take in every partition's registers too, and move
+# the reference later by their extra latency. A copy of the SDC, with the
+# arrival helper limited to the top's own registers after it is sourced, gives
+# the ports the same reference as the top's own run.
+set handle [open $sdc]
+set sdc_text [read $handle]
+close $handle
+set helper_line {}
+foreach line [split $sdc_text "\n"] {
+  if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} {
+    set helper_line $line
+  }
+}
+if {$helper_line eq ""} {
+  fail "$sdc sources no arrival helper (sdc.tcl), so the port reference can't be matched to the top's"
+}
+set top_only {
+# flat_timing.tcl: the mean arrival over the top's own registers only
+if {[info commands ::clock_arrival::latencies_all] eq ""} {
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+}
+proc ::clock_arrival::latencies {{skip {}}} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies_all $skip] {
+    dict for {pin corners} $pins {
+      if {[region_of [sta::get_full_name $pin]] eq $::top} {
+        dict set found $clock $pin $corners
+      }
+    }
+  }
+  return $found
+}
+}
+set flat_sdc $out/bracken_top_${mode}_flat.sdc
+set handle [open $flat_sdc w]
+puts $handle "# Written by scripts/flat_timing.tcl from [file tail $sdc]; port reference from the top's own registers"
+foreach line [split $sdc_text "\n"] {
+  puts $handle $line
+  if {$line eq $helper_line} {
+    puts $handle $top_only
+  }
+}
+close $handle
 set ::clock_tree_built 1
-uplevel #0 [list source $sdc]
+uplevel #0 [list source $flat_sdc]
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts $report "port reference: [string map {, { at }} $key]"
+  }
+} else {
+  fail "the SDC chose no reference pin for the port budgets"
+}
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock
@@ -557,7 +608,7 @@ section "Clock arrival at registers"
 
 # Latency as the sign-off command takes it: midway between early and late at
 # each register's active edge, from the clock's source
-set arrivals [::clock_arrival::latencies]
+set arrivals [::clock_arrival::latencies_all]
 puts $report [format "%-10s %-16s %7s %9s %9s %9s %9s %10s" clock region pins min mean max spread "off top"]
 set all_latencies {}
 set group_latencies {}
