@@ -91,7 +91,7 @@ flow-top-place: flow-abstracts
 # the Vt-swap stamp, so that the swap always follows it.
 flow_eco_repair = test $(call flow_results,$(1))/6_eco_repair.stamp -nt $(call flow_results,$(1))/5_route.odb || { \
 	  $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair_design.tcl run && \
-	  $(call orfs,$(1)) do-6_report && \
+	  { test ! -e $(call flow_results,$(1))/6_eco_repair.changed || $(call orfs,$(1)) do-6_report; } && \
 	  rm -f $(call flow_results,$(1))/6_eco.stamp && \
 	  touch $(call flow_results,$(1))/6_eco_repair.stamp; }
 

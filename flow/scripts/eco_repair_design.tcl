@@ -6,8 +6,8 @@
 # the Liberty's slew or capacitance limits once routed are buffered or their
 # drivers resized. Cells already placed stay where they are: only new and
 # resized cells are legalized, and only the nets they touch are routed again.
-# The result is written as 6_1_fill.odb, from which the flow's final report
-# and GDS are made again.
+# The result is written as 6_1_fill.odb, with 6_eco_repair.changed beside it,
+# from which the flow's final report and GDS are made again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -77,13 +77,16 @@ proc eco_check {label} {
   return $total
 }
 
+# With nothing to repair, 6_final stands and no database is written. The
+# flow scripts are sourced at the top level, where only exit ends them.
+set changed $::env(RESULTS_DIR)/6_eco_repair.changed
+file delete $changed
 eco_read_parasitics $::env(RESULTS_DIR)/6_final.spef
 set eco_report [open $::env(REPORTS_DIR)/6_eco_repair_design.txt w]
 if {[eco_check before] == 0} {
   puts $eco_report "nothing to repair"
   close $eco_report
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  return
+  exit 0
 }
 
 # ---------------------------------------------------------------------------
@@ -246,3 +249,4 @@ puts $eco_report [format "elapsed %d s" [expr {[clock seconds] - $started}]]
 close $eco_report
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+close [open $changed w]
