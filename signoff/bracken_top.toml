@@ -79,302 +79,302 @@ workload = "test=workload"
 # Written by scripts/bump_sources.tcl from the bump grid of
 # flow/scripts/top_bumps.tcl and the top's power grid.
 sources.VDD = [
-  ["M9", 14.950, 10.600], ["M9", 14.950, 16.600], ["M9", 14.950, 22.600],
-  ["M9", 19.950, 10.600], ["M9", 19.950, 16.600], ["M9", 19.950, 22.600],
-  ["M9", 24.950, 10.600], ["M9", 24.950, 16.600], ["M9", 24.950, 22.600],
-  ["M9", 14.950, 100.600], ["M9", 14.950, 106.600], ["M9", 14.950, 112.600],
-  ["M9", 19.950, 100.600], ["M9", 19.950, 106.600], ["M9", 19.950, 112.600],
-  ["M9", 24.950, 100.600], ["M9", 24.950, 106.600], ["M9", 24.950, 112.600],
-  ["M9", 14.950, 190.600], ["M9", 14.950, 196.600], ["M9", 14.950, 202.600],
-  ["M9", 19.950, 190.600], ["M9", 19.950, 196.600], ["M9", 19.950, 202.600],
-  ["M9", 24.950, 190.600], ["M9", 24.950, 196.600], ["M9", 24.950, 202.600],
-  ["M9", 14.950, 280.600], ["M9", 14.950, 286.600], ["M9", 14.950, 292.600],
-  ["M9", 19.950, 280.600], ["M9", 19.950, 286.600], ["M9", 19.950, 292.600],
-  ["M9", 24.950, 280.600], ["M9", 24.950, 286.600], ["M9", 24.950, 292.600],
-  ["M9", 59.950, 55.600], ["M9", 59.950, 61.600], ["M9", 59.950, 67.600],
-  ["M9", 64.950, 55.600], ["M9", 64.950, 61.600], ["M9", 64.950, 67.600],
-  ["M9", 69.950, 55.600], ["M9", 69.950, 61.600], ["M9", 69.950, 67.600],
-  ["M9", 59.950, 145.600], ["M9", 59.950, 151.600], ["M9", 59.950, 157.600],
-  ["M9", 64.950, 145.600], ["M9", 64.950, 151.600], ["M9", 64.950, 157.600],
-  ["M9", 69.950, 145.600], ["M9", 69.950, 151.600], ["M9", 69.950, 157.600],
-  ["M9", 59.950, 235.600], ["M9", 59.950, 241.600], ["M9", 59.950, 247.600],
-  ["M9", 64.950, 235.600], ["M9", 64.950, 241.600], ["M9", 64.950, 247.600],
-  ["M9", 69.950, 235.600], ["M9", 69.950, 241.600], ["M9", 69.950, 247.600],
-  ["M9", 104.950, 10.600], ["M9", 104.950, 16.600], ["M9", 104.950, 22.600],
-  ["M9", 109.950, 10.600], ["M9", 109.950, 16.600], ["M9", 109.950, 22.600],
-  ["M9", 114.950, 10.600], ["M9", 114.950, 16.600], ["M9", 114.950, 22.600],
-  ["M9", 104.950, 100.600], ["M9", 104.950, 106.600], ["M9", 104.950, 112.600],
-  ["M9", 109.950, 100.600], ["M9", 109.950, 106.600], ["M9", 109.950, 112.600],
-  ["M9", 114.950, 100.600], ["M9", 114.950, 106.600], ["M9", 114.950, 112.600],
-  ["M9", 104.950, 190.600], ["M9", 104.950, 196.600], ["M9", 104.950, 202.600],
-  ["M9", 109.950, 190.600], ["M9", 109.950, 196.600], ["M9", 109.950, 202.600],
-  ["M9", 114.950, 190.600], ["M9", 114.950, 196.600], ["M9", 114.950, 202.600],
-  ["M9", 104.950, 280.600], ["M9", 104.950, 286.600], ["M9", 104.950, 292.600],
-  ["M9", 109.950, 280.600], ["M9", 109.950, 286.600], ["M9", 109.950, 292.600],
-  ["M9", 114.950, 280.600], ["M9", 114.950, 286.600], ["M9", 114.950, 292.600],
-  ["M9", 149.950, 55.600], ["M9", 149.950, 61.600], ["M9", 149.950, 67.600],
-  ["M9", 154.950, 55.600], ["M9", 154.950, 61.600], ["M9", 154.950, 67.600],
-  ["M9", 159.950, 55.600], ["M9", 159.950, 61.600], ["M9", 159.950, 67.600],
-  ["M9", 149.950, 145.600], ["M9", 149.950, 151.600], ["M9", 149.950, 157.600],
-  ["M9", 154.950, 145.600], ["M9", 154.950, 151.600], ["M9", 154.950, 157.600],
-  ["M9", 159.950, 145.600], ["M9", 159.950, 151.600], ["M9", 159.950, 157.600],
-  ["M9", 149.950, 235.600], ["M9", 149.950, 241.600], ["M9", 149.950, 247.600],
-  ["M9", 154.950, 235.600], ["M9", 154.950, 241.600], ["M9", 154.950, 247.600],
-  ["M9", 159.950, 235.600], ["M9", 159.950, 241.600], ["M9", 159.950, 247.600],
-  ["M9", 194.950, 10.600], ["M9", 194.950, 16.600], ["M9", 194.950, 22.600],
-  ["M9", 199.950, 10.600], ["M9", 199.950, 16.600], ["M9", 199.950, 22.600],
-  ["M9", 204.950, 10.600], ["M9", 204.950, 16.600], ["M9", 204.950, 22.600],
-  ["M9", 194.950, 100.600], ["M9", 194.950, 106.600], ["M9", 194.950, 112.600],
-  ["M9", 199.950, 100.600], ["M9", 199.950, 106.600], ["M9", 199.950, 112.600],
-  ["M9", 204.950, 100.600], ["M9", 204.950, 106.600], ["M9", 204.950, 112.600],
-  ["M9", 194.950, 190.600], ["M9", 194.950, 196.600], ["M9", 194.950, 202.600],
-  ["M9", 199.950, 190.600], ["M9", 199.950, 196.600], ["M9", 199.950, 202.600],
-  ["M9", 204.950, 190.600], ["M9", 204.950, 196.600], ["M9", 204.950, 202.600],
-  ["M9", 194.950, 280.600], ["M9", 194.950, 286.600], ["M9", 194.950, 292.600],
-  ["M9", 199.950, 280.600], ["M9", 199.950, 286.600], ["M9", 199.950, 292.600],
-  ["M9", 204.950, 280.600], ["M9", 204.950, 286.600], ["M9", 204.950, 292.600],
-  ["M9", 239.950, 55.600], ["M9", 239.950, 61.600], ["M9", 239.950, 67.600],
-  ["M9", 244.950, 55.600], ["M9", 244.950, 61.600], ["M9", 244.950, 67.600],
-  ["M9", 249.950, 55.600], ["M9", 249.950, 61.600], ["M9", 249.950, 67.600],
-  ["M9", 239.950, 145.600], ["M9", 239.950, 151.600], ["M9", 239.950, 157.600],
-  ["M9", 244.950, 145.600], ["M9", 244.950, 151.600], ["M9", 244.950, 157.600],
-  ["M9", 249.950, 145.600], ["M9", 249.950, 151.600], ["M9", 249.950, 157.600],
-  ["M9", 239.950, 235.600], ["M9", 239.950, 241.600], ["M9", 239.950, 247.600],
-  ["M9", 244.950, 235.600], ["M9", 244.950, 241.600], ["M9", 244.950, 247.600],
-  ["M9", 249.950, 235.600], ["M9", 249.950, 241.600], ["M9", 249.950, 247.600],
-  ["M9", 284.950, 10.600], ["M9", 284.950, 16.600], ["M9", 284.950, 22.600],
-  ["M9", 289.950, 10.600], ["M9", 289.950, 16.600], ["M9", 289.950, 22.600],
-  ["M9", 294.950, 10.600], ["M9", 294.950, 16.600], ["M9", 294.950, 22.600],
-  ["M9", 284.950, 100.600], ["M9", 284.950, 106.600], ["M9", 284.950, 112.600],
-  ["M9", 289.950, 100.600], ["M9", 289.950, 106.600], ["M9", 289.950, 112.600],
-  ["M9", 294.950, 100.600], ["M9", 294.950, 106.600], ["M9", 294.950, 112.600],
-  ["M9", 284.950, 190.600], ["M9", 284.950, 196.600], ["M9", 284.950, 202.600],
-  ["M9", 289.950, 190.600], ["M9", 289.950, 196.600], ["M9", 289.950, 202.600],
-  ["M9", 294.950, 190.600], ["M9", 294.950, 196.600], ["M9", 294.950, 202.600],
-  ["M9", 284.950, 280.600], ["M9", 284.950, 286.600], ["M9", 284.950, 292.600],
-  ["M9", 289.950, 280.600], ["M9", 289.950, 286.600], ["M9", 289.950, 292.600],
-  ["M9", 294.950, 280.600], ["M9", 294.950, 286.600], ["M9", 294.950, 292.600],
-  ["M9", 329.950, 55.600], ["M9", 329.950, 61.600], ["M9", 329.950, 67.600],
-  ["M9", 334.950, 55.600], ["M9", 334.950, 61.600], ["M9", 334.950, 67.600],
-  ["M9", 339.950, 55.600], ["M9", 339.950, 61.600], ["M9", 339.950, 67.600],
-  ["M9", 329.950, 145.600], ["M9", 329.950, 151.600], ["M9", 329.950, 157.600],
-  ["M9", 334.950, 145.600], ["M9", 334.950, 151.600], ["M9", 334.950, 157.600],
-  ["M9", 339.950, 145.600], ["M9", 339.950, 151.600], ["M9", 339.950, 157.600],
-  ["M9", 329.950, 235.600], ["M9", 329.950, 241.600], ["M9", 329.950, 247.600],
-  ["M9", 334.950, 235.600], ["M9", 334.950, 241.600], ["M9", 334.950, 247.600],
-  ["M9", 339.950, 235.600], ["M9", 339.950, 241.600], ["M9", 339.950, 247.600],
-  ["M9", 374.950, 10.600], ["M9", 374.950, 16.600], ["M9", 374.950, 22.600],
-  ["M9", 379.950, 10.600], ["M9", 379.950, 16.600], ["M9", 379.950, 22.600],
-  ["M9", 384.950, 10.600], ["M9", 384.950, 16.600], ["M9", 384.950, 22.600],
-  ["M9", 374.950, 100.600], ["M9", 374.950, 106.600], ["M9", 374.950, 112.600],
-  ["M9", 379.950, 100.600], ["M9", 379.950, 106.600], ["M9", 379.950, 112.600],
-  ["M9", 384.950, 100.600], ["M9", 384.950, 106.600], ["M9", 384.950, 112.600],
-  ["M9", 374.950, 190.600], ["M9", 374.950, 196.600], ["M9", 374.950, 202.600],
-  ["M9", 379.950, 190.600], ["M9", 379.950, 196.600], ["M9", 379.950, 202.600],
-  ["M9", 384.950, 190.600], ["M9", 384.950, 196.600], ["M9", 384.950, 202.600],
-  ["M9", 374.950, 280.600], ["M9", 374.950, 286.600], ["M9", 374.950, 292.600],
-  ["M9", 379.950, 280.600], ["M9", 379.950, 286.600], ["M9", 379.950, 292.600],
-  ["M9", 384.950, 280.600], ["M9", 384.950, 286.600], ["M9", 384.950, 292.600],
-  ["M9", 419.950, 55.600], ["M9", 419.950, 61.600], ["M9", 419.950, 67.600],
-  ["M9", 424.950, 55.600], ["M9", 424.950, 61.600], ["M9", 424.950, 67.600],
-  ["M9", 429.950, 55.600], ["M9", 429.950, 61.600], ["M9", 429.950, 67.600],
-  ["M9", 419.950, 145.600], ["M9", 419.950, 151.600], ["M9", 419.950, 157.600],
-  ["M9", 424.950, 145.600], ["M9", 424.950, 151.600], ["M9", 424.950, 157.600],
-  ["M9", 429.950, 145.600], ["M9", 429.950, 151.600], ["M9", 429.950, 157.600],
-  ["M9", 419.950, 235.600], ["M9", 419.950, 241.600], ["M9", 419.950, 247.600],
-  ["M9", 424.950, 235.600], ["M9", 424.950, 241.600], ["M9", 424.950, 247.600],
-  ["M9", 429.950, 235.600], ["M9", 429.950, 241.600], ["M9", 429.950, 247.600],
-  ["M9", 464.950, 10.600], ["M9", 464.950, 16.600], ["M9", 464.950, 22.600],
-  ["M9", 469.950, 10.600], ["M9", 469.950, 16.600], ["M9", 469.950, 22.600],
-  ["M9", 474.950, 10.600], ["M9", 474.950, 16.600], ["M9", 474.950, 22.600],
-  ["M9", 464.950, 100.600], ["M9", 464.950, 106.600], ["M9", 464.950, 112.600],
-  ["M9", 469.950, 100.600], ["M9", 469.950, 106.600], ["M9", 469.950, 112.600],
-  ["M9", 474.950, 100.600], ["M9", 474.950, 106.600], ["M9", 474.950, 112.600],
-  ["M9", 464.950, 190.600], ["M9", 464.950, 196.600], ["M9", 464.950, 202.600],
-  ["M9", 469.950, 190.600], ["M9", 469.950, 196.600], ["M9", 469.950, 202.600],
-  ["M9", 474.950, 190.600], ["M9", 474.950, 196.600], ["M9", 474.950, 202.600],
-  ["M9", 464.950, 280.600], ["M9", 464.950, 286.600], ["M9", 464.950, 292.600],
-  ["M9", 469.950, 280.600], ["M9", 469.950, 286.600], ["M9", 469.950, 292.600],
-  ["M9", 474.950, 280.600], ["M9", 474.950, 286.600], ["M9", 474.950, 292.600],
-  ["M9", 509.950, 55.600], ["M9", 509.950, 61.600], ["M9", 509.950, 67.600],
-  ["M9", 514.950, 55.600], ["M9", 514.950, 61.600], ["M9", 514.950, 67.600],
-  ["M9", 519.950, 55.600], ["M9", 519.950, 61.600], ["M9", 519.950, 67.600],
-  ["M9", 509.950, 145.600], ["M9", 509.950, 151.600], ["M9", 509.950, 157.600],
-  ["M9", 514.950, 145.600], ["M9", 514.950, 151.600], ["M9", 514.950, 157.600],
-  ["M9", 519.950, 145.600], ["M9", 519.950, 151.600], ["M9", 519.950, 157.600],
-  ["M9", 509.950, 235.600], ["M9", 509.950, 241.600], ["M9", 509.950, 247.600],
-  ["M9", 514.950, 235.600], ["M9", 514.950, 241.600], ["M9", 514.950, 247.600],
-  ["M9", 519.950, 235.600], ["M9", 519.950, 241.600], ["M9", 519.950, 247.600],
-  ["M9", 554.950, 10.600], ["M9", 554.950, 16.600], ["M9", 554.950, 22.600],
-  ["M9", 559.950, 10.600], ["M9", 559.950, 16.600], ["M9", 559.950, 22.600],
-  ["M9", 564.950, 10.600], ["M9", 564.950, 16.600], ["M9", 564.950, 22.600],
-  ["M9", 554.950, 100.600], ["M9", 554.950, 106.600], ["M9", 554.950, 112.600],
-  ["M9", 559.950, 100.600], ["M9", 559.950, 106.600], ["M9", 559.950, 112.600],
-  ["M9", 564.950, 100.600], ["M9", 564.950, 106.600], ["M9", 564.950, 112.600],
-  ["M9", 554.950, 190.600], ["M9", 554.950, 196.600], ["M9", 554.950, 202.600],
-  ["M9", 559.950, 190.600], ["M9", 559.950, 196.600], ["M9", 559.950, 202.600],
-  ["M9", 564.950, 190.600], ["M9", 564.950, 196.600], ["M9", 564.950, 202.600],
-  ["M9", 554.950, 280.600], ["M9", 554.950, 286.600], ["M9", 554.950, 292.600],
-  ["M9", 559.950, 280.600], ["M9", 559.950, 286.600], ["M9", 559.950, 292.600],
-  ["M9", 564.950, 280.600], ["M9", 564.950, 286.600], ["M9", 564.950, 292.600],
-  ["M9", 599.950, 55.600], ["M9", 599.950, 61.600], ["M9", 599.950, 67.600],
-  ["M9", 604.950, 55.600], ["M9", 604.950, 61.600], ["M9", 604.950, 67.600],
-  ["M9", 609.950, 55.600], ["M9", 609.950, 61.600], ["M9", 609.950, 67.600],
-  ["M9", 599.950, 145.600], ["M9", 599.950, 151.600], ["M9", 599.950, 157.600],
-  ["M9", 604.950, 145.600], ["M9", 604.950, 151.600], ["M9", 604.950, 157.600],
-  ["M9", 609.950, 145.600], ["M9", 609.950, 151.600], ["M9", 609.950, 157.600],
-  ["M9", 599.950, 235.600], ["M9", 599.950, 241.600], ["M9", 599.950, 247.600],
-  ["M9", 604.950, 235.600], ["M9", 604.950, 241.600], ["M9", 604.950, 247.600],
-  ["M9", 609.950, 235.600], ["M9", 609.950, 241.600], ["M9", 609.950, 247.600],
+  ["M9", 14.950, 15.900], ["M9", 14.950, 21.900], ["M9", 14.950, 27.900],
+  ["M9", 19.950, 15.900], ["M9", 19.950, 21.900], ["M9", 19.950, 27.900],
+  ["M9", 24.950, 15.900], ["M9", 24.950, 21.900], ["M9", 24.950, 27.900],
+  ["M9", 14.950, 105.900], ["M9", 14.950, 111.900], ["M9", 14.950, 117.900],
+  ["M9", 19.950, 105.900], ["M9", 19.950, 111.900], ["M9", 19.950, 117.900],
+  ["M9", 24.950, 105.900], ["M9", 24.950, 111.900], ["M9", 24.950, 117.900],
+  ["M9", 14.950, 195.900], ["M9", 14.950, 201.900], ["M9", 14.950, 207.900],
+  ["M9", 19.950, 195.900], ["M9", 19.950, 201.900], ["M9", 19.950, 207.900],
+  ["M9", 24.950, 195.900], ["M9", 24.950, 201.900], ["M9", 24.950, 207.900],
+  ["M9", 14.950, 285.900], ["M9", 14.950, 291.900], ["M9", 14.950, 297.900],
+  ["M9", 19.950, 285.900], ["M9", 19.950, 291.900], ["M9", 19.950, 297.900],
+  ["M9", 24.950, 285.900], ["M9", 24.950, 291.900], ["M9", 24.950, 297.900],
+  ["M9", 59.950, 60.900], ["M9", 59.950, 66.900], ["M9", 59.950, 72.900],
+  ["M9", 64.950, 60.900], ["M9", 64.950, 66.900], ["M9", 64.950, 72.900],
+  ["M9", 69.950, 60.900], ["M9", 69.950, 66.900], ["M9", 69.950, 72.900],
+  ["M9", 59.950, 150.900], ["M9", 59.950, 156.900], ["M9", 59.950, 162.900],
+  ["M9", 64.950, 150.900], ["M9", 64.950, 156.900], ["M9", 64.950, 162.900],
+  ["M9", 69.950, 150.900], ["M9", 69.950, 156.900], ["M9", 69.950, 162.900],
+  ["M9", 59.950, 240.900], ["M9", 59.950, 246.900], ["M9", 59.950, 252.900],
+  ["M9", 64.950, 240.900], ["M9", 64.950, 246.900], ["M9", 64.950, 252.900],
+  ["M9", 69.950, 240.900], ["M9", 69.950, 246.900], ["M9", 69.950, 252.900],
+  ["M9", 104.950, 15.900], ["M9", 104.950, 21.900], ["M9", 104.950, 27.900],
+  ["M9", 109.950, 15.900], ["M9", 109.950, 21.900], ["M9", 109.950, 27.900],
+  ["M9", 114.950, 15.900], ["M9", 114.950, 21.900], ["M9", 114.950, 27.900],
+  ["M9", 104.950, 105.900], ["M9", 104.950, 111.900], ["M9", 104.950, 117.900],
+  ["M9", 109.950, 105.900], ["M9", 109.950, 111.900], ["M9", 109.950, 117.900],
+  ["M9", 114.950, 105.900], ["M9", 114.950, 111.900], ["M9", 114.950, 117.900],
+  ["M9", 104.950, 195.900], ["M9", 104.950, 201.900], ["M9", 104.950, 207.900],
+  ["M9", 109.950, 195.900], ["M9", 109.950, 201.900], ["M9", 109.950, 207.900],
+  ["M9", 114.950, 195.900], ["M9", 114.950, 201.900], ["M9", 114.950, 207.900],
+  ["M9", 104.950, 285.900], ["M9", 104.950, 291.900], ["M9", 104.950, 297.900],
+  ["M9", 109.950, 285.900], ["M9", 109.950, 291.900], ["M9", 109.950, 297.900],
+  ["M9", 114.950, 285.900], ["M9", 114.950, 291.900], ["M9", 114.950, 297.900],
+  ["M9", 149.950, 60.900], ["M9", 149.950, 66.900], ["M9", 149.950, 72.900],
+  ["M9", 154.950, 60.900], ["M9", 154.950, 66.900], ["M9", 154.950, 72.900],
+  ["M9", 159.950, 60.900], ["M9", 159.950, 66.900], ["M9", 159.950, 72.900],
+  ["M9", 149.950, 150.900], ["M9", 149.950, 156.900], ["M9", 149.950, 162.900],
+  ["M9", 154.950, 150.900], ["M9", 154.950, 156.900], ["M9", 154.950, 162.900],
+  ["M9", 159.950, 150.900], ["M9", 159.950, 156.900], ["M9", 159.950, 162.900],
+  ["M9", 149.950, 240.900], ["M9", 149.950, 246.900], ["M9", 149.950, 252.900],
+  ["M9", 154.950, 240.900], ["M9", 154.950, 246.900], ["M9", 154.950, 252.900],
+  ["M9", 159.950, 240.900], ["M9", 159.950, 246.900], ["M9", 159.950, 252.900],
+  ["M9", 194.950, 15.900], ["M9", 194.950, 21.900], ["M9", 194.950, 27.900],
+  ["M9", 199.950, 15.900], ["M9", 199.950, 21.900], ["M9", 199.950, 27.900],
+  ["M9", 204.950, 15.900], ["M9", 204.950, 21.900], ["M9", 204.950, 27.900],
+  ["M9", 194.950, 105.900], ["M9", 194.950, 111.900], ["M9", 194.950, 117.900],
+  ["M9", 199.950, 105.900], ["M9", 199.950, 111.900], ["M9", 199.950, 117.900],
+  ["M9", 204.950, 105.900], ["M9", 204.950, 111.900], ["M9", 204.950, 117.900],
+  ["M9", 194.950, 195.900], ["M9", 194.950, 201.900], ["M9", 194.950, 207.900],
+  ["M9", 199.950, 195.900], ["M9", 199.950, 201.900], ["M9", 199.950, 207.900],
+  ["M9", 204.950, 195.900], ["M9", 204.950, 201.900], ["M9", 204.950, 207.900],
+  ["M9", 194.950, 285.900], ["M9", 194.950, 291.900], ["M9", 194.950, 297.900],
+  ["M9", 199.950, 285.900], ["M9", 199.950, 291.900], ["M9", 199.950, 297.900],
+  ["M9", 204.950, 285.900], ["M9", 204.950, 291.900], ["M9", 204.950, 297.900],
+  ["M9", 239.950, 60.900], ["M9", 239.950, 66.900], ["M9", 239.950, 72.900],
+  ["M9", 244.950, 60.900], ["M9", 244.950, 66.900], ["M9", 244.950, 72.900],
+  ["M9", 249.950, 60.900], ["M9", 249.950, 66.900], ["M9", 249.950, 72.900],
+  ["M9", 239.950, 150.900], ["M9", 239.950, 156.900], ["M9", 239.950, 162.900],
+  ["M9", 244.950, 150.900], ["M9", 244.950, 156.900], ["M9", 244.950, 162.900],
+  ["M9", 249.950, 150.900], ["M9", 249.950, 156.900], ["M9", 249.950, 162.900],
+  ["M9", 239.950, 240.900], ["M9", 239.950, 246.900], ["M9", 239.950, 252.900],
+  ["M9", 244.950, 240.900], ["M9", 244.950, 246.900], ["M9", 244.950, 252.900],
+  ["M9", 249.950, 240.900], ["M9", 249.950, 246.900], ["M9", 249.950, 252.900],
+  ["M9", 284.950, 15.900], ["M9", 284.950, 21.900], ["M9", 284.950, 27.900],
+  ["M9", 289.950, 15.900], ["M9", 289.950, 21.900], ["M9", 289.950, 27.900],
+  ["M9", 294.950, 15.900], ["M9", 294.950, 21.900], ["M9", 294.950, 27.900],
+  ["M9", 284.950, 105.900], ["M9", 284.950, 111.900], ["M9", 284.950, 117.900],
+  ["M9", 289.950, 105.900], ["M9", 289.950, 111.900], ["M9", 289.950, 117.900],
+  ["M9", 294.950, 105.900], ["M9", 294.950, 111.900], ["M9", 294.950, 117.900],
+  ["M9", 284.950, 195.900], ["M9", 284.950, 201.900], ["M9", 284.950, 207.900],
+  ["M9", 289.950, 195.900], ["M9", 289.950, 201.900], ["M9", 289.950, 207.900],
+  ["M9", 294.950, 195.900], ["M9", 294.950, 201.900], ["M9", 294.950, 207.900],
+  ["M9", 284.950, 285.900], ["M9", 284.950, 291.900], ["M9", 284.950, 297.900],
+  ["M9", 289.950, 285.900], ["M9", 289.950, 291.900], ["M9", 289.950, 297.900],
+  ["M9", 294.950, 285.900], ["M9", 294.950, 291.900], ["M9", 294.950, 297.900],
+  ["M9", 329.950, 60.900], ["M9", 329.950, 66.900], ["M9", 329.950, 72.900],
+  ["M9", 334.950, 60.900], ["M9", 334.950, 66.900], ["M9", 334.950, 72.900],
+  ["M9", 339.950, 60.900], ["M9", 339.950, 66.900], ["M9", 339.950, 72.900],
+  ["M9", 329.950, 150.900], ["M9", 329.950, 156.900], ["M9", 329.950, 162.900],
+  ["M9", 334.950, 150.900], ["M9", 334.950, 156.900], ["M9", 334.950, 162.900],
+  ["M9", 339.950, 150.900], ["M9", 339.950, 156.900], ["M9", 339.950, 162.900],
+  ["M9", 329.950, 240.900], ["M9", 329.950, 246.900], ["M9", 329.950, 252.900],
+  ["M9", 334.950, 240.900], ["M9", 334.950, 246.900], ["M9", 334.950, 252.900],
+  ["M9", 339.950, 240.900], ["M9", 339.950, 246.900], ["M9", 339.950, 252.900],
+  ["M9", 374.950, 15.900], ["M9", 374.950, 21.900], ["M9", 374.950, 27.900],
+  ["M9", 379.950, 15.900], ["M9", 379.950, 21.900], ["M9", 379.950, 27.900],
+  ["M9", 384.950, 15.900], ["M9", 384.950, 21.900], ["M9", 384.950, 27.900],
+  ["M9", 374.950, 105.900], ["M9", 374.950, 111.900], ["M9", 374.950, 117.900],
+  ["M9", 379.950, 105.900], ["M9", 379.950, 111.900], ["M9", 379.950, 117.900],
+  ["M9", 384.950, 105.900], ["M9", 384.950, 111.900], ["M9", 384.950, 117.900],
+  ["M9", 374.950, 195.900], ["M9", 374.950, 201.900], ["M9", 374.950, 207.900],
+  ["M9", 379.950, 195.900], ["M9", 379.950, 201.900], ["M9", 379.950, 207.900],
+  ["M9", 384.950, 195.900], ["M9", 384.950, 201.900], ["M9", 384.950, 207.900],
+  ["M9", 374.950, 285.900], ["M9", 374.950, 291.900], ["M9", 374.950, 297.900],
+  ["M9", 379.950, 285.900], ["M9", 379.950, 291.900], ["M9", 379.950, 297.900],
+  ["M9", 384.950, 285.900], ["M9", 384.950, 291.900], ["M9", 384.950, 297.900],
+  ["M9", 419.950, 60.900], ["M9", 419.950, 66.900], ["M9", 419.950, 72.900],
+  ["M9", 424.950, 60.900], ["M9", 424.950, 66.900], ["M9", 424.950, 72.900],
+  ["M9", 429.950, 60.900], ["M9", 429.950, 66.900], ["M9", 429.950, 72.900],
+  ["M9", 419.950, 150.900], ["M9", 419.950, 156.900], ["M9", 419.950, 162.900],
+  ["M9", 424.950, 150.900], ["M9", 424.950, 156.900], ["M9", 424.950, 162.900],
+  ["M9", 429.950, 150.900], ["M9", 429.950, 156.900], ["M9", 429.950, 162.900],
+  ["M9", 419.950, 240.900], ["M9", 419.950, 246.900], ["M9", 419.950, 252.900],
+  ["M9", 424.950, 240.900], ["M9", 424.950, 246.900], ["M9", 424.950, 252.900],
+  ["M9", 429.950, 240.900], ["M9", 429.950, 246.900], ["M9", 429.950, 252.900],
+  ["M9", 464.950, 15.900], ["M9", 464.950, 21.900], ["M9", 464.950, 27.900],
+  ["M9", 469.950, 15.900], ["M9", 469.950, 21.900], ["M9", 469.950, 27.900],
+  ["M9", 474.950, 15.900], ["M9", 474.950, 21.900], ["M9", 474.950, 27.900],
+  ["M9", 464.950, 105.900], ["M9", 464.950, 111.900], ["M9", 464.950, 117.900],
+  ["M9", 469.950, 105.900], ["M9", 469.950, 111.900], ["M9", 469.950, 117.900],
+  ["M9", 474.950, 105.900], ["M9", 474.950, 111.900], ["M9", 474.950, 117.900],
+  ["M9", 464.950, 195.900], ["M9", 464.950, 201.900], ["M9", 464.950, 207.900],
+  ["M9", 469.950, 195.900], ["M9", 469.950, 201.900], ["M9", 469.950, 207.900],
+  ["M9", 474.950, 195.900], ["M9", 474.950, 201.900], ["M9", 474.950, 207.900],
+  ["M9", 464.950, 285.900], ["M9", 464.950, 291.900], ["M9", 464.950, 297.900],
+  ["M9", 469.950, 285.900], ["M9", 469.950, 291.900], ["M9", 469.950, 297.900],
+  ["M9", 474.950, 285.900], ["M9", 474.950, 291.900], ["M9", 474.950, 297.900],
+  ["M9", 509.950, 60.900], ["M9", 509.950, 66.900], ["M9", 509.950, 72.900],
+  ["M9", 514.950, 60.900], ["M9", 514.950, 66.900], ["M9", 514.950, 72.900],
+  ["M9", 519.950, 60.900], ["M9", 519.950, 66.900], ["M9", 519.950, 72.900],
+  ["M9", 509.950, 150.900], ["M9", 509.950, 156.900], ["M9", 509.950, 162.900],
+  ["M9", 514.950, 150.900], ["M9", 514.950, 156.900], ["M9", 514.950, 162.900],
+  ["M9", 519.950, 150.900], ["M9", 519.950, 156.900], ["M9", 519.950, 162.900],
+  ["M9", 509.950, 240.900], ["M9", 509.950, 246.900], ["M9", 509.950, 252.900],
+  ["M9", 514.950, 240.900], ["M9", 514.950, 246.900], ["M9", 514.950, 252.900],
+  ["M9", 519.950, 240.900], ["M9", 519.950, 246.900], ["M9", 519.950, 252.900],
+  ["M9", 554.950, 15.900], ["M9", 554.950, 21.900], ["M9", 554.950, 27.900],
+  ["M9", 559.950, 15.900], ["M9", 559.950, 21.900], ["M9", 559.950, 27.900],
+  ["M9", 564.950, 15.900], ["M9", 564.950, 21.900], ["M9", 564.950, 27.900],
+  ["M9", 554.950, 105.900], ["M9", 554.950, 111.900], ["M9", 554.950, 117.900],
+  ["M9", 559.950, 105.900], ["M9", 559.950, 111.900], ["M9", 559.950, 117.900],
+  ["M9", 564.950, 105.900], ["M9", 564.950, 111.900], ["M9", 564.950, 117.900],
+  ["M9", 554.950, 195.900], ["M9", 554.950, 201.900], ["M9", 554.950, 207.900],
+  ["M9", 559.950, 195.900], ["M9", 559.950, 201.900], ["M9", 559.950, 207.900],
+  ["M9", 564.950, 195.900], ["M9", 564.950, 201.900], ["M9", 564.950, 207.900],
+  ["M9", 554.950, 285.900], ["M9", 554.950, 291.900], ["M9", 554.950, 297.900],
+  ["M9", 559.950, 285.900], ["M9", 559.950, 291.900], ["M9", 559.950, 297.900],
+  ["M9", 564.950, 285.900], ["M9", 564.950, 291.900], ["M9", 564.950, 297.900],
+  ["M9", 599.950, 60.900], ["M9", 599.950, 66.900], ["M9", 599.950, 72.900],
+  ["M9", 604.950, 60.900], ["M9", 604.950, 66.900], ["M9", 604.950, 72.900],
+  ["M9", 609.950, 60.900], ["M9", 609.950, 66.900], ["M9", 609.950, 72.900],
+  ["M9", 599.950, 150.900], ["M9", 599.950, 156.900], ["M9", 599.950, 162.900],
+  ["M9", 604.950, 150.900], ["M9", 604.950, 156.900], ["M9", 604.950, 162.900],
+  ["M9", 609.950, 150.900], ["M9", 609.950, 156.900], ["M9", 609.950, 162.900],
+  ["M9", 599.950, 240.900], ["M9", 599.950, 246.900], ["M9", 599.950, 252.900],
+  ["M9", 604.950, 240.900], ["M9", 604.950, 246.900], ["M9", 604.950, 252.900],
+  ["M9", 609.950, 240.900], ["M9", 609.950, 246.900], ["M9", 609.950, 252.900],
 ]
 sources.VSS = [
-  ["M9", 17.450, 55.600], ["M9", 17.450, 61.600], ["M9", 17.450, 67.600],
-  ["M9", 22.450, 55.600], ["M9", 22.450, 61.600], ["M9", 22.450, 67.600],
-  ["M9", 27.450, 55.600], ["M9", 27.450, 61.600], ["M9", 27.450, 67.600],
-  ["M9", 17.450, 145.600], ["M9", 17.450, 151.600], ["M9", 17.450, 157.600],
-  ["M9", 22.450, 145.600], ["M9", 22.450, 151.600], ["M9", 22.450, 157.600],
-  ["M9", 27.450, 145.600], ["M9", 27.450, 151.600], ["M9", 27.450, 157.600],
-  ["M9", 17.450, 235.600], ["M9", 17.450, 241.600], ["M9", 17.450, 247.600],
-  ["M9", 22.450, 235.600], ["M9", 22.450, 241.600], ["M9", 22.450, 247.600],
-  ["M9", 27.450, 235.600], ["M9", 27.450, 241.600], ["M9", 27.450, 247.600],
-  ["M9", 62.450, 10.600], ["M9", 62.450, 16.600], ["M9", 62.450, 22.600],
-  ["M9", 67.450, 10.600], ["M9", 67.450, 16.600], ["M9", 67.450, 22.600],
-  ["M9", 72.450, 10.600], ["M9", 72.450, 16.600], ["M9", 72.450, 22.600],
-  ["M9", 62.450, 100.600], ["M9", 62.450, 106.600], ["M9", 62.450, 112.600],
-  ["M9", 67.450, 100.600], ["M9", 67.450, 106.600], ["M9", 67.450, 112.600],
-  ["M9", 72.450, 100.600], ["M9", 72.450, 106.600], ["M9", 72.450, 112.600],
-  ["M9", 62.450, 190.600], ["M9", 62.450, 196.600], ["M9", 62.450, 202.600],
-  ["M9", 67.450, 190.600], ["M9", 67.450, 196.600], ["M9", 67.450, 202.600],
-  ["M9", 72.450, 190.600], ["M9", 72.450, 196.600], ["M9", 72.450, 202.600],
-  ["M9", 62.450, 280.600], ["M9", 62.450, 286.600], ["M9", 62.450, 292.600],
-  ["M9", 67.450, 280.600], ["M9", 67.450, 286.600], ["M9", 67.450, 292.600],
-  ["M9", 72.450, 280.600], ["M9", 72.450, 286.600], ["M9", 72.450, 292.600],
-  ["M9", 107.450, 55.600], ["M9", 107.450, 61.600], ["M9", 107.450, 67.600],
-  ["M9", 112.450, 55.600], ["M9", 112.450, 61.600], ["M9", 112.450, 67.600],
-  ["M9", 117.450, 55.600], ["M9", 117.450, 61.600], ["M9", 117.450, 67.600],
-  ["M9", 107.450, 145.600], ["M9", 107.450, 151.600], ["M9", 107.450, 157.600],
-  ["M9", 112.450, 145.600], ["M9", 112.450, 151.600], ["M9", 112.450, 157.600],
-  ["M9", 117.450, 145.600], ["M9", 117.450, 151.600], ["M9", 117.450, 157.600],
-  ["M9", 107.450, 235.600], ["M9", 107.450, 241.600], ["M9", 107.450, 247.600],
-  ["M9", 112.450, 235.600], ["M9", 112.450, 241.600], ["M9", 112.450, 247.600],
-  ["M9", 117.450, 235.600], ["M9", 117.450, 241.600], ["M9", 117.450, 247.600],
-  ["M9", 152.450, 10.600], ["M9", 152.450, 16.600], ["M9", 152.450, 22.600],
-  ["M9", 157.450, 10.600], ["M9", 157.450, 16.600], ["M9", 157.450, 22.600],
-  ["M9", 162.450, 10.600], ["M9", 162.450, 16.600], ["M9", 162.450, 22.600],
-  ["M9", 152.450, 100.600], ["M9", 152.450, 106.600], ["M9", 152.450, 112.600],
-  ["M9", 157.450, 100.600], ["M9", 157.450, 106.600], ["M9", 157.450, 112.600],
-  ["M9", 162.450, 100.600], ["M9", 162.450, 106.600], ["M9", 162.450, 112.600],
-  ["M9", 152.450, 190.600], ["M9", 152.450, 196.600], ["M9", 152.450, 202.600],
-  ["M9", 157.450, 190.600], ["M9", 157.450, 196.600], ["M9", 157.450, 202.600],
-  ["M9", 162.450, 190.600], ["M9", 162.450, 196.600], ["M9", 162.450, 202.600],
-  ["M9", 152.450, 280.600], ["M9", 152.450, 286.600], ["M9", 152.450, 292.600],
-  ["M9", 157.450, 280.600], ["M9", 157.450, 286.600], ["M9", 157.450, 292.600],
-  ["M9", 162.450, 280.600], ["M9", 162.450, 286.600], ["M9", 162.450, 292.600],
-  ["M9", 197.450, 55.600], ["M9", 197.450, 61.600], ["M9", 197.450, 67.600],
-  ["M9", 202.450, 55.600], ["M9", 202.450, 61.600], ["M9", 202.450, 67.600],
-  ["M9", 207.450, 55.600], ["M9", 207.450, 61.600], ["M9", 207.450, 67.600],
-  ["M9", 197.450, 145.600], ["M9", 197.450, 151.600], ["M9", 197.450, 157.600],
-  ["M9", 202.450, 145.600], ["M9", 202.450, 151.600], ["M9", 202.450, 157.600],
-  ["M9", 207.450, 145.600], ["M9", 207.450, 151.600], ["M9", 207.450, 157.600],
-  ["M9", 197.450, 235.600], ["M9", 197.450, 241.600], ["M9", 197.450, 247.600],
-  ["M9", 202.450, 235.600], ["M9", 202.450, 241.600], ["M9", 202.450, 247.600],
-  ["M9", 207.450, 235.600], ["M9", 207.450, 241.600], ["M9", 207.450, 247.600],
-  ["M9", 242.450, 10.600], ["M9", 242.450, 16.600], ["M9", 242.450, 22.600],
-  ["M9", 247.450, 10.600], ["M9", 247.450, 16.600], ["M9", 247.450, 22.600],
-  ["M9", 252.450, 10.600], ["M9", 252.450, 16.600], ["M9", 252.450, 22.600],
-  ["M9", 242.450, 100.600], ["M9", 242.450, 106.600], ["M9", 242.450, 112.600],
-  ["M9", 247.450, 100.600], ["M9", 247.450, 106.600], ["M9", 247.450, 112.600],
-  ["M9", 252.450, 100.600], ["M9", 252.450, 106.600], ["M9", 252.450, 112.600],
-  ["M9", 242.450, 190.600], ["M9", 242.450, 196.600], ["M9", 242.450, 202.600],
-  ["M9", 247.450, 190.600], ["M9", 247.450, 196.600], ["M9", 247.450, 202.600],
-  ["M9", 252.450, 190.600], ["M9", 252.450, 196.600], ["M9", 252.450, 202.600],
-  ["M9", 242.450, 280.600], ["M9", 242.450, 286.600], ["M9", 242.450, 292.600],
-  ["M9", 247.450, 280.600], ["M9", 247.450, 286.600], ["M9", 247.450, 292.600],
-  ["M9", 252.450, 280.600], ["M9", 252.450, 286.600], ["M9", 252.450, 292.600],
-  ["M9", 287.450, 55.600], ["M9", 287.450, 61.600], ["M9", 287.450, 67.600],
-  ["M9", 292.450, 55.600], ["M9", 292.450, 61.600], ["M9", 292.450, 67.600],
-  ["M9", 297.450, 55.600], ["M9", 297.450, 61.600], ["M9", 297.450, 67.600],
-  ["M9", 287.450, 145.600], ["M9", 287.450, 151.600], ["M9", 287.450, 157.600],
-  ["M9", 292.450, 145.600], ["M9", 292.450, 151.600], ["M9", 292.450, 157.600],
-  ["M9", 297.450, 145.600], ["M9", 297.450, 151.600], ["M9", 297.450, 157.600],
-  ["M9", 287.450, 235.600], ["M9", 287.450, 241.600], ["M9", 287.450, 247.600],
-  ["M9", 292.450, 235.600], ["M9", 292.450, 241.600], ["M9", 292.450, 247.600],
-  ["M9", 297.450, 235.600], ["M9", 297.450, 241.600], ["M9", 297.450, 247.600],
-  ["M9", 332.450, 10.600], ["M9", 332.450, 16.600], ["M9", 332.450, 22.600],
-  ["M9", 337.450, 10.600], ["M9", 337.450, 16.600], ["M9", 337.450, 22.600],
-  ["M9", 342.450, 10.600], ["M9", 342.450, 16.600], ["M9", 342.450, 22.600],
-  ["M9", 332.450, 100.600], ["M9", 332.450, 106.600], ["M9", 332.450, 112.600],
-  ["M9", 337.450, 100.600], ["M9", 337.450, 106.600], ["M9", 337.450, 112.600],
-  ["M9", 342.450, 100.600], ["M9", 342.450, 106.600], ["M9", 342.450, 112.600],
-  ["M9", 332.450, 190.600], ["M9", 332.450, 196.600], ["M9", 332.450, 202.600],
-  ["M9", 337.450, 190.600], ["M9", 337.450, 196.600], ["M9", 337.450, 202.600],
-  ["M9", 342.450, 190.600], ["M9", 342.450, 196.600], ["M9", 342.450, 202.600],
-  ["M9", 332.450, 280.600], ["M9", 332.450, 286.600], ["M9", 332.450, 292.600],
-  ["M9", 337.450, 280.600], ["M9", 337.450, 286.600], ["M9", 337.450, 292.600],
-  ["M9", 342.450, 280.600], ["M9", 342.450, 286.600], ["M9", 342.450, 292.600],
-  ["M9", 377.450, 55.600], ["M9", 377.450, 61.600], ["M9", 377.450, 67.600],
-  ["M9", 382.450, 55.600], ["M9", 382.450, 61.600], ["M9", 382.450, 67.600],
-  ["M9", 387.450, 55.600], ["M9", 387.450, 61.600], ["M9", 387.450, 67.600],
-  ["M9", 377.450, 145.600], ["M9", 377.450, 151.600], ["M9", 377.450, 157.600],
-  ["M9", 382.450, 145.600], ["M9", 382.450, 151.600], ["M9", 382.450, 157.600],
-  ["M9", 387.450, 145.600], ["M9", 387.450, 151.600], ["M9", 387.450, 157.600],
-  ["M9", 377.450, 235.600], ["M9", 377.450, 241.600], ["M9", 377.450, 247.600],
-  ["M9", 382.450, 235.600], ["M9", 382.450, 241.600], ["M9", 382.450, 247.600],
-  ["M9", 387.450, 235.600], ["M9", 387.450, 241.600], ["M9", 387.450, 247.600],
-  ["M9", 422.450, 10.600], ["M9", 422.450, 16.600], ["M9", 422.450, 22.600],
-  ["M9", 427.450, 10.600], ["M9", 427.450, 16.600], ["M9", 427.450, 22.600],
-  ["M9", 432.450, 10.600], ["M9", 432.450, 16.600], ["M9", 432.450, 22.600],
-  ["M9", 422.450, 100.600], ["M9", 422.450, 106.600], ["M9", 422.450, 112.600],
-  ["M9", 427.450, 100.600], ["M9", 427.450, 106.600], ["M9", 427.450, 112.600],
-  ["M9", 432.450, 100.600], ["M9", 432.450, 106.600], ["M9", 432.450, 112.600],
-  ["M9", 422.450, 190.600], ["M9", 422.450, 196.600], ["M9", 422.450, 202.600],
-  ["M9", 427.450, 190.600], ["M9", 427.450, 196.600], ["M9", 427.450, 202.600],
-  ["M9", 432.450, 190.600], ["M9", 432.450, 196.600], ["M9", 432.450, 202.600],
-  ["M9", 422.450, 280.600], ["M9", 422.450, 286.600], ["M9", 422.450, 292.600],
-  ["M9", 427.450, 280.600], ["M9", 427.450, 286.600], ["M9", 427.450, 292.600],
-  ["M9", 432.450, 280.600], ["M9", 432.450, 286.600], ["M9", 432.450, 292.600],
-  ["M9", 467.450, 55.600], ["M9", 467.450, 61.600], ["M9", 467.450, 67.600],
-  ["M9", 472.450, 55.600], ["M9", 472.450, 61.600], ["M9", 472.450, 67.600],
-  ["M9", 477.450, 55.600], ["M9", 477.450, 61.600], ["M9", 477.450, 67.600],
-  ["M9", 467.450, 145.600], ["M9", 467.450, 151.600], ["M9", 467.450, 157.600],
-  ["M9", 472.450, 145.600], ["M9", 472.450, 151.600], ["M9", 472.450, 157.600],
-  ["M9", 477.450, 145.600], ["M9", 477.450, 151.600], ["M9", 477.450, 157.600],
-  ["M9", 467.450, 235.600], ["M9", 467.450, 241.600], ["M9", 467.450, 247.600],
-  ["M9", 472.450, 235.600], ["M9", 472.450, 241.600], ["M9", 472.450, 247.600],
-  ["M9", 477.450, 235.600], ["M9", 477.450, 241.600], ["M9", 477.450, 247.600],
-  ["M9", 512.450, 10.600], ["M9", 512.450, 16.600], ["M9", 512.450, 22.600],
-  ["M9", 517.450, 10.600], ["M9", 517.450, 16.600], ["M9", 517.450, 22.600],
-  ["M9", 522.450, 10.600], ["M9", 522.450, 16.600], ["M9", 522.450, 22.600],
-  ["M9", 512.450, 100.600], ["M9", 512.450, 106.600], ["M9", 512.450, 112.600],
-  ["M9", 517.450, 100.600], ["M9", 517.450, 106.600], ["M9", 517.450, 112.600],
-  ["M9", 522.450, 100.600], ["M9", 522.450, 106.600], ["M9", 522.450, 112.600],
-  ["M9", 512.450, 190.600], ["M9", 512.450, 196.600], ["M9", 512.450, 202.600],
-  ["M9", 517.450, 190.600], ["M9", 517.450, 196.600], ["M9", 517.450, 202.600],
-  ["M9", 522.450, 190.600], ["M9", 522.450, 196.600], ["M9", 522.450, 202.600],
-  ["M9", 512.450, 280.600], ["M9", 512.450, 286.600], ["M9", 512.450, 292.600],
-  ["M9", 517.450, 280.600], ["M9", 517.450, 286.600], ["M9", 517.450, 292.600],
-  ["M9", 522.450, 280.600], ["M9", 522.450, 286.600], ["M9", 522.450, 292.600],
-  ["M9", 557.450, 55.600], ["M9", 557.450, 61.600], ["M9", 557.450, 67.600],
-  ["M9", 562.450, 55.600], ["M9", 562.450, 61.600], ["M9", 562.450, 67.600],
-  ["M9", 567.450, 55.600], ["M9", 567.450, 61.600], ["M9", 567.450, 67.600],
-  ["M9", 557.450, 145.600], ["M9", 557.450, 151.600], ["M9", 557.450, 157.600],
-  ["M9", 562.450, 145.600], ["M9", 562.450, 151.600], ["M9", 562.450, 157.600],
-  ["M9", 567.450, 145.600], ["M9", 567.450, 151.600], ["M9", 567.450, 157.600],
-  ["M9", 557.450, 235.600], ["M9", 557.450, 241.600], ["M9", 557.450, 247.600],
-  ["M9", 562.450, 235.600], ["M9", 562.450, 241.600], ["M9", 562.450, 247.600],
-  ["M9", 567.450, 235.600], ["M9", 567.450, 241.600], ["M9", 567.450, 247.600],
-  ["M9", 602.450, 10.600], ["M9", 602.450, 16.600], ["M9", 602.450, 22.600],
-  ["M9", 607.450, 10.600], ["M9", 607.450, 16.600], ["M9", 607.450, 22.600],
-  ["M9", 612.450, 10.600], ["M9", 612.450, 16.600], ["M9", 612.450, 22.600],
-  ["M9", 602.450, 100.600], ["M9", 602.450, 106.600], ["M9", 602.450, 112.600],
-  ["M9", 607.450, 100.600], ["M9", 607.450, 106.600], ["M9", 607.450, 112.600],
-  ["M9", 612.450, 100.600], ["M9", 612.450, 106.600], ["M9", 612.450, 112.600],
-  ["M9", 602.450, 190.600], ["M9", 602.450, 196.600], ["M9", 602.450, 202.600],
-  ["M9", 607.450, 190.600], ["M9", 607.450, 196.600], ["M9", 607.450, 202.600],
-  ["M9", 612.450, 190.600], ["M9", 612.450, 196.600], ["M9", 612.450, 202.600],
-  ["M9", 602.450, 280.600], ["M9", 602.450, 286.600], ["M9", 602.450, 292.600],
-  ["M9", 607.450, 280.600], ["M9", 607.450, 286.600], ["M9", 607.450, 292.600],
-  ["M9", 612.450, 280.600], ["M9", 612.450, 286.600], ["M9", 612.450, 292.600],
+  ["M9", 17.450, 60.900], ["M9", 17.450, 66.900], ["M9", 17.450, 72.900],
+  ["M9", 22.450, 60.900], ["M9", 22.450, 66.900], ["M9", 22.450, 72.900],
+  ["M9", 27.450, 60.900], ["M9", 27.450, 66.900], ["M9", 27.450, 72.900],
+  ["M9", 17.450, 150.900], ["M9", 17.450, 156.900], ["M9", 17.450, 162.900],
+  ["M9", 22.450, 150.900], ["M9", 22.450, 156.900], ["M9", 22.450, 162.900],
+  ["M9", 27.450, 150.900], ["M9", 27.450, 156.900], ["M9", 27.450, 162.900],
+  ["M9", 17.450, 240.900], ["M9", 17.450, 246.900], ["M9", 17.450, 252.900],
+  ["M9", 22.450, 240.900], ["M9", 22.450, 246.900], ["M9", 22.450, 252.900],
+  ["M9", 27.450, 240.900], ["M9", 27.450, 246.900], ["M9", 27.450, 252.900],
+  ["M9", 62.450, 15.900], ["M9", 62.450, 21.900], ["M9", 62.450, 27.900],
+  ["M9", 67.450, 15.900], ["M9", 67.450, 21.900], ["M9", 67.450, 27.900],
+  ["M9", 72.450, 15.900], ["M9", 72.450, 21.900], ["M9", 72.450, 27.900],
+  ["M9", 62.450, 105.900], ["M9", 62.450, 111.900], ["M9", 62.450, 117.900],
+  ["M9", 67.450, 105.900], ["M9", 67.450, 111.900], ["M9", 67.450, 117.900],
+  ["M9", 72.450, 105.900], ["M9", 72.450, 111.900], ["M9", 72.450, 117.900],
+  ["M9", 62.450, 195.900], ["M9", 62.450, 201.900], ["M9", 62.450, 207.900],
+  ["M9", 67.450, 195.900], ["M9", 67.450, 201.900], ["M9", 67.450, 207.900],
+  ["M9", 72.450, 195.900], ["M9", 72.450, 201.900], ["M9", 72.450, 207.900],
+  ["M9", 62.450, 285.900], ["M9", 62.450, 291.900], ["M9", 62.450, 297.900],
+  ["M9", 67.450, 285.900], ["M9", 67.450, 291.900], ["M9", 67.450, 297.900],
+  ["M9", 72.450, 285.900], ["M9", 72.450, 291.900], ["M9", 72.450, 297.900],
+  ["M9", 107.450, 60.900], ["M9", 107.450, 66.900], ["M9", 107.450, 72.900],
+  ["M9", 112.450, 60.900], ["M9", 112.450, 66.900], ["M9", 112.450, 72.900],
+  ["M9", 117.450, 60.900], ["M9", 117.450, 66.900], ["M9", 117.450, 72.900],
+  ["M9", 107.450, 150.900], ["M9", 107.450, 156.900], ["M9", 107.450, 162.900],
+  ["M9", 112.450, 150.900], ["M9", 112.450, 156.900], ["M9", 112.450, 162.900],
+  ["M9", 117.450, 150.900], ["M9", 117.450, 156.900], ["M9", 117.450, 162.900],
+  ["M9", 107.450, 240.900], ["M9", 107.450, 246.900], ["M9", 107.450, 252.900],
+  ["M9", 112.450, 240.900], ["M9", 112.450, 246.900], ["M9", 112.450, 252.900],
+  ["M9", 117.450, 240.900], ["M9", 117.450, 246.900], ["M9", 117.450, 252.900],
+  ["M9", 152.450, 15.900], ["M9", 152.450, 21.900], ["M9", 152.450, 27.900],
+  ["M9", 157.450, 15.900], ["M9", 157.450, 21.900], ["M9", 157.450, 27.900],
+  ["M9", 162.450, 15.900], ["M9", 162.450, 21.900], ["M9", 162.450, 27.900],
+  ["M9", 152.450, 105.900], ["M9", 152.450, 111.900], ["M9", 152.450, 117.900],
+  ["M9", 157.450, 105.900], ["M9", 157.450, 111.900], ["M9", 157.450, 117.900],
+  ["M9", 162.450, 105.900], ["M9", 162.450, 111.900], ["M9", 162.450, 117.900],
+  ["M9", 152.450, 195.900], ["M9", 152.450, 201.900], ["M9", 152.450, 207.900],
+  ["M9", 157.450, 195.900], ["M9", 157.450, 201.900], ["M9", 157.450, 207.900],
+  ["M9", 162.450, 195.900], ["M9", 162.450, 201.900], ["M9", 162.450, 207.900],
+  ["M9", 152.450, 285.900], ["M9", 152.450, 291.900], ["M9", 152.450, 297.900],
+  ["M9", 157.450, 285.900], ["M9", 157.450, 291.900], ["M9", 157.450, 297.900],
+  ["M9", 162.450, 285.900], ["M9", 162.450, 291.900], ["M9", 162.450, 297.900],
+  ["M9", 197.450, 60.900], ["M9", 197.450, 66.900], ["M9", 197.450, 72.900],
+  ["M9", 202.450, 60.900], ["M9", 202.450, 66.900], ["M9", 202.450, 72.900],
+  ["M9", 207.450, 60.900], ["M9", 207.450, 66.900], ["M9", 207.450, 72.900],
+  ["M9", 197.450, 150.900], ["M9", 197.450, 156.900], ["M9", 197.450, 162.900],
+  ["M9", 202.450, 150.900], ["M9", 202.450, 156.900], ["M9", 202.450, 162.900],
+  ["M9", 207.450, 150.900], ["M9", 207.450, 156.900], ["M9", 207.450, 162.900],
+  ["M9", 197.450, 240.900], ["M9", 197.450, 246.900], ["M9", 197.450, 252.900],
+  ["M9", 202.450, 240.900], ["M9", 202.450, 246.900], ["M9", 202.450, 252.900],
+  ["M9", 207.450, 240.900], ["M9", 207.450, 246.900], ["M9", 207.450, 252.900],
+  ["M9", 242.450, 15.900], ["M9", 242.450, 21.900], ["M9", 242.450, 27.900],
+  ["M9", 247.450, 15.900], ["M9", 247.450, 21.900], ["M9", 247.450, 27.900],
+  ["M9", 252.450, 15.900], ["M9", 252.450, 21.900], ["M9", 252.450, 27.900],
+  ["M9", 242.450, 105.900], ["M9", 242.450, 111.900], ["M9", 242.450, 117.900],
+  ["M9", 247.450, 105.900], ["M9", 247.450, 111.900], ["M9", 247.450, 117.900],
+  ["M9", 252.450, 105.900], ["M9", 252.450, 111.900], ["M9", 252.450, 117.900],
+  ["M9", 242.450, 195.900], ["M9", 242.450, 201.900], ["M9", 242.450, 207.900],
+  ["M9", 247.450, 195.900], ["M9", 247.450, 201.900], ["M9", 247.450, 207.900],
+  ["M9", 252.450, 195.900], ["M9", 252.450, 201.900], ["M9", 252.450, 207.900],
+  ["M9", 242.450, 285.900], ["M9", 242.450, 291.900], ["M9", 242.450, 297.900],
+  ["M9", 247.450, 285.900], ["M9", 247.450, 291.900], ["M9", 247.450, 297.900],
+  ["M9", 252.450, 285.900], ["M9", 252.450, 291.900], ["M9", 252.450, 297.900],
+  ["M9", 287.450, 60.900], ["M9", 287.450, 66.900], ["M9", 287.450, 72.900],
+  ["M9", 292.450, 60.900], ["M9", 292.450, 66.900], ["M9", 292.450, 72.900],
+  ["M9", 297.450, 60.900], ["M9", 297.450, 66.900], ["M9", 297.450, 72.900],
+  ["M9", 287.450, 150.900], ["M9", 287.450, 156.900], ["M9", 287.450, 162.900],
+  ["M9", 292.450, 150.900], ["M9", 292.450, 156.900], ["M9", 292.450, 162.900],
+  ["M9", 297.450, 150.900], ["M9", 297.450, 156.900], ["M9", 297.450, 162.900],
+  ["M9", 287.450, 240.900], ["M9", 287.450, 246.900], ["M9", 287.450, 252.900],
+  ["M9", 292.450, 240.900], ["M9", 292.450, 246.900], ["M9", 292.450, 252.900],
+  ["M9", 297.450, 240.900], ["M9", 297.450, 246.900], ["M9", 297.450, 252.900],
+  ["M9", 332.450, 15.900], ["M9", 332.450, 21.900], ["M9", 332.450, 27.900],
+  ["M9", 337.450, 15.900], ["M9", 337.450, 21.900], ["M9", 337.450, 27.900],
+  ["M9", 342.450, 15.900], ["M9", 342.450, 21.900], ["M9", 342.450, 27.900],
+  ["M9", 332.450, 105.900], ["M9", 332.450, 111.900], ["M9", 332.450, 117.900],
+  ["M9", 337.450, 105.900], ["M9", 337.450, 111.900], ["M9", 337.450, 117.900],
+  ["M9", 342.450, 105.900], ["M9", 342.450, 111.900], ["M9", 342.450, 117.900],
+  ["M9", 332.450, 195.900], ["M9", 332.450, 201.900], ["M9", 332.450, 207.900],
+  ["M9", 337.450, 195.900], ["M9", 337.450, 201.900], ["M9", 337.450, 207.900],
+  ["M9", 342.450, 195.900], ["M9", 342.450, 201.900], ["M9", 342.450, 207.900],
+  ["M9", 332.450, 285.900], ["M9", 332.450, 291.900], ["M9", 332.450, 297.900],
+  ["M9", 337.450, 285.900], ["M9", 337.450, 291.900], ["M9", 337.450, 297.900],
+  ["M9", 342.450, 285.900], ["M9", 342.450, 291.900], ["M9", 342.450, 297.900],
+  ["M9", 377.450, 60.900], ["M9", 377.450, 66.900], ["M9", 377.450, 72.900],
+  ["M9", 382.450, 60.900], ["M9", 382.450, 66.900], ["M9", 382.450, 72.900],
+  ["M9", 387.450, 60.900], ["M9", 387.450, 66.900], ["M9", 387.450, 72.900],
+  ["M9", 377.450, 150.900], ["M9", 377.450, 156.900], ["M9", 377.450, 162.900],
+  ["M9", 382.450, 150.900], ["M9", 382.450, 156.900], ["M9", 382.450, 162.900],
+  ["M9", 387.450, 150.900], ["M9", 387.450, 156.900], ["M9", 387.450, 162.900],
+  ["M9", 377.450, 240.900], ["M9", 377.450, 246.900], ["M9", 377.450, 252.900],
+  ["M9", 382.450, 240.900], ["M9", 382.450, 246.900], ["M9", 382.450, 252.900],
+  ["M9", 387.450, 240.900], ["M9", 387.450, 246.900], ["M9", 387.450, 252.900],
+  ["M9", 422.450, 15.900], ["M9", 422.450, 21.900], ["M9", 422.450, 27.900],
+  ["M9", 427.450, 15.900], ["M9", 427.450, 21.900], ["M9", 427.450, 27.900],
+  ["M9", 432.450, 15.900], ["M9", 432.450, 21.900], ["M9", 432.450, 27.900],
+  ["M9", 422.450, 105.900], ["M9", 422.450, 111.900], ["M9", 422.450, 117.900],
+  ["M9", 427.450, 105.900], ["M9", 427.450, 111.900], ["M9", 427.450, 117.900],
+  ["M9", 432.450, 105.900], ["M9", 432.450, 111.900], ["M9", 432.450, 117.900],
+  ["M9", 422.450, 195.900], ["M9", 422.450, 201.900], ["M9", 422.450, 207.900],
+  ["M9", 427.450, 195.900], ["M9", 427.450, 201.900], ["M9", 427.450, 207.900],
+  ["M9", 432.450, 195.900], ["M9", 432.450, 201.900], ["M9", 432.450, 207.900],
+  ["M9", 422.450, 285.900], ["M9", 422.450, 291.900], ["M9", 422.450, 297.900],
+  ["M9", 427.450, 285.900], ["M9", 427.450, 291.900], ["M9", 427.450, 297.900],
+  ["M9", 432.450, 285.900], ["M9", 432.450, 291.900], ["M9", 432.450, 297.900],
+  ["M9", 467.450, 60.900], ["M9", 467.450, 66.900], ["M9", 467.450, 72.900],
+  ["M9", 472.450, 60.900], ["M9", 472.450, 66.900], ["M9", 472.450, 72.900],
+  ["M9", 477.450, 60.900], ["M9", 477.450, 66.900], ["M9", 477.450, 72.900],
+  ["M9", 467.450, 150.900], ["M9", 467.450, 156.900], ["M9", 467.450, 162.900],
+  ["M9", 472.450, 150.900], ["M9", 472.450, 156.900], ["M9", 472.450, 162.900],
+  ["M9", 477.450, 150.900], ["M9", 477.450, 156.900], ["M9", 477.450, 162.900],
+  ["M9", 467.450, 240.900], ["M9", 467.450, 246.900], ["M9", 467.450, 252.900],
+  ["M9", 472.450, 240.900], ["M9", 472.450, 246.900], ["M9", 472.450, 252.900],
+  ["M9", 477.450, 240.900], ["M9", 477.450, 246.900], ["M9", 477.450, 252.900],
+  ["M9", 512.450, 15.900], ["M9", 512.450, 21.900], ["M9", 512.450, 27.900],
+  ["M9", 517.450, 15.900], ["M9", 517.450, 21.900], ["M9", 517.450, 27.900],
+  ["M9", 522.450, 15.900], ["M9", 522.450, 21.900], ["M9", 522.450, 27.900],
+  ["M9", 512.450, 105.900], ["M9", 512.450, 111.900], ["M9", 512.450, 117.900],
+  ["M9", 517.450, 105.900], ["M9", 517.450, 111.900], ["M9", 517.450, 117.900],
+  ["M9", 522.450, 105.900], ["M9", 522.450, 111.900], ["M9", 522.450, 117.900],
+  ["M9", 512.450, 195.900], ["M9", 512.450, 201.900], ["M9", 512.450, 207.900],
+  ["M9", 517.450, 195.900], ["M9", 517.450, 201.900], ["M9", 517.450, 207.900],
+  ["M9", 522.450, 195.900], ["M9", 522.450, 201.900], ["M9", 522.450, 207.900],
+  ["M9", 512.450, 285.900], ["M9", 512.450, 291.900], ["M9", 512.450, 297.900],
+  ["M9", 517.450, 285.900], ["M9", 517.450, 291.900], ["M9", 517.450, 297.900],
+  ["M9", 522.450, 285.900], ["M9", 522.450, 291.900], ["M9", 522.450, 297.900],
+  ["M9", 557.450, 60.900], ["M9", 557.450, 66.900], ["M9", 557.450, 72.900],
+  ["M9", 562.450, 60.900], ["M9", 562.450, 66.900], ["M9", 562.450, 72.900],
+  ["M9", 567.450, 60.900], ["M9", 567.450, 66.900], ["M9", 567.450, 72.900],
+  ["M9", 557.450, 150.900], ["M9", 557.450, 156.900], ["M9", 557.450, 162.900],
+  ["M9", 562.450, 150.900], ["M9", 562.450, 156.900], ["M9", 562.450, 162.900],
+  ["M9", 567.450, 150.900], ["M9", 567.450, 156.900], ["M9", 567.450, 162.900],
+  ["M9", 557.450, 240.900], ["M9", 557.450, 246.900], ["M9", 557.450, 252.900],
+  ["M9", 562.450, 240.900], ["M9", 562.450, 246.900], ["M9", 562.450, 252.900],
+  ["M9", 567.450, 240.900], ["M9", 567.450, 246.900], ["M9", 567.450, 252.900],
+  ["M9", 602.450, 15.900], ["M9", 602.450, 21.900], ["M9", 602.450, 27.900],
+  ["M9", 607.450, 15.900], ["M9", 607.450, 21.900], ["M9", 607.450, 27.900],
+  ["M9", 612.450, 15.900], ["M9", 612.450, 21.900], ["M9", 612.450, 27.900],
+  ["M9", 602.450, 105.900], ["M9", 602.450, 111.900], ["M9", 602.450, 117.900],
+  ["M9", 607.450, 105.900], ["M9", 607.450, 111.900], ["M9", 607.450, 117.900],
+  ["M9", 612.450, 105.900], ["M9", 612.450, 111.900], ["M9", 612.450, 117.900],
+  ["M9", 602.450, 195.900], ["M9", 602.450, 201.900], ["M9", 602.450, 207.900],
+  ["M9", 607.450, 195.900], ["M9", 607.450, 201.900], ["M9", 607.450, 207.900],
+  ["M9", 612.450, 195.900], ["M9", 612.450, 201.900], ["M9", 612.450, 207.900],
+  ["M9", 602.450, 285.900], ["M9", 602.450, 291.900], ["M9", 602.450, 297.900],
+  ["M9", 607.450, 285.900], ["M9", 607.450, 291.900], ["M9", 607.450, 297.900],
+  ["M9", 612.450, 285.900], ["M9", 612.450, 291.900], ["M9", 612.450, 297.900],
 ]
 
 # Hardened partitions: each view is written from the routed partition in a

@@ -10,17 +10,21 @@ decoder partition and the top.
 
 ![Routed slice partition](runs/pictures/bracken_slice_routed.png)
 
-The picture shows the routed slice (run R1 in runs/runs.rst): the ten SRAM
-macros along its north edge, pins facing the logic to the south. The routed
-decoder and top are in runs/pictures.
+The picture shows the routed slice (run R3 in runs/runs.rst, SIGNOFF PASS):
+the ten SRAM macros along its north edge, pins facing the logic to the south.
+The routed decoder (R2) and top (T2, on the 2:1 die) are in runs/pictures.
 
 ## Targets and results
 
-Bench figures come from the top-level bench on commit 3a9301a. Routed figures
-come from runs R1, R2 and T1 (runs/runs.rst, record runs/first_pass.rst) and
-their full `signoff run` at the slow corner SS with extracted parasitics and
-OCV; hold is at FF. R1 and R2 were judged on the sign-off configurations of
-commit 26cdbba, T1 on that of 19efcc5.
+Bench figures come from the top-level bench on commit 3a9301a (the top's again
+on 4b39188). Routed figures come from runs R2, R3 and T2 (runs/runs.rst,
+records runs/first_pass.rst and runs/second_pass.rst) and their `signoff run`
+at the slow corner SS with extracted parasitics and OCV; hold is at FF unless
+named. R2 was judged on the sign-off configuration of commit 26cdbba, R3 on
+that of 317838a, T2 (groups slack, clocks, electrical, crossings, levels, sdc,
+constrained, exceptions, corners and parasitics only) on the working tree of
+0a0bf90 with the pending rows of this README's commit. Figures marked T1 and
+eco1 are from the first pass (T1: top on a 627.3 x 303.3 um die).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,31 +32,31 @@ commit 26cdbba, T1 on that of 19efcc5.
 | Ingest per full-length sector | <= 836 cycles | 820 | bench, workload |
 | Coverage, lines and branches, every level | >= 90% | 100% and 100% | coverage |
 | Mutants, every level | 85% and 70% | pass (top 93% and 90%) | mutants |
-| Slice setup / hold | >= 0 | +14.8 ps / +7.9 ps | R1 |
+| Slice setup / hold | >= 0 | +8.7 ps / +0.09 ps (SS), +3.5 ps (FF) | R3 |
 | Decoder setup / hold | >= 0 | +10.0 ps / +17.3 ps | R2 |
-| Top setup / hold (partitions by their views) | >= 0 | pass, all modes and corners | T1 |
-| Flat setup / hold, func | >= 0 | +14.3 ps / -20.6 ps (SS), +206.2 / -5.5 (FF) | flow-flat on R1, R2, T1 |
-| Placed utilization, slice / decoder | 52% / 50% | 52.1% / 49.2% | placement of R1, R2 |
-| SLVT share, slice / decoder / top | <= 28% | 17.2% / 11.7% / 11.7% | R1, R2, T1 |
-| Top channels between partitions | <= 12 um | 11.69, 2.14, 2.24 um | T1 |
-| Static drop, slice / decoder | <= 1% | 0.45% / 0.25% | R1, R2 |
-| Static drop, top | <= 2% | pass (ir) | T1 |
-| SRAM clock ahead of the registers (R10) | 60 to 100 ps | 61 to 95 ps at SS | R1 |
+| Top setup / hold (partitions by their views) | >= 0 | setup met; hold -13.2 ps at FF, 4 endpoints | T2 |
+| Flat setup / hold, func | >= 0 | +15.0 ps / +22.2 ps (SS), +220.9 / +2.5 (FF) | flow-flat on eco1 (R1, R2, T1 with slew ECO) |
+| Placed utilization, slice / decoder | 52% / 50% | 52.2% / 49.2% | placement of R3, R2 |
+| SLVT share, slice / decoder / top | <= 28% | 17.1% / 11.7% / 10.6% | R3, R2, T2 |
+| Top channels between partitions | <= 12 um | 11.69, 2.14, 2.24 um | T2 |
+| Static drop, slice / decoder | <= 1% | 0.67% / 0.25% | R3, R2 |
+| Static drop, top | <= 2% | pass (ir) on T1; not run on T2 | T1 |
+| SRAM clock ahead of the registers (R10) | 60 to 100 ps | 53.9 to 84.2 ps at SS (two SRAMs at 54) | R3, tree stage |
 | Scan chains | <= 800 flops | slice 8 x 466 to 467, decoder 12 x 584 to 585 | scan-shift, placed (CI) |
-| Routing violations | 0 | slice 1, decoder 0, top 0 | R1, R2, T1 |
+| Routing violations | 0 | slice 0, decoder 0, top 0 (router) | R3, R2, T2 |
 
 ## Verdicts
 
 | Level | Verdict | Open items (signoff/pending) |
 |---|---|---|
-| bracken_decoder | SIGNOFF PASS, both modes | none |
-| bracken_slice | SIGNOFF FAIL | one M4 spacing marker at the stacked 256x64 macros; scan_in[4] with no port buffer |
-| bracken_top | SIGNOFF FAIL | slew over 320 ps on 16 pins at SS; one synchronizer fed by logic; levels (slice not passed) |
+| bracken_decoder | SIGNOFF PASS, both modes (R2) | none; its GDS was written again after R2 and its sign-off was running again when this README was written |
+| bracken_slice | SIGNOFF PASS, both modes (R3) | none |
+| bracken_top | SIGNOFF FAIL (T2, partial run) | hold -13.2 ps at FF on 4 endpoints; clock-pin slew at TT on 24 pins (worst 189 ps); port-register skew up to 101.6 ps at SS; levels; no full run |
 
-The top's sign-off run of T1 had passed lock, design, size, structure, equiv,
-parasitics, slack, corners, grid, placement, routing, ir, lvs, gatesim, rtl and
-mutants when this README was written; the rest of that run had not finished.
-Only the decoder is signed off.
+T2's partial run passed electrical (the slew misses of T1 are gone) and
+crossings (the track-active register), and sdc, constrained, exceptions,
+corners and parasitics. Its other groups were not run on T2. The slice and the
+decoder are signed off; the top is not.
 
 ## RTL freeze and die
 
@@ -61,8 +65,8 @@ from a report, a review or a failing test. The outlines follow from the
 placed utilizations of that commit: the slice is 243.8 x 138.7 um (52.1%) and
 the decoder 131.0 x 96.2 um (49.2%). The die is a 2:1 rectangle, long side
 south: 627.3 um wide and 313.7 um high, 196,815 um2
-(flow/scripts/top_plan.tcl). The routed top of run T1 predates that rule and is
-627.3 x 303.3 um; its north margin grows by 10.4 um in the next top run.
+(flow/scripts/top_plan.tcl). The routed top of run T2 has that outline
+(196,815 um2 in its final report); the first-pass top T1 was 627.3 x 303.3 um.
 
 ## Status
 
@@ -76,18 +80,26 @@ Closed:
   corner, the Vt-swap ECO stage, full sign-off of every level, flat timing,
   scan shift and reset X simulations, layout target checks, coverage in CI.
 
+- Second pass (runs/second_pass.rst): the slice rerun from floorplan and
+  signed off (R3, SIGNOFF PASS, recorded); the track-active register ahead of
+  its synchronizer (commit 4b39188, reason: the top's crossings report of T1);
+  the top routed on the 2:1 die with slew and capacitance margins (T2: no slew
+  miss); ECO stages for slew repair at the top and port-register skew at the
+  partitions; flat timing with the top's own port reference (hold met on the
+  first-pass layouts); the utilization target judged on the placed database
+  (decoder 49.2%, 56.8% after routing shown, not judged).
+
 Open:
-- The slice: rerun from floorplan with the stacked-macro gap and buffered scan
-  inputs (both committed), then sign-off. Its pins will move, so the top runs
-  again on its new views.
-- The top: slew repair on its long channel nets; a register for the
-  track-active signal ahead of its synchronizer (an RTL change with this
-  report as its reason); the 2:1 die.
-- Flat hold at the top's input pin registers (-20.6 ps), an effect of the mean
-  clock arrival that flat timing takes over the partitions' registers too; the
-  reference is not settled.
-- The decoder's utilization after routing is 56.8%, because 5,956 hold cells
-  were added (own check, signoff/pending).
+- The top (T2): hold -13.2 ps at FF on 4 endpoints of u_hints_out, clock-pin
+  slew at TT on 24 pins, port-register skew up to 101.6 ps; then a full
+  sign-off run, flat timing on R3, R2 and T2, and the record of the top's
+  figures (signoff/pending).
+- The decoder's sign-off on its GDS as written again during T2 (running when
+  this README was written; R2 passed on the earlier GDS of the same database).
+- Slice R3 meets hold at SS by 0.09 ps and port skew by 0.2 ps; two of its
+  SRAMs take their clock 54 ps ahead of the registers, under R10's 60 ps.
+- eco_port_skew.tcl counts 157 port registers of the slice where sign-off
+  counts 529; a late register outside its count would not be repaired.
 - Revision B (ECO, frozen tree, S4 margin) is not started.
 - Known weaknesses: a record without beats directly ahead of an end record
   holds it until rst_n (doc/interface.rst 6.3). Four top mutants survive: the
@@ -114,7 +126,8 @@ signed off.
 | `make scan-shift`, `make reset-xcheck` | scan flush through every chain; four-state reset simulation |
 | `make flow-targets` | utilization, channels, SLVT share and chain lengths of the latest databases |
 
-`make ci` passed on a clean checkout of commit 6859fbd in 18 minutes, with
+`make ci` (.ci/run with an empty HOME) passed on a clean checkout of commit
+0a0bf90 in 18 minutes. Before that, on commit 6859fbd in 18 minutes, with
 coverage at every level, the slice at 52.6% utilization with 8 scan chains of
 466 to 467 flops, the chains of the placed slice and decoder flushed, the reset
 X check and the early checks passing.
