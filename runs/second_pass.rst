@@ -117,6 +117,7 @@ clocks          FAIL     port_skew at SS, TT, FF: 16 of 172 port registers
 electrical      pass     (only the pending slew row, now removed)
 crossings       pass     (only the pending crossing row, now removed)
 levels          open     the decoder's GDS was written again after R2
+                         (its sign-off then passed again)
 sdc, constrained, exceptions, corners, parasitics: pass
 ==============  =======  ================================================
 
@@ -159,4 +160,6 @@ levels.
 ==============
 
 T2's remaining sign-off groups, flat timing on R3 and T2, and Revision B were
-not run. The decoder's sign-off was started again on its rewritten GDS.
+not run. The decoder's GDS had been written again by the finish target during
+T2, so its full sign-off ran again on it: SIGNOFF PASS, 27 groups, record
+within 2% of R2's figures.

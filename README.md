@@ -49,7 +49,7 @@ eco1 are from the first pass (T1: top on a 627.3 x 303.3 um die).
 
 | Level | Verdict | Open items (signoff/pending) |
 |---|---|---|
-| bracken_decoder | SIGNOFF PASS, both modes (R2) | none; its GDS was written again after R2 and its sign-off was running again when this README was written |
+| bracken_decoder | SIGNOFF PASS, both modes (R2) | none; run again on its GDS as written again during T2: SIGNOFF PASS, record within 2% |
 | bracken_slice | SIGNOFF PASS, both modes (R3) | none |
 | bracken_top | SIGNOFF FAIL (T2, partial run) | hold -13.2 ps at FF on 4 endpoints; clock-pin slew at TT on 24 pins (worst 189 ps); port-register skew up to 101.6 ps at SS; levels; no full run |
 
@@ -61,7 +61,9 @@ decoder are signed off; the top is not.
 ## RTL freeze and die
 
 The RTL is frozen at commit 3a9301a. After it, an RTL change needs a reason
-from a report, a review or a failing test. The outlines follow from the
+from a report, a review or a failing test. One change has followed: commit
+4b39188 registers track-active ahead of its synchronizer, for the top's
+crossings report of run T1. The outlines follow from the
 placed utilizations of that commit: the slice is 243.8 x 138.7 um (52.1%) and
 the decoder 131.0 x 96.2 um (49.2%). The die is a 2:1 rectangle, long side
 south: 627.3 um wide and 313.7 um high, 196,815 um2
@@ -87,15 +89,14 @@ Closed:
   miss); ECO stages for slew repair at the top and port-register skew at the
   partitions; flat timing with the top's own port reference (hold met on the
   first-pass layouts); the utilization target judged on the placed database
-  (decoder 49.2%, 56.8% after routing shown, not judged).
+  (decoder 49.2%, 56.8% after routing shown, not judged); the decoder's
+  sign-off run again on its GDS as written again during T2 (SIGNOFF PASS).
 
 Open:
 - The top (T2): hold -13.2 ps at FF on 4 endpoints of u_hints_out, clock-pin
   slew at TT on 24 pins, port-register skew up to 101.6 ps; then a full
   sign-off run, flat timing on R3, R2 and T2, and the record of the top's
   figures (signoff/pending).
-- The decoder's sign-off on its GDS as written again during T2 (running when
-  this README was written; R2 passed on the earlier GDS of the same database).
 - Slice R3 meets hold at SS by 0.09 ps and port skew by 0.2 ps; two of its
   SRAMs take their clock 54 ps ahead of the registers, under R10's 60 ps.
 - eco_port_skew.tcl counts 157 port registers of the slice where sign-off
@@ -127,7 +128,8 @@ signed off.
 | `make flow-targets` | utilization, channels, SLVT share and chain lengths of the latest databases |
 
 `make ci` (.ci/run with an empty HOME) passed on a clean checkout of commit
-0a0bf90 in 18 minutes. Before that, on commit 6859fbd in 18 minutes, with
+e4518ea in 19 minutes (and of 0a0bf90 in 18); the commit after e4518ea changes
+only the README, a pending row's reason and a record. Before that, on commit 6859fbd in 18 minutes, with
 coverage at every level, the slice at 52.6% utilization with 8 scan chains of
 466 to 467 flops, the chains of the placed slice and decoder flushed, the reset
 X check and the early checks passing.
