@@ -6,10 +6,14 @@ include = "signoff/bracken_top.limits.toml"
 design  = "designs/bracken_top.json"
 patience = 4
 
+# The flow variant whose databases are judged (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/bracken_top/results/asap7/bracken_top/base/1_2_yosys.v"
-odb   = "build/flow/bracken_top/results/asap7/bracken_top/base/6_final.odb"
-gds   = "build/flow/bracken_top/results/asap7/bracken_top/base/6_final.gds"
+synth = "build/flow/bracken_top/results/asap7/bracken_top/$variant/1_2_yosys.v"
+odb   = "build/flow/bracken_top/results/asap7/bracken_top/$variant/6_final.odb"
+gds   = "build/flow/bracken_top/results/asap7/bracken_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -381,15 +385,15 @@ sources.VSS = [
 # session of its own corner
 [[macro]]
 name = "bracken_slice"
-lef  = "build/flow/bracken_slice/results/asap7/bracken_slice/base/bracken_slice.lef"
-gds  = "build/flow/bracken_slice/results/asap7/bracken_slice/base/6_final.gds"
-lib  = { slow = "build/flow/bracken_slice/results/asap7/bracken_slice/base/bracken_slice_slow.lib", fast = "build/flow/bracken_slice/results/asap7/bracken_slice/base/bracken_slice_fast.lib", typical = "build/flow/bracken_slice/results/asap7/bracken_slice/base/bracken_slice_typical.lib" }
+lef  = "build/flow/bracken_slice/results/asap7/bracken_slice/$variant/bracken_slice.lef"
+gds  = "build/flow/bracken_slice/results/asap7/bracken_slice/$variant/6_final.gds"
+lib  = { slow = "build/flow/bracken_slice/results/asap7/bracken_slice/$variant/bracken_slice_slow.lib", fast = "build/flow/bracken_slice/results/asap7/bracken_slice/$variant/bracken_slice_fast.lib", typical = "build/flow/bracken_slice/results/asap7/bracken_slice/$variant/bracken_slice_typical.lib" }
 
 [[macro]]
 name = "bracken_decoder"
-lef  = "build/flow/bracken_decoder/results/asap7/bracken_decoder/base/bracken_decoder.lef"
-gds  = "build/flow/bracken_decoder/results/asap7/bracken_decoder/base/6_final.gds"
-lib  = { slow = "build/flow/bracken_decoder/results/asap7/bracken_decoder/base/bracken_decoder_slow.lib", fast = "build/flow/bracken_decoder/results/asap7/bracken_decoder/base/bracken_decoder_fast.lib", typical = "build/flow/bracken_decoder/results/asap7/bracken_decoder/base/bracken_decoder_typical.lib" }
+lef  = "build/flow/bracken_decoder/results/asap7/bracken_decoder/$variant/bracken_decoder.lef"
+gds  = "build/flow/bracken_decoder/results/asap7/bracken_decoder/$variant/6_final.gds"
+lib  = { slow = "build/flow/bracken_decoder/results/asap7/bracken_decoder/$variant/bracken_decoder_slow.lib", fast = "build/flow/bracken_decoder/results/asap7/bracken_decoder/$variant/bracken_decoder_fast.lib", typical = "build/flow/bracken_decoder/results/asap7/bracken_decoder/$variant/bracken_decoder_typical.lib" }
 
 # Coverage exclusions
 [[coverage.exclude]]

@@ -57,6 +57,23 @@ export SLEW_MARGIN = 30
 export CAP_MARGIN  = 20
 
 # ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The tree builder takes clock gates and the partitions' clock pins as macro
+# sinks, and by default groups them four at a time over up to 488 um: in run
+# T2 one leaf net reached three partition clock pins 238 um apart (160 ps of
+# slew at typical, against sign-off's 60). Groups of two within 30 um, and a
+# buffer every 60 um along the tree's wires, keep the leaves short.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+                  -macro_clustering_size 2 -macro_clustering_max_diameter 30 \
+                  -distance_between_buffers 60
+
+# Leaf nets that still run far from their buffer get one beside their sinks,
+# and leaves of late port registers move to an earlier tap (clock_leaf_fix.tcl)
+export CLOCK_LEAF_FIX_TCL = $(BRACKEN_FLOW)/scripts/clock_leaf_fix.tcl
+
+# ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 

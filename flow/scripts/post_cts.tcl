@@ -5,6 +5,11 @@
 # The SDC counts port delays from the mean clock arrival, which exists only
 # once the tree is built, so it is read again here and the repair that ORFS
 # skips in its tree step is run against it.
+# Where set (the top), leaf buffers and port-register taps are mended first,
+# so that the port budgets are counted from the mended tree.
+if {[env_var_exists_and_non_empty CLOCK_LEAF_FIX_TCL]} {
+  source $::env(CLOCK_LEAF_FIX_TCL)
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_wire_rc -clock -layer M5
