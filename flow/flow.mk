@@ -95,10 +95,20 @@ flow_eco_repair = test $(call flow_results,$(1))/6_eco_repair.stamp -nt $(call f
 	  rm -f $(call flow_results,$(1))/6_eco.stamp && \
 	  touch $(call flow_results,$(1))/6_eco_repair.stamp; }
 
+# Last, a port register still off its clock's mean arrival has its clock
+# buffer chain moved to another net of the same tree, and the nets it touches
+# routed again (eco_clock_tap.tcl); the final report and GDS are made again
+# only when a chain moved.
+flow_eco_tap = test $(call flow_results,$(1))/6_eco_tap.stamp -nt $(call flow_results,$(1))/6_eco.stamp || { \
+	  $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock_tap.tcl run && \
+	  { test ! -e $(call flow_results,$(1))/6_eco_clock_tap.changed || $(call orfs,$(1)) do-6_report do-gds; } && \
+	  touch $(call flow_results,$(1))/6_eco_tap.stamp; }
+
 flow-top-final: flow-abstracts
 	$(call orfs,bracken_top) finish
 	$(call flow_eco_repair,bracken_top)
 	$(call flow_eco,bracken_top)
+	$(call flow_eco_tap,bracken_top)
 
 # ---------------------------------------------------------------------------
 # Reports and checks
