@@ -30,6 +30,7 @@ R1    bracken_slice     c889fc4  GDS, ECO   +14.8     0.0        +7.9      0    
 T1    bracken_top       26cdbba  GDS, ECO   +19.0     0.0        +1.9      0         0     9,741 cells, 627 x 303 um
 R3    bracken_slice     317838a  GDS, ECO   +8.7      0.0        +0.1      0         0     37,125 cells, 54.1%
 T2    bracken_top       0a0bf90  GDS, ECO   +0.8      0.0        -13.5     0         0     14,408 cells, 627 x 314 um
+T3    bracken_top       470f7c5  GDS, ECO   +29.4     0.0        +12.9     0         0     14,375 cells, 627 x 314 um
 ====  ================  =======  =========  ========  =========  ========  ========  ====  =========================
 
 R1, R2 and T1 are the first full passes, from placement through the clock
@@ -45,6 +46,11 @@ R3 and T2 are the second pass (record second_pass). R3's figures are
 sign-off's (SS setup, SS hold, which binds before FF here); T2's come from the
 flow's final report (hold at FF), and its partial sign-off run is in that
 record. T2's top read the views of R3 and R2.
+
+T3 is the top's tree built again on T2's placement, then routed, with the
+Vt-swap and clock-tap ECOs (record third_pass). Its figures are sign-off's
+(SS setup, FF hold); its commit is the one whose scripts built the database
+(the tree step's scripts are those of cfbfe6b, unchanged in 470f7c5).
 
 P3b reshaped the decoder to a 0.73 aspect ratio, which took the top's global
 route from 17,985 overflows to none; its setup paths lie in the top's ingest
@@ -66,4 +72,5 @@ r9_channel_mouths  channel-mouth demand of the top's global route (R9)
 clock_tree         SRAMs on an earlier tap of the partition trees (R10)
 first_pass         routing, ECO, sign-off and flat timing of every level
 second_pass        slice rerun and sign-off; top on the 2:1 die; flat reference
+third_pass         top clock tree: macro grouping, leaf repeaters, tap ECO (T3)
 =================  ==========================================================

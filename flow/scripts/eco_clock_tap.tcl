@@ -419,8 +419,9 @@ if {![design_is_routed -verbose]} {
   error "eco_clock_tap: nets left unrouted"
 }
 global_connect
-# Written at once, so that a later stop keeps the route; the marker that
-# makes the flow use it follows only after the check.
+# Written before extraction, which drops the router's patches from the wires
+# (run T3 lost its minimum-area patches so, and failed sign-off's routing).
+# The marker that makes the flow use it follows only after the check.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # ---------------------------------------------------------------------------
@@ -439,5 +440,4 @@ puts $eco_report [format "after: worst port-register offset %.1f ps, setup WNS %
 puts $eco_report [format "elapsed %d s" [expr {[clock seconds] - $started}]]
 close $eco_report
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 close [open $changed w]

@@ -231,6 +231,9 @@ puts $eco_report [format "route   %d antenna violations" [ant::antenna_violation
 log_cmd filler_placement $::env(FILL_CELLS)
 log_cmd check_placement
 global_connect
+# Written before extraction, which drops the router's patches from the wires.
+# The marker that makes the flow use it follows only after the check.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # ---------------------------------------------------------------------------
 # Result
@@ -248,5 +251,4 @@ eco_check after
 puts $eco_report [format "elapsed %d s" [expr {[clock seconds] - $started}]]
 close $eco_report
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 close [open $changed w]

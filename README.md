@@ -12,19 +12,18 @@ decoder partition and the top.
 
 The picture shows the routed slice (run R3 in runs/runs.rst, SIGNOFF PASS):
 the ten SRAM macros along its north edge, pins facing the logic to the south.
-The routed decoder (R2) and top (T2, on the 2:1 die) are in runs/pictures.
+The routed decoder (R2) and top (T3, on the 2:1 die) are in runs/pictures.
 
 ## Targets and results
 
 Bench figures come from the top-level bench on commit 3a9301a (the top's again
-on 4b39188). Routed figures come from runs R2, R3 and T2 (runs/runs.rst,
-records runs/first_pass.rst and runs/second_pass.rst) and their `signoff run`
-at the slow corner SS with extracted parasitics and OCV; hold is at FF unless
-named. R2 was judged on the sign-off configuration of commit 26cdbba, R3 on
-that of 317838a, T2 (groups slack, clocks, electrical, crossings, levels, sdc,
-constrained, exceptions, corners and parasitics only) on the working tree of
-0a0bf90 with the pending rows of this README's commit. Figures marked T1 and
-eco1 are from the first pass (T1: top on a 627.3 x 303.3 um die).
+on 4b39188). Routed figures come from runs R2, R3 and T3 (runs/runs.rst,
+records runs/first_pass.rst, runs/second_pass.rst and runs/third_pass.rst) and
+their `signoff run` at the slow corner SS with extracted parasitics and OCV;
+hold is at FF unless named. R2 was judged on the sign-off configuration of
+commit 26cdbba, R3 on that of 317838a, T3 on that of 470f7c5 (flow variant
+c3f, `-D variant=c3f`). Figures marked T1 and eco1 are from the first pass
+(T1: top on a 627.3 x 303.3 um die).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,16 +33,17 @@ eco1 are from the first pass (T1: top on a 627.3 x 303.3 um die).
 | Mutants, every level | 85% and 70% | pass (top 93% and 90%) | mutants |
 | Slice setup / hold | >= 0 | +8.7 ps / +0.09 ps (SS), +3.5 ps (FF) | R3 |
 | Decoder setup / hold | >= 0 | +10.0 ps / +17.3 ps | R2 |
-| Top setup / hold (partitions by their views) | >= 0 | setup met; hold -13.2 ps at FF, 4 endpoints | T2 |
-| Flat setup / hold, func | >= 0 | +15.0 ps / +22.2 ps (SS), +220.9 / +2.5 (FF) | flow-flat on eco1 (R1, R2, T1 with slew ECO) |
+| Top setup / hold (partitions by their views) | >= 0 | +29.4 ps / +12.9 ps (FF); hold at SS +32.8 ps | T3 |
+| Top clock-pin slew at TT / port-register skew | <= 60 ps / <= 47.05 ps | 49.0 ps at TT (u_config.u_track_active_sync.stage1) / clocks PASS at SS, TT, FF (the tap ECO's own measure: 27.7 ps at worst) | T3 |
+| Flat setup / hold, func | >= 0 | +15.3 ps / +1.5 ps (SS), +286.9 / +3.8 (FF); shift met | flow-flat on R3, R2, T3 |
 | Placed utilization, slice / decoder | 52% / 50% | 52.2% / 49.2% | placement of R3, R2 |
-| SLVT share, slice / decoder / top | <= 28% | 17.1% / 11.7% / 10.6% | R3, R2, T2 |
-| Top channels between partitions | <= 12 um | 11.69, 2.14, 2.24 um | T2 |
+| SLVT share, slice / decoder / top | <= 28% | 17.1% / 11.7% / 10.7% | R3, R2, T3 |
+| Top channels between partitions | <= 12 um | 11.69, 2.14, 2.24 um | T2, T3 (same floorplan) |
 | Static drop, slice / decoder | <= 1% | 0.67% / 0.25% | R3, R2 |
-| Static drop, top | <= 2% | pass (ir) on T1; not run on T2 | T1 |
+| Static drop, top | <= 2% | 1.67% (VDD), 1.62% (VSS) at the bumps | T3 |
 | SRAM clock ahead of the registers (R10) | 60 to 100 ps | 53.9 to 84.2 ps at SS (two SRAMs at 54) | R3, tree stage |
 | Scan chains | <= 800 flops | slice 8 x 466 to 467, decoder 12 x 584 to 585 | scan-shift, placed (CI) |
-| Routing violations | 0 | slice 0, decoder 0, top 0 (router) | R3, R2, T2 |
+| Routing violations | 0 | slice 0, decoder 0; top 0 by the router and the tap ECO, but sign-off's routing check fails on T3 (patches lost, see Open) | R3, R2, T3 |
 
 ## Verdicts
 
@@ -51,12 +51,12 @@ eco1 are from the first pass (T1: top on a 627.3 x 303.3 um die).
 |---|---|---|
 | bracken_decoder | SIGNOFF PASS, both modes (R2) | none; run again on its GDS as written again during T2: SIGNOFF PASS, record within 2% |
 | bracken_slice | SIGNOFF PASS, both modes (R3) | none |
-| bracken_top | SIGNOFF FAIL (T2, partial run) | hold -13.2 ps at FF on 4 endpoints; clock-pin slew at TT on 24 pins (worst 189 ps); port-register skew up to 101.6 ps at SS; levels; no full run |
+| bracken_top | SIGNOFF FAIL (T3, full run): routing | routing: the tap ECO's database lost the router's patches (9,256 minimum-area and 1,181 corner-spacing markers); record; groups rtl, mutants, lvs, drc, levels and goals not finished at landing (drc passed on trial c3e) |
 
-T2's partial run passed electrical (the slew misses of T1 are gone) and
-crossings (the track-active register), and sdc, constrained, exceptions,
-corners and parasitics. Its other groups were not run on T2. The slice and the
-decoder are signed off; the top is not.
+T3 is the top's clock tree built again on T2's placement, with the tree
+builder's macro grouping narrowed, a leaf-and-tap step after the tree
+(clock_leaf_fix.tcl) and a routed tap ECO for port registers
+(eco_clock_tap.tcl); record runs/third_pass.rst.
 
 ## RTL freeze and die
 
@@ -67,8 +67,9 @@ crossings report of run T1. The outlines follow from the
 placed utilizations of that commit: the slice is 243.8 x 138.7 um (52.1%) and
 the decoder 131.0 x 96.2 um (49.2%). The die is a 2:1 rectangle, long side
 south: 627.3 um wide and 313.7 um high, 196,815 um2
-(flow/scripts/top_plan.tcl). The routed top of run T2 has that outline
-(196,815 um2 in its final report); the first-pass top T1 was 627.3 x 303.3 um.
+(flow/scripts/top_plan.tcl). The routed tops of runs T2 and T3 have that
+outline (196,815 um2 in their final reports); the first-pass top T1 was
+627.3 x 303.3 um.
 
 ## Status
 
@@ -92,11 +93,25 @@ Closed:
   (decoder 49.2%, 56.8% after routing shown, not judged); the decoder's
   sign-off run again on its GDS as written again during T2 (SIGNOFF PASS).
 
+- Third pass (runs/third_pass.rst): the top's clock tree mended (T3): tree
+  builder settings, clock_leaf_fix.tcl and the eco_clock_tap.tcl stage; the
+  sign-off configuration takes the flow variant as a variable. T3 passed
+  slack (setup +29.4 ps SS, hold +12.9 ps FF), clocks (the T2 misses are
+  gone), electrical, crossings, ir, power, equiv, gatesim, bench and coverage
+  in its full run; flat timing ran on R3, R2 and T3 (met in both modes at SS
+  and FF).
+
 Open:
-- The top (T2): hold -13.2 ps at FF on 4 endpoints of u_hints_out, clock-pin
-  slew at TT on 24 pins, port-register skew up to 101.6 ps; then a full
-  sign-off run, flat timing on R3, R2 and T2, and the record of the top's
-  figures (signoff/pending).
+- The top: run T3's routing check failed. eco_clock_tap.tcl wrote its
+  database after extraction, which drops the router's patches from every wire;
+  the script now writes it before extraction (eco_repair_design.tcl had the
+  same order and is fixed too). Run T3b (flow variant c3g: T3's route
+  finished again, the Vt swap and the fixed tap ECO) was started and not
+  judged this session. Then the top's full sign-off with --record, and
+  removal of its pending rows.
+- clock_leaf_fix.tcl names the registers on output paths by the worst path to
+  each output, and missed u_hints_out.rh_data[0]; eco_clock_tap.tcl traces
+  every output and caught it. The tree step was not changed after T3.
 - Slice R3 meets hold at SS by 0.09 ps and port skew by 0.2 ps; two of its
   SRAMs take their clock 54 ps ahead of the registers, under R10's 60 ps.
 - eco_port_skew.tcl counts 157 port registers of the slice where sign-off
@@ -128,8 +143,9 @@ signed off.
 | `make flow-targets` | utilization, channels, SLVT share and chain lengths of the latest databases |
 
 `make ci` (.ci/run with an empty HOME) passed on a clean checkout of commit
-e4518ea in 19 minutes (and of 0a0bf90 in 18); the commit after e4518ea changes
-only the README, a pending row's reason and a record. Before that, on commit 6859fbd in 18 minutes, with
+470f7c5 in 17 minutes; the commit after it changes only the README, the
+pending rows, the records and the layout picture. Earlier it passed on e4518ea
+in 19 minutes and on 0a0bf90 in 18. Before that, on commit 6859fbd in 18 minutes, with
 coverage at every level, the slice at 52.6% utilization with 8 scan chains of
 466 to 467 flops, the chains of the placed slice and decoder flushed, the reset
 X check and the early checks passing.
