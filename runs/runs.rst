@@ -31,6 +31,7 @@ T1    bracken_top       26cdbba  GDS, ECO   +19.0     0.0        +1.9      0    
 R3    bracken_slice     317838a  GDS, ECO   +8.7      0.0        +0.1      0         0     37,125 cells, 54.1%
 T2    bracken_top       0a0bf90  GDS, ECO   +0.8      0.0        -13.5     0         0     14,408 cells, 627 x 314 um
 T3    bracken_top       470f7c5  GDS, ECO   +29.4     0.0        +12.9     0         0     14,375 cells, 627 x 314 um
+T3b   bracken_top       9b7e78c  GDS, ECO   +29.4     0.0        +12.9     0         0     14,375 cells, 627 x 314 um
 ====  ================  =======  =========  ========  =========  ========  ========  ====  =========================
 
 R1, R2 and T1 are the first full passes, from placement through the clock
@@ -50,7 +51,10 @@ record. T2's top read the views of R3 and R2.
 T3 is the top's tree built again on T2's placement, then routed, with the
 Vt-swap and clock-tap ECOs (record third_pass). Its figures are sign-off's
 (SS setup, FF hold); its commit is the one whose scripts built the database
-(the tree step's scripts are those of cfbfe6b, unchanged in 470f7c5).
+(the tree step's scripts are those of cfbfe6b, unchanged in 470f7c5). T3b
+is T3's route finished again with the ECO scripts of 9b7e78c, which write the
+database before extraction; T3's own database failed sign-off's routing check
+for lack of the router's patches.
 
 P3b reshaped the decoder to a 0.73 aspect ratio, which took the top's global
 route from 17,985 overflows to none; its setup paths lie in the top's ingest

@@ -132,7 +132,7 @@ alike for hold); the largest clock-pin slew at TT is 49.0 ps
 1.67% on VDD, 1.62% on VSS (ir/VDD.log, ir/VSS.log; limit 2%). lock, design,
 size, structure, parasitics, crossings, corners, equiv, placement,
 constrained, exceptions, sdc, bench, grid, coverage, gatesim, power and macros
-passed as well. Groups rtl, mutants, lvs, drc, levels, goals and record had not finished when this record was written (drc passed on trial c3e, the same placement and route settings, in 88 minutes).
+passed as well. Groups rtl, mutants, lvs, drc, levels, goals and record were stopped unfinished (drc passed on trial c3e, the same placement and route settings, in 88 minutes).
 
 Cause of the routing failure: eco_clock_tap.tcl extracted the routed
 database and wrote it afterwards; extraction drops the router's patches from
@@ -141,7 +141,22 @@ only those of the two rerouted nets. The script now writes the database
 before extraction; eco_repair_design.tcl had the same order (it found nothing
 to repair on T2 and T3, so wrote nothing) and is fixed the same way. Run T3b
 (flow variant c3g) finishes T3's route again and repeats the Vt swap and the
-fixed tap ECO; it was started and not judged this session.
+fixed tap ECO. Its ECO report equals T3's (72.4 -> 27.7 ps, setup WNS
+16.8 ps, hold WNS 12.9 ps, 0 routing violations). Partial sign-off of T3b,
+`signoff run signoff/bracken_top.toml -D variant=c3g --only
+routing,slack,clocks,electrical,parasitics,levels,placement,structure,equiv`:
+
+    PASS  slack        30 of 30 items passed
+    PASS  clocks       16 of 16 items passed
+    FAIL  routing      6 of 7 items passed, 308 s
+            fail pending/rules/*: nothing fails under the pending row bracken_top:routing:rules/*: remove the row
+    PASS  levels       2 of 2 items passed
+    figures: ... setup_slack_ns=0.029356 hold_slack_ns=0.012903
+
+and electrical, parasitics, placement, structure and equiv passed. The routing
+row was then removed. T3b has had no full run: drc, lvs, mutants, rtl, ir,
+power and the function groups were not run on it, and T3's own run of rtl,
+mutants, lvs and drc was stopped unfinished to free the cores for T3b.
 
 Flat timing on R3, R2 and T3 (make flow-flat FLOW_VARIANT=c3f;
 runs/reports/flat_timing_summary_t3.txt), against each level's own sign-off:

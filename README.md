@@ -43,7 +43,7 @@ c3f, `-D variant=c3f`). Figures marked T1 and eco1 are from the first pass
 | Static drop, top | <= 2% | 1.67% (VDD), 1.62% (VSS) at the bumps | T3 |
 | SRAM clock ahead of the registers (R10) | 60 to 100 ps | 53.9 to 84.2 ps at SS (two SRAMs at 54) | R3, tree stage |
 | Scan chains | <= 800 flops | slice 8 x 466 to 467, decoder 12 x 584 to 585 | scan-shift, placed (CI) |
-| Routing violations | 0 | slice 0, decoder 0; top 0 by the router and the tap ECO, but sign-off's routing check fails on T3 (patches lost, see Open) | R3, R2, T3 |
+| Routing violations | 0 | slice 0, decoder 0; top 0 by the router and the tap ECO; sign-off's routing check failed on T3 (patches lost) and passed on T3b | R3, R2, T3, T3b |
 
 ## Verdicts
 
@@ -51,12 +51,14 @@ c3f, `-D variant=c3f`). Figures marked T1 and eco1 are from the first pass
 |---|---|---|
 | bracken_decoder | SIGNOFF PASS, both modes (R2) | none; run again on its GDS as written again during T2: SIGNOFF PASS, record within 2% |
 | bracken_slice | SIGNOFF PASS, both modes (R3) | none |
-| bracken_top | SIGNOFF FAIL (T3, full run): routing | routing: the tap ECO's database lost the router's patches (9,256 minimum-area and 1,181 corner-spacing markers); record; groups rtl, mutants, lvs, drc, levels and goals not finished at landing (drc passed on trial c3e) |
+| bracken_top | not signed off. T3 full run: SIGNOFF FAIL on routing (the tap ECO's database lost the router's patches: 9,256 minimum-area and 1,181 corner-spacing markers). T3b (ECO fixed), partial run: routing, slack, clocks, electrical, parasitics, levels, placement, structure and equiv pass | record (no full run of T3b yet); T3's groups rtl, mutants, lvs and drc were stopped unfinished (drc passed on trial c3e) |
 
 T3 is the top's clock tree built again on T2's placement, with the tree
 builder's macro grouping narrowed, a leaf-and-tap step after the tree
 (clock_leaf_fix.tcl) and a routed tap ECO for port registers
-(eco_clock_tap.tcl); record runs/third_pass.rst.
+(eco_clock_tap.tcl); record runs/third_pass.rst. T3b (flow variant c3g) is
+T3's route finished again with the fixed ECO scripts of 9b7e78c: its ECO gave
+the same figures, and its partial sign-off passed the groups named above.
 
 ## RTL freeze and die
 
@@ -102,13 +104,14 @@ Closed:
   and FF).
 
 Open:
-- The top: run T3's routing check failed. eco_clock_tap.tcl wrote its
-  database after extraction, which drops the router's patches from every wire;
-  the script now writes it before extraction (eco_repair_design.tcl had the
-  same order and is fixed too). Run T3b (flow variant c3g: T3's route
-  finished again, the Vt swap and the fixed tap ECO) was started and not
-  judged this session. Then the top's full sign-off with --record, and
-  removal of its pending rows.
+- The top is not signed off. Run T3's routing check failed: eco_clock_tap.tcl
+  wrote its database after extraction, which drops the router's patches from
+  every wire; the script now writes it before extraction (eco_repair_design.tcl
+  had the same order and is fixed too). Run T3b (flow variant c3g: T3's route
+  finished again, the Vt swap and the fixed tap ECO) passed routing, slack,
+  clocks, electrical, parasitics, levels, placement, structure and equiv in a
+  partial run (-D variant=c3g). Its full run with --record (drc, lvs,
+  mutants, rtl and the rest) is next, then removal of the record row.
 - clock_leaf_fix.tcl names the registers on output paths by the worst path to
   each output, and missed u_hints_out.rh_data[0]; eco_clock_tap.tcl traces
   every output and caught it. The tree step was not changed after T3.
