@@ -22,7 +22,8 @@ records runs/first_pass.rst, runs/second_pass.rst and runs/third_pass.rst) and
 their `signoff run` at the slow corner SS with extracted parasitics and OCV;
 hold is at FF unless named. R2 was judged on the sign-off configuration of
 commit 26cdbba, R3 on that of 317838a, T3 on that of 470f7c5 (flow variant
-c3f, `-D variant=c3f`). Figures marked T1 and eco1 are from the first pass
+c3f, `-D variant=c3f`) and T3b, in part, on that of 9b7e78c (`-D variant=c3g`);
+these README figures are from d02a548's state of the records. Figures marked T1 and eco1 are from the first pass
 (T1: top on a 627.3 x 303.3 um die).
 
 | Target | Limit | Measured | Run |
@@ -146,8 +147,8 @@ signed off.
 | `make flow-targets` | utilization, channels, SLVT share and chain lengths of the latest databases |
 
 `make ci` (.ci/run with an empty HOME) passed on a clean checkout of commit
-470f7c5 in 17 minutes; the commit after it changes only the README, the
-pending rows, the records and the layout picture. Earlier it passed on e4518ea
+9b7e78c in 16 minutes (and of 470f7c5 in 17); the commits after 9b7e78c change
+only the README, the pending rows and records. Earlier it passed on e4518ea
 in 19 minutes and on 0a0bf90 in 18. Before that, on commit 6859fbd in 18 minutes, with
 coverage at every level, the slice at 52.6% utilization with 8 scan chains of
 466 to 467 flops, the chains of the placed slice and decoder flushed, the reset
