@@ -54,7 +54,8 @@ Vt-swap and clock-tap ECOs (record third_pass). Its figures are sign-off's
 (the tree step's scripts are those of cfbfe6b, unchanged in 470f7c5). T3b
 is T3's route finished again with the ECO scripts of 9b7e78c, which write the
 database before extraction; T3's own database failed sign-off's routing check
-for lack of the router's patches.
+for lack of the router's patches. T3b's full sign-off gave SIGNOFF PASS and
+its figures are recorded in signoff.csv.
 
 P3b reshaped the decoder to a 0.73 aspect ratio, which took the top's global
 route from 17,985 overflows to none; its setup paths lie in the top's ingest
@@ -76,5 +77,5 @@ r9_channel_mouths  channel-mouth demand of the top's global route (R9)
 clock_tree         SRAMs on an earlier tap of the partition trees (R10)
 first_pass         routing, ECO, sign-off and flat timing of every level
 second_pass        slice rerun and sign-off; top on the 2:1 die; flat reference
-third_pass         top clock tree: macro grouping, leaf repeaters, tap ECO (T3)
+third_pass         top clock tree, tap ECO (T3); the top signed off (T3b)
 =================  ==========================================================

@@ -29,3 +29,20 @@ bracken_slice,setup_slack_ns,0.008731
 bracken_slice,synth_cells,33106
 bracken_slice,timed_endpoints,18372
 bracken_slice,wire_length_um,328298
+bracken_top,bench_eval_lanes,4
+bracken_top,bench_ingest_cycles_per_sector,820
+bracken_top,bench_interleave_cycles,136
+bracken_top,cell_area_um2,1570.05
+bracken_top,core_area_um2,194787
+bracken_top,die_area_um2,196815
+bracken_top,excepted_endpoints,196
+bracken_top,exceptions,18
+bracken_top,hold_slack_ns,0.012903
+bracken_top,interleave_cycle_lanes,544
+bracken_top,max_delays_ns,18.941
+bracken_top,period_ns,0.941
+bracken_top,power_mw,265.834
+bracken_top,setup_slack_ns,0.029356
+bracken_top,synth_cells,6115
+bracken_top,timed_endpoints,8548
+bracken_top,wire_length_um,253725

@@ -154,9 +154,56 @@ routing,slack,clocks,electrical,parasitics,levels,placement,structure,equiv`:
     figures: ... setup_slack_ns=0.029356 hold_slack_ns=0.012903
 
 and electrical, parasitics, placement, structure and equiv passed. The routing
-row was then removed. T3b has had no full run: drc, lvs, mutants, rtl, ir,
-power and the function groups were not run on it, and T3's own run of rtl,
-mutants, lvs and drc was stopped unfinished to free the cores for T3b.
+row was then removed. T3's own run of rtl, mutants, lvs and drc was stopped
+unfinished to free the cores for T3b.
+
+5. Sign-off of T3b
+==================
+
+T3b was then judged in full with no pending row, `signoff run
+signoff/bracken_top.toml -D variant=c3g -j 14 --record` (signoff 1.6d, the
+sign-off configuration of 9b7e78c). Its verdict, in 72 minutes:
+
+    PASS  slack        30 of 30 items passed, 48 s
+    PASS  clocks       16 of 16 items passed, 114 s
+    PASS  routing      6 of 6 items passed, 684 s
+    PASS  ir           2 of 2 items passed, 886 s
+    PASS  rtl          7 of 7 items passed, 901 s
+    PASS  mutants      2 of 2 items passed, 926 s
+    PASS  lvs          7 of 7 items passed, 1362 s
+    PASS  drc          3 of 3 items passed, 2845 s
+    PASS  levels       2 of 2 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bracken_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The other groups (lock, design, size, placement, structure, equiv,
+electrical, parasitics, crossings, corners, grid, bench, constrained,
+exceptions, sdc, coverage, macros, gatesim, power, goals) passed too. Its
+figures, from report.json of that run:
+
+============================  ================  ===========
+Figure                        T3b               Limit
+============================  ================  ===========
+Setup slack, func SS          +29.4 ps          >= 0
+Hold slack, func FF / SS      +12.9 / +32.8 ps  >= 0
+Hold slack, shift FF          +12.9 ps          >= 0
+Clock-pin slew, worst corner  49.0 ps           60 ps
+Port-register skew            27.7 ps           47.05 ps
+Static drop, worst rail       1.67%             2%
+Power, workload at SS         265.8 mW          --
+DRC and router violations     0 and 0           0
+Mutants, all and control      93.3% and 90.0%   85% and 70%
+Lines and branches covered    100% and 100%     90%
+============================  ================  ===========
+
+equiv noted that one of 6,056 compare points (u_ingest.head_kind[2]) rests on
+20,000 random cycles rather than a proof. Four mutants survive, as listed in
+the README. Flat timing on T3b (make flow-flat FLOW_VARIANT=c3g;
+runs/reports/flat_timing_summary_t3b.txt) gives the same figures as on T3
+below: the two databases differ only in the patches that T3's ECO lost.
+
+6. Flat timing
+==============
 
 Flat timing on R3, R2 and T3 (make flow-flat FLOW_VARIANT=c3f;
 runs/reports/flat_timing_summary_t3.txt), against each level's own sign-off:

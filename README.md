@@ -12,19 +12,19 @@ decoder partition and the top.
 
 The picture shows the routed slice (run R3 in runs/runs.rst, SIGNOFF PASS):
 the ten SRAM macros along its north edge, pins facing the logic to the south.
-The routed decoder (R2) and top (T3, on the 2:1 die) are in runs/pictures.
+The routed decoder (R2) and top (T3b, on the 2:1 die) are in runs/pictures.
 
 ## Targets and results
 
 Bench figures come from the top-level bench on commit 3a9301a (the top's again
-on 4b39188). Routed figures come from runs R2, R3 and T3 (runs/runs.rst,
+on 4b39188). Routed figures come from runs R2, R3 and T3b (runs/runs.rst,
 records runs/first_pass.rst, runs/second_pass.rst and runs/third_pass.rst) and
 their `signoff run` at the slow corner SS with extracted parasitics and OCV;
 hold is at FF unless named. R2 was judged on the sign-off configuration of
-commit 26cdbba, R3 on that of 317838a, T3 on that of 470f7c5 (flow variant
-c3f, `-D variant=c3f`) and T3b, in part, on that of 9b7e78c (`-D variant=c3g`);
-these README figures are from d02a548's state of the records. Figures marked T1 and eco1 are from the first pass
-(T1: top on a 627.3 x 303.3 um die).
+commit 26cdbba, R3 on that of 317838a and T3b on that of 9b7e78c (flow variant
+c3g, `-D variant=c3g`), each in full with SIGNOFF PASS. T3, the same top
+before its routing was finished again, was judged on that of 470f7c5. Figures
+marked T1 and eco1 are from the first pass (T1: top on a 627.3 x 303.3 um die).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,17 +34,17 @@ these README figures are from d02a548's state of the records. Figures marked T1 
 | Mutants, every level | 85% and 70% | pass (top 93% and 90%) | mutants |
 | Slice setup / hold | >= 0 | +8.7 ps / +0.09 ps (SS), +3.5 ps (FF) | R3 |
 | Decoder setup / hold | >= 0 | +10.0 ps / +17.3 ps | R2 |
-| Top setup / hold (partitions by their views) | >= 0 | +29.4 ps / +12.9 ps (FF); hold at SS +32.8 ps | T3 |
-| Top clock-pin slew at TT / port-register skew | <= 60 ps / <= 47.05 ps | 49.0 ps at TT (u_config.u_track_active_sync.stage1) / clocks PASS at SS, TT, FF (the tap ECO's own measure: 27.7 ps at worst) | T3 |
-| Flat setup / hold, func | >= 0 | +15.3 ps / +1.5 ps (SS), +286.9 / +3.8 (FF); shift met | flow-flat on R3, R2, T3 |
+| Top setup / hold (partitions by their views) | >= 0 | +29.4 ps / +12.9 ps (FF); hold at SS +32.8 ps | T3b |
+| Top clock-pin slew at TT / port-register skew | <= 60 ps / <= 47.05 ps | 49.0 ps at TT (u_config.u_track_active_sync.stage1) / 27.7 ps | T3b |
+| Flat setup / hold, func | >= 0 | +15.3 ps / +1.5 ps (SS), +286.9 / +3.8 (FF); shift met | flow-flat on R3, R2, T3 and T3b |
 | Placed utilization, slice / decoder | 52% / 50% | 52.2% / 49.2% | placement of R3, R2 |
-| SLVT share, slice / decoder / top | <= 28% | 17.1% / 11.7% / 10.7% | R3, R2, T3 |
+| SLVT share, slice / decoder / top | <= 28% | 17.1% / 11.7% / 10.7% | R3, R2, T3 (T3b has T3's cells) |
 | Top channels between partitions | <= 12 um | 11.69, 2.14, 2.24 um | T2, T3 (same floorplan) |
 | Static drop, slice / decoder | <= 1% | 0.67% / 0.25% | R3, R2 |
-| Static drop, top | <= 2% | 1.67% (VDD), 1.62% (VSS) at the bumps | T3 |
+| Static drop, top | <= 2% | 1.67% (VDD), 1.62% (VSS) at the bumps | T3, T3b |
 | SRAM clock ahead of the registers (R10) | 60 to 100 ps | 53.9 to 84.2 ps at SS (two SRAMs at 54) | R3, tree stage |
 | Scan chains | <= 800 flops | slice 8 x 466 to 467, decoder 12 x 584 to 585 | scan-shift, placed (CI) |
-| Routing violations | 0 | slice 0, decoder 0; top 0 by the router and the tap ECO; sign-off's routing check failed on T3 (patches lost) and passed on T3b | R3, R2, T3, T3b |
+| Routing and DRC violations | 0 | slice 0, decoder 0, top 0 (sign-off's routing check failed on T3, whose patches were lost, and passed on T3b) | R3, R2, T3b |
 
 ## Verdicts
 
@@ -52,14 +52,15 @@ these README figures are from d02a548's state of the records. Figures marked T1 
 |---|---|---|
 | bracken_decoder | SIGNOFF PASS, both modes (R2) | none; run again on its GDS as written again during T2: SIGNOFF PASS, record within 2% |
 | bracken_slice | SIGNOFF PASS, both modes (R3) | none |
-| bracken_top | not signed off. T3 full run: SIGNOFF FAIL on routing (the tap ECO's database lost the router's patches: 9,256 minimum-area and 1,181 corner-spacing markers). T3b (ECO fixed), partial run: routing, slack, clocks, electrical, parasitics, levels, placement, structure and equiv pass | record (no full run of T3b yet); T3's groups rtl, mutants, lvs and drc were stopped unfinished (drc passed on trial c3e) |
+| bracken_top | SIGNOFF PASS, both modes (T3b, recorded) | none. T3's full run had failed routing, since its tap ECO's database lost the router's patches |
 
 T3 is the top's clock tree built again on T2's placement, with the tree
 builder's macro grouping narrowed, a leaf-and-tap step after the tree
 (clock_leaf_fix.tcl) and a routed tap ECO for port registers
 (eco_clock_tap.tcl); record runs/third_pass.rst. T3b (flow variant c3g) is
-T3's route finished again with the fixed ECO scripts of 9b7e78c: its ECO gave
-the same figures, and its partial sign-off passed the groups named above.
+T3's route finished again with the fixed ECO scripts of 9b7e78c. Every level of
+Revision A is signed off: slice R3, decoder R2 and top T3b, each with SIGNOFF
+PASS in a full run in both modes.
 
 ## RTL freeze and die
 
@@ -79,7 +80,7 @@ outline (196,815 um2 in their final reports); the first-pass top T1 was
 Closed:
 - Interface, specification and review record (doc/); reference model and 30
   cases; full-size RTL of every level; unit benches and the top-level bench.
-- Issue 2: every level placed at full size, EVAL_LANES set from the counts, the
+- Placement pass: every level placed at full size, EVAL_LANES set from the counts, the
   top's placed setup met after the ingest pin registers (T1 at placement
   0.0 ps), and the R9 record (runs/r9_channel_mouths.rst).
 - Clock trees with the SRAMs on an earlier tap, routing to GDS, views per
@@ -101,18 +102,14 @@ Closed:
   sign-off configuration takes the flow variant as a variable. T3 passed
   slack (setup +29.4 ps SS, hold +12.9 ps FF), clocks (the T2 misses are
   gone), electrical, crossings, ir, power, equiv, gatesim, bench and coverage
-  in its full run; flat timing ran on R3, R2 and T3 (met in both modes at SS
-  and FF).
+  in its full run, and failed routing: eco_clock_tap.tcl wrote its database
+  after extraction, which drops the router's patches from every wire. The
+  script now writes it first (eco_repair_design.tcl had the same order and is
+  fixed too). T3b (flow variant c3g: T3's route finished again, the Vt swap
+  and the fixed tap ECO) then passed the full sign-off: SIGNOFF PASS, recorded.
+  Flat timing ran on R3, R2, T3 and T3b (met in both modes at SS and FF).
 
 Open:
-- The top is not signed off. Run T3's routing check failed: eco_clock_tap.tcl
-  wrote its database after extraction, which drops the router's patches from
-  every wire; the script now writes it before extraction (eco_repair_design.tcl
-  had the same order and is fixed too). Run T3b (flow variant c3g: T3's route
-  finished again, the Vt swap and the fixed tap ECO) passed routing, slack,
-  clocks, electrical, parasitics, levels, placement, structure and equiv in a
-  partial run (-D variant=c3g). Its full run with --record (drc, lvs,
-  mutants, rtl and the rest) is next, then removal of the record row.
 - clock_leaf_fix.tcl names the registers on output paths by the worst path to
   each output, and missed u_hints_out.rh_data[0]; eco_clock_tap.tcl traces
   every output and caught it. The tree step was not changed after T3.
