@@ -106,12 +106,14 @@ reset-xcheck-selftest:
 # ---------------------------------------------------------------------------
 
 # Every level is built to GDS, then judged in full, the partitions first since
-# the top reads their verdicts. The project's own checks follow on the final
-# databases. Every step runs even when an earlier one fails; the target fails
-# at the end if any did.
-signoff: flow-top-final
+# the top reads their verdicts, and Revision B's top last. The project's own
+# checks follow on Revision A's final databases. Every step runs even when an
+# earlier one fails; the target fails at the end if any did.
+SIGNOFF_CONFIGS := $(LEVELS) bracken_top_revb
+
+signoff: flow-top-final flow-top-revb
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || status=1; \
 	done; \
 	for check in flow-targets scan-shift reset-xcheck flow-flat; do \

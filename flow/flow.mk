@@ -200,3 +200,49 @@ flow-flat-selftest:
 	grep -q "^FAIL  missing file $(FLAT_OUT)/selftest/absent.spef" $(FLAT_OUT)/selftest/selftest.log \
 	  || { echo "flow-flat-selftest: the missing SPEF was not named"; exit 1; }
 	@echo "flow-flat-selftest: the missing SPEF failed the session as it should"
+
+# ---------------------------------------------------------------------------
+# Revision B
+# ---------------------------------------------------------------------------
+
+# Revision B is a pin and timing ECO on Revision A's routed top
+# (eco_revision_b.tcl), in a variant of its own. The partitions are Revision
+# A's, linked into that variant. The ECO is run again when Revision A's
+# database, the script or the Revision B constraints change in content.
+REVISION_A_VARIANT ?= $(FLOW_VARIANT)
+REVISION_B_VARIANT ?= revb
+REVISION_B_SDC      = $(CURDIR)/eco/revision_b/bracken_top_func.sdc
+
+revision_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(2)
+revision_b_inputs = $(call revision_results,bracken_top,$(REVISION_A_VARIANT))/6_final.odb \
+	$(call revision_results,bracken_top,$(REVISION_A_VARIANT))/6_final.spef \
+	$(CURDIR)/flow/scripts/eco_revision_b.tcl $(REVISION_B_SDC) $(CURDIR)/constraints/bracken_top_shift.sdc
+
+.PHONY: flow-top-revb
+
+flow-top-revb: flow-top-final
+	set -e; \
+	a=$(call revision_results,bracken_top,$(REVISION_A_VARIANT)); \
+	b=$(call revision_results,bracken_top,$(REVISION_B_VARIANT)); \
+	mkdir -p $$b; \
+	for level in bracken_slice bracken_decoder; do \
+	  ln -sfn $(REVISION_A_VARIANT) $(call revision_results,$$level,$(REVISION_B_VARIANT)); \
+	done; \
+	cat $(revision_b_inputs) | md5sum > $$b/revision_b.inputs.new; \
+	if cmp -s $$b/revision_b.inputs.new $$b/revision_b.inputs && test -e $$b/6_final.gds; then \
+	  echo "flow-top-revb: Revision B is up to date"; exit 0; \
+	fi; \
+	rm -f $$b/revision_b.inputs $$b/6_final.*; \
+	cp $$a/6_final.odb $$b/revision_a.odb; \
+	cp $$a/6_final.spef $$b/revision_a.spef; \
+	cp $$a/1_2_yosys.v $$a/1_synth.sdc $$b/; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-top-revb-eco \
+	  FLOW_VARIANT=$(REVISION_B_VARIANT); \
+	cp $$b/6_1_fill.sdc $$b/6_final.sdc; \
+	mv $$b/revision_b.inputs.new $$b/revision_b.inputs
+
+.PHONY: flow-top-revb-eco
+flow-top-revb-eco:
+	$(call orfs,bracken_top) MODE_SDC=$(REVISION_B_SDC) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_revision_b.tcl run
+	$(call orfs,bracken_top) MODE_SDC=$(REVISION_B_SDC) do-6_report do-gds
