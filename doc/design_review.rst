@@ -35,7 +35,7 @@ R7     ring_rst_n in mid-track changed the         medium    core working copy l
 R8     parity symbol 3,276 was masked              medium    no symbol is masked                                  run issues: parity_top_bits
 R9     north slices had no path to the arbiter     high      85 um column, decoder 85 x 90 um at its north end,   global route of top placement P3b:
                                                              every interface corner on the centre region          record r9_channel_mouths
-R10    hold buffers on 1,252 macro inputs per      medium    macros clocked from an earlier tap of the tree       slice clock-tree run (not run yet)
+R10    hold buffers on 1,252 macro inputs per      medium    macros clocked from an earlier tap of the tree       slice tree runs: record clock_tree
        slice were not in its size
 S1     F = 32, two errors outside list 0: one      high      F > 16: accept only when 2 L_e - f <= 14             run issues: miscorrect_list0
        wrong error fitted, accepted in 16/1,023
@@ -43,9 +43,9 @@ S2     T_14 = a, T_15 = 0 at f = 14: locator       high      accept only when de
        degree fell back to 14 and e read as 0                count is L_e; e = L_e - f
 S3     F = 17 scratch; a retry recovers one        high      kind passed with a failed slot in the retry phase    run retry: retry_recovered
        sector but F stays 17                                 removes the slot from the failed set
-S4     Revision B's frozen tree leaves si_ready    medium    budgets count from the mean clock arrival, so        rule in the specification, section
-       and correction-out no room                            latency is not spent; Revision A keeps 94 ps         10; checked before the tree is frozen
-                                                             of slack on those paths                              (not run yet)
+S4     Revision B's frozen tree leaves si_ready    medium    budgets count from the mean clock arrival, so        Revision B run B1 (record revision_b):
+       and correction-out no room                            latency is not spent; Revision A keeps 94 ps         T3b kept 54.8 ps on co_ready, so its
+                                                             of slack on those paths                              ECO takes out a hold delay cell
 S5     rst_n alone; a record accepted before the   high      ss_ready and si_ready stay low after rst_n until     run core_reset; STATUS.APPLIED in
        working copy reloaded from the ring                   the copy is loaded; STATUS.APPLIED                   run ring
 =====  ==========================================  ========  ===================================================  ======================================

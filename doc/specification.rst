@@ -426,3 +426,13 @@ slack (517 - 423) on every sector-in path, including si_ready, and 94 ps plus
 the delay of 60 um of route on every correction-out path, and the port registers
 must lie within the clocks check's window of the mean arrival. This is checked on
 Revision A's database before the tree is frozen.
+
+Revision A's routed top kept that margin on every sector-in path and on the
+correction-out outputs, but not from co_ready, whose path carried two hold
+delay cells. The ECO therefore moves the pins and removes a hold delay cell
+from a failing port path where the hold slack through it allows, and routes
+only the touched nets. Its constraints are eco/revision_b/bracken_top_func.sdc,
+its script flow/scripts/eco_revision_b.tcl and its sign-off configuration
+signoff/bracken_top_revb.toml, which freezes ports, logic, clock tree, pin order
+and outline against Revision A and holds the cells added or moved to 5% of the
+top's cells. The partitions are those of Revision A.

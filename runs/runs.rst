@@ -32,6 +32,7 @@ R3    bracken_slice     317838a  GDS, ECO   +8.7      0.0        +0.1      0    
 T2    bracken_top       0a0bf90  GDS, ECO   +0.8      0.0        -13.5     0         0     14,408 cells, 627 x 314 um
 T3    bracken_top       470f7c5  GDS, ECO   +29.4     0.0        +12.9     0         0     14,375 cells, 627 x 314 um
 T3b   bracken_top       9b7e78c  GDS, ECO   +29.4     0.0        +12.9     0         0     14,375 cells, 627 x 314 um
+B1    bracken_top       548f4b2  GDS, ECO   +27.5     0.0        +12.8     0         0     14,374 cells, 627 x 314 um
 ====  ================  =======  =========  ========  =========  ========  ========  ====  =========================
 
 R1, R2 and T1 are the first full passes, from placement through the clock
@@ -57,6 +58,10 @@ database before extraction; T3's own database failed sign-off's routing check
 for lack of the router's patches. T3b's full sign-off gave SIGNOFF PASS and
 its figures are recorded in signoff.csv.
 
+B1 is Revision B, the pin and timing ECO of eco_revision_b.tcl on T3b's routed
+database with the Revision B budgets (record revision_b). Its figures are
+sign-off's (SS setup, FF hold) at those budgets.
+
 P3b reshaped the decoder to a 0.73 aspect ratio, which took the top's global
 route from 17,985 overflows to none; its setup paths lie in the top's ingest
 logic (README, open items). Hold figures at placement are before any hold repair and are not judged.
@@ -78,4 +83,5 @@ clock_tree         SRAMs on an earlier tap of the partition trees (R10)
 first_pass         routing, ECO, sign-off and flat timing of every level
 second_pass        slice rerun and sign-off; top on the 2:1 die; flat reference
 third_pass         top clock tree, tap ECO (T3); the top signed off (T3b)
+revision_b         Revision B: correction-out pins east, a hold cell removed (B1)
 =================  ==========================================================

@@ -118,7 +118,7 @@ electrical      pass     (only the pending slew row, now removed)
 crossings       pass     (only the pending crossing row, now removed)
 levels          open     the decoder's GDS was written again after R2
                          (its sign-off then passed again)
-sdc, constrained, exceptions, corners, parasitics: pass
+sdc and others  pass     constrained, exceptions, corners, parasitics too
 ==============  =======  ================================================
 
 The hold path's capture clock runs through clock gate _9014_ to the leaf net

@@ -46,3 +46,21 @@ bracken_top,setup_slack_ns,0.029356
 bracken_top,synth_cells,6115
 bracken_top,timed_endpoints,8548
 bracken_top,wire_length_um,253725
+bracken_top_revb,bench_eval_lanes,4
+bracken_top_revb,bench_ingest_cycles_per_sector,820
+bracken_top_revb,bench_interleave_cycles,136
+bracken_top_revb,cell_area_um2,1569.95
+bracken_top_revb,core_area_um2,194787
+bracken_top_revb,die_area_um2,196815
+bracken_top_revb,eco_changed_cells_pct,0
+bracken_top_revb,excepted_endpoints,196
+bracken_top_revb,exceptions,18
+bracken_top_revb,hold_slack_ns,0.012838
+bracken_top_revb,interleave_cycle_lanes,544
+bracken_top_revb,max_delays_ns,18.941
+bracken_top_revb,period_ns,0.941
+bracken_top_revb,power_mw,265.836
+bracken_top_revb,setup_slack_ns,0.027534
+bracken_top_revb,synth_cells,6115
+bracken_top_revb,timed_endpoints,8548
+bracken_top_revb,wire_length_um,257485

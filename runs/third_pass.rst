@@ -48,15 +48,15 @@ Tree builder settings (flow/bracken_top/config.mk, CTS_ARGS): macro sinks in
 groups of two within 30 um, and a buffer every 60 um along the tree's wires.
 Four trials at the tree stage, each from T2's placement:
 
-=====  =====================================================  ============  ===========================
-Trial  Settings added                                          Pins > 60 ps  Port registers over 44 ps
-=====  =====================================================  ============  ===========================
-T2     stock                                                  30            20
-c3a    macro groups 2 within 30 um                             22            20
-c3b    c3a, sink groups 20 within 40 um                        22            16
-c3c    c3a, a buffer every 60 um                               19            16
-c3d    c3a, no blockage awareness                              22            13
-=====  =====================================================  ============  ===========================
+=====  ================================  ============  =========================
+Trial  Settings added                    Pins > 60 ps  Port registers over 44 ps
+=====  ================================  ============  =========================
+T2     stock                             30            20
+c3a    macro groups 2 within 30 um       22            20
+c3b    c3a, sink groups 20 within 40 um  22            16
+c3c    c3a, a buffer every 60 um         19            16
+c3d    c3a, no blockage awareness        22            13
+=====  ================================  ============  =========================
 
 c3c's settings were kept. The partition clock pins fell under the limit; the
 leaf nets above did not.
@@ -67,7 +67,7 @@ grouped within 25 um, and each group away from the driver gets a buffer at its
 centre with a repeater every 45 um on the way; the buffer chain of port
 registers more than 15 ps off their clock's mean moves to another net of the
 same tree (behind a clock gate, only within the gate's own branch); buffers
-left without a load are removed. On T3's tree (4_clock_leaf_fix.txt):
+left without a load are removed. On T3's tree (4_clock_leaf_fix.txt)::
 
     slew: 6 clock nets over 50 ps at a sink (slow corner, placement estimate)
     slew: 18 buffers added; 0 clock nets still over 50 ps
@@ -87,7 +87,7 @@ registers by tracing back from every output through the logic (199 registers),
 takes each one's offset from the extracted arrivals, and moves its buffer
 chain to another net of the same tree, judged by the change that the
 placement estimate gives; only the touched nets are routed again, and the
-result is extracted and checked. On T3:
+result is extracted and checked. On T3::
 
     port registers: 199
     aim 35.0 ps (5% of 941.0 ps less 12.0); before: worst port-register offset 72.4 ps, setup WNS 17.5 ps, hold WNS 12.8 ps
@@ -114,7 +114,7 @@ the Vt swap (4 cells swapped, SLVT 10.7%), router 0 violations, 0 after the tap
 ECO. The die and floorplan are T2's: 627.3 x 313.7 um, 196,815 um2.
 
 Sign-off, `signoff run signoff/bracken_top.toml -D variant=c3f -j 11
---record` with no pending row (build/signoff/bracken_top):
+--record` with no pending row (build/signoff/bracken_top)::
 
     PASS  slack        30 of 30 items passed
     PASS  clocks       16 of 16 items passed
@@ -144,7 +144,7 @@ to repair on T2 and T3, so wrote nothing) and is fixed the same way. Run T3b
 fixed tap ECO. Its ECO report equals T3's (72.4 -> 27.7 ps, setup WNS
 16.8 ps, hold WNS 12.9 ps, 0 routing violations). Partial sign-off of T3b,
 `signoff run signoff/bracken_top.toml -D variant=c3g --only
-routing,slack,clocks,electrical,parasitics,levels,placement,structure,equiv`:
+routing,slack,clocks,electrical,parasitics,levels,placement,structure,equiv`::
 
     PASS  slack        30 of 30 items passed
     PASS  clocks       16 of 16 items passed
@@ -162,7 +162,7 @@ unfinished to free the cores for T3b.
 
 T3b was then judged in full with no pending row, `signoff run
 signoff/bracken_top.toml -D variant=c3g -j 14 --record` (signoff 1.6d, the
-sign-off configuration of 9b7e78c). Its verdict, in 72 minutes:
+sign-off configuration of 9b7e78c). Its verdict, in 72 minutes::
 
     PASS  slack        30 of 30 items passed, 48 s
     PASS  clocks       16 of 16 items passed, 114 s
@@ -208,14 +208,14 @@ below: the two databases differ only in the patches that T3's ECO lost.
 Flat timing on R3, R2 and T3 (make flow-flat FLOW_VARIANT=c3f;
 runs/reports/flat_timing_summary_t3.txt), against each level's own sign-off:
 
-=====  ======  ==============  ==================  ==================  ==================
-Mode   Corner  Flat setup/hold  Top T3 own          Slice R3 own        Decoder R2 own
-=====  ======  ==============  ==================  ==================  ==================
-func   SS      +15.3 / +1.5    +29.4 / +32.8       +8.7 / +0.09        +10.0 / --
-func   FF      +286.9 / +3.8   -- / +12.9          -- / +3.5           -- / +17.3
-shift  SS      +3793.1 / +1.5  met                 met                 met
-shift  FF      +4125.3 / +3.8  met                 met                 met
-=====  ======  ==============  ==================  ==================  ==================
+=====  ======  ===============  =============  ============  ==============
+Mode   Corner  Flat setup/hold  Top T3 own     Slice R3 own  Decoder R2 own
+=====  ======  ===============  =============  ============  ==============
+func   SS      +15.3 / +1.5     +29.4 / +32.8  +8.7 / +0.09  +10.0 / --
+func   FF      +286.9 / +3.8    -- / +12.9     -- / +3.5     -- / +17.3
+shift  SS      +3793.1 / +1.5   met            met           met
+shift  FF      +4125.3 / +3.8   met            met           met
+=====  ======  ===============  =============  ============  ==============
 
 Flat hold binds inside the slices (u_request.index[2], +1.5 ps at SS), where
 the top's tree clocks the partition pins; on T2's layout the same endpoints
