@@ -106,8 +106,9 @@ reset-xcheck-selftest:
 # ---------------------------------------------------------------------------
 
 # Every level is built to GDS, then judged in full, the partitions first since
-# the top reads their verdicts, and Revision B's top last. The project's own
-# checks follow on Revision A's final databases. Every step runs even when an
+# the top reads their verdicts, then Revision B's top, whose partitions are
+# Revision A's. The project's own checks follow on Revision A's final
+# databases. Every step runs even when an
 # earlier one fails; the target fails at the end if any did.
 SIGNOFF_CONFIGS := $(LEVELS) bracken_top_revb
 

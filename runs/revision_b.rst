@@ -15,8 +15,11 @@ east along the south edge with their order kept. It was built as an ECO on
 Revision A's routed top T3b (flow variant c3g), in variant revb:
 flow/scripts/eco_revision_b.tcl through ORFS with the Revision B constraints
 (eco/revision_b/bracken_top_func.sdc), then the flow's final report and GDS.
-The RTL, the partitions and the clock tree are Revision A's. `make
-flow-top-revb` runs the same steps from Revision A's final database.
+The RTL, the partitions and the clock tree are Revision A's. B1 was run at 8
+threads through ORFS by hand, stage by stage. `make flow-top-revb
+FLOW_CORES=8` runs the same steps from Revision A's final database; its own
+setup steps (links, copies, input checksum) were tried in a dry run up to the
+ECO, and the target has not built B1 itself.
 
 2. Revision A against the Revision B budgets
 ============================================
@@ -145,8 +148,16 @@ pins.
 
 Revision B changes nothing inside the partitions. Variant revb links the
 slice and decoder results of Revision A, so the top reads the same views and
-GDS, and sign-off's levels check found their passing runs (R3 and R2) on that
-GDS. They were not judged again under a Revision B configuration of their own.
+GDS, and sign-off's levels check of B1 found their passing runs (R3 and R2) on
+that GDS. Their Revision B verdict is therefore that of R3 and R2.
+
+A Revision B configuration for each partition was tried, Revision A's with a
+[frozen] table whose start was Revision A's database, first the file itself
+and then a copy. Sign-off refuses both (ERROR frozen: frozen.start is the final
+layout itself), so the configurations were dropped. In the decoder's full
+trial every other group passed again (26 groups, setup +10.0 ps, hold
++17.3 ps); the slice's trial was stopped during mutants, with every other
+finished group passed.
 
 Flat timing was not run on B1. Revision B changes only the top's port paths,
 which the top's own sign-off times against the partitions' views.

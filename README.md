@@ -6,7 +6,9 @@ syndromes of the 3,277 interleaves of a track as the sectors stream in, keeps
 the reliabilities of up to 32 failed sectors, decodes every interleave with
 ranked erasure lists, returns the corrections and asks for retries of the worst
 sectors. It is built as four slice partitions (ten SRAM macros each), one
-decoder partition and the top.
+decoder partition and the top. Revision A ships at the base port budgets;
+Revision B, a pin and timing ECO on Revision A's routed top, meets the tighter
+sector-in and correction-out budgets with the correction-out pins 60 um east.
 
 ![Routed slice partition](runs/pictures/bracken_slice_routed.png)
 
@@ -21,8 +23,10 @@ on 4b39188). Routed figures come from runs R2, R3 and T3b (runs/runs.rst,
 records runs/first_pass.rst, runs/second_pass.rst and runs/third_pass.rst) and
 their `signoff run` at the slow corner SS with extracted parasitics and OCV;
 hold is at FF unless named. R2 was judged on the sign-off configuration of
-commit 26cdbba, R3 on that of 317838a and T3b on that of 9b7e78c (flow variant
-c3g, `-D variant=c3g`), each in full with SIGNOFF PASS. T3, the same top
+commit 26cdbba, R3 on that of 317838a, T3b on that of 9b7e78c (flow variant
+c3g, `-D variant=c3g`) and Revision B's B1 on that of 548f4b2
+(`signoff/bracken_top_revb.toml -D revision_a=c3g`), each in full with SIGNOFF
+PASS. T3, the same top
 before its routing was finished again, was judged on that of 470f7c5. Figures
 marked T1 and eco1 are from the first pass (T1: top on a 627.3 x 303.3 um die).
 
@@ -45,6 +49,9 @@ marked T1 and eco1 are from the first pass (T1: top on a 627.3 x 303.3 um die).
 | SRAM clock ahead of the registers (R10) | 60 to 100 ps | 53.9 to 84.2 ps at SS (two SRAMs at 54) | R3, tree stage |
 | Scan chains | <= 800 flops | slice 8 x 466 to 467, decoder 12 x 584 to 585 | scan-shift, placed (CI) |
 | Routing and DRC violations | 0 | slice 0, decoder 0, top 0 (sign-off's routing check failed on T3, whose patches were lost, and passed on T3b) | R3, R2, T3b |
+| Revision B top setup / hold, budgets 517 ps (sector-in) and 489 ps (correction-out) | >= 0 | +27.5 ps (SS) / +12.8 ps (FF); co_ready -39.3 ps on T3b, +49.8 ps after the ECO | B1 |
+| Revision B cells added or moved, top | <= 5% | 0 added, 0 moved, 1 removed (0.0% of 9,891) | B1 |
+| Revision B clock tree, pin order, logic | frozen | unchanged (sign-off's frozen check) | B1 |
 
 ## Verdicts
 
@@ -53,6 +60,8 @@ marked T1 and eco1 are from the first pass (T1: top on a 627.3 x 303.3 um die).
 | bracken_decoder | SIGNOFF PASS, both modes (R2) | none; run again on its GDS as written again during T2: SIGNOFF PASS, record within 2% |
 | bracken_slice | SIGNOFF PASS, both modes (R3) | none |
 | bracken_top | SIGNOFF PASS, both modes (T3b, recorded) | none. T3's full run had failed routing, since its tap ECO's database lost the router's patches |
+| bracken_top, Revision B | SIGNOFF PASS, both modes (B1, recorded; signoff/bracken_top_revb.toml) | none |
+| bracken_slice and bracken_decoder, Revision B | Revision A's databases and GDS, unchanged: SIGNOFF PASS of R3 and R2, which B1's levels check found on that GDS | none |
 
 T3 is the top's clock tree built again on T2's placement, with the tree
 builder's macro grouping narrowed, a leaf-and-tap step after the tree
@@ -61,6 +70,13 @@ builder's macro grouping narrowed, a leaf-and-tap step after the tree
 T3's route finished again with the fixed ECO scripts of 9b7e78c. Every level of
 Revision A is signed off: slice R3, decoder R2 and top T3b, each with SIGNOFF
 PASS in a full run in both modes.
+
+Revision B (run B1, record runs/revision_b.rst) is built by
+flow/scripts/eco_revision_b.tcl on T3b's routed database with the constraints
+in eco/revision_b/: the 66 correction-out pins move 60 um east in their order,
+and one hold delay cell at co_ready, which left that input 39.3 ps short of the
+Revision B budget, is removed; only the touched nets are routed again. The RTL,
+the clock tree and the partitions are Revision A's.
 
 ## RTL freeze and die
 
@@ -109,7 +125,16 @@ Closed:
   and the fixed tap ECO) then passed the full sign-off: SIGNOFF PASS, recorded.
   Flat timing ran on R3, R2, T3 and T3b (met in both modes at SS and FF).
 
+- Revision B (runs/revision_b.rst): the ECO script and `make flow-top-revb`,
+  the Revision B constraints, the top's Revision B sign-off configuration with
+  a frozen table, and run B1 signed off (SIGNOFF PASS, recorded). Its
+  partitions are Revision A's, signed off by R3 and R2.
+
 Open:
+- Revision B: the partitions have no sign-off configuration of their own,
+  since sign-off refuses a frozen check whose start equals the final layout;
+  flat timing was not run on B1; `make flow-top-revb` has run only as far as
+  the ECO in a dry run (B1 was run stage by stage with the same commands).
 - clock_leaf_fix.tcl names the registers on output paths by the worst path to
   each output, and missed u_hints_out.rh_data[0]; eco_clock_tap.tcl traces
   every output and caught it. The tree step was not changed after T3.
@@ -117,7 +142,6 @@ Open:
   SRAMs take their clock 54 ps ahead of the registers, under R10's 60 ps.
 - eco_port_skew.tcl counts 157 port registers of the slice where sign-off
   counts 529; a late register outside its count would not be repaired.
-- Revision B (ECO, frozen tree, S4 margin) is not started.
 - Known weaknesses: a record without beats directly ahead of an end record
   holds it until rst_n (doc/interface.rst 6.3). Four top mutants survive: the
   solver's mask in element 21, the end-of-hints select and a point-failed load
@@ -138,14 +162,15 @@ signed off.
 | `make unit` | runs the unit benches |
 | `make flow-slice-place` | slice from RTL through placement (also decoder, top) |
 | `make bench-bracken_top` | sign-off function groups of one level |
-| `make signoff` | every level from a clean checkout to GDS, ECO included, then `signoff run` on each and the own checks (outside CI, hours) |
+| `make signoff` | every level from a clean checkout to GDS, ECOs and Revision B included, then `signoff run` on each and the own checks (outside CI, hours) |
+| `make flow-top-revb` | Revision B: the ECO on Revision A's routed top, its final report and GDS |
 | `make flow-flat` | flat timing of the routed hierarchy, both modes, SS and FF |
 | `make scan-shift`, `make reset-xcheck` | scan flush through every chain; four-state reset simulation |
 | `make flow-targets` | utilization, channels, SLVT share and chain lengths of the latest databases |
 
 `make ci` (.ci/run with an empty HOME) passed on a clean checkout of commit
-9b7e78c in 16 minutes (and of 470f7c5 in 17); the commits after 9b7e78c change
-only the README, the pending rows and records. Earlier it passed on e4518ea
+548f4b2 in 22 minutes, beside a sign-off run, and of 9b7e78c in 16 (470f7c5 in
+17). Earlier it passed on e4518ea
 in 19 minutes and on 0a0bf90 in 18. Before that, on commit 6859fbd in 18 minutes, with
 coverage at every level, the slice at 52.6% utilization with 8 scan chains of
 466 to 467 flops, the chains of the placed slice and decoder flushed, the reset
@@ -160,7 +185,8 @@ X check and the early checks passing.
 | model/ | Python reference model and case generator |
 | tests/cases/ | generated test vectors |
 | constraints/ | SDC by level and mode |
-| flow/ | ORFS configuration and Tcl hooks |
+| eco/ | Revision B constraints |
+| flow/ | ORFS configuration, Tcl hooks and ECO scripts |
 | scripts/ | own checks (floorplan, targets, scan shift, reset X, flat timing, channel mouths) and layout picture |
 | signoff/ | sign-off configurations, locked limits, open items |
 | doc/ | specification, interface, review, constraints, scan |
