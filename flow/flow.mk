@@ -246,3 +246,10 @@ flow-top-revb-eco:
 	$(call orfs,bracken_top) MODE_SDC=$(REVISION_B_SDC) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_revision_b.tcl run
 	$(call orfs,bracken_top) MODE_SDC=$(REVISION_B_SDC) do-6_report do-gds
+
+# Flat timing of Revision B: its top with Revision A's partitions, and the
+# Revision B constraints in mode func
+.PHONY: flow-flat-revb
+flow-flat-revb:
+	FLAT_SDC_func=$(REVISION_B_SDC) $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  flow-flat FLOW_VARIANT=$(REVISION_B_VARIANT) FLAT_OUT=$(CURDIR)/build/flat_revb

@@ -17,9 +17,12 @@ flow/scripts/eco_revision_b.tcl through ORFS with the Revision B constraints
 (eco/revision_b/bracken_top_func.sdc), then the flow's final report and GDS.
 The RTL, the partitions and the clock tree are Revision A's. B1 was run at 8
 threads through ORFS by hand, stage by stage. `make flow-top-revb
-FLOW_CORES=8` runs the same steps from Revision A's final database; its own
-setup steps (links, copies, input checksum) were tried in a dry run up to the
-ECO, and the target has not built B1 itself.
+FLOW_CORES=8` runs the same steps from Revision A's final database. Run so on
+T3b into a second variant, it took 26 minutes and gave the same ECO report, a
+DEF and netlist equal to B1's and a GDS that differs only in its date stamp.
+A second call found its inputs unchanged and did nothing. At another thread
+count (make signoff runs at FLOW_CORES=4 unless told) the router can give a
+different, equally checked route.
 
 2. Revision A against the Revision B budgets
 ============================================
@@ -159,5 +162,20 @@ trial every other group passed again (26 groups, setup +10.0 ps, hold
 +17.3 ps); the slice's trial was stopped during mutants, with every other
 finished group passed.
 
-Flat timing was not run on B1. Revision B changes only the top's port paths,
-which the top's own sign-off times against the partitions' views.
+6. Flat timing
+==============
+
+Flat timing of B1 with R3 and R2 (make flow-flat-revb, the Revision B SDC in
+mode func; runs/reports/flat_timing_summary_b1.txt) met in both modes:
+
+=====  ======  ==============  ===============
+Mode   Corner  Setup WNS (ps)  Hold WNS (ps)
+=====  ======  ==============  ===============
+func   SS      +15.3           +1.5
+func   FF      +204.4          +3.8
+shift  SS      +3,792.5        +1.5
+shift  FF      +4,125.4        +3.8
+=====  ======  ==============  ===============
+
+The worst flat setup and hold lie inside the slices, as on T3b. Setup at FF
+fell from +286.9 ps on T3b to +204.4 ps, the tighter budgets counted at FF.

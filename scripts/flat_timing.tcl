@@ -218,7 +218,7 @@ foreach level $levels {
     dict set spefs $level $spef
   }
 }
-set sdc $root/constraints/bracken_top_$mode.sdc
+set sdc [expr {[info exists ::env(FLAT_SDC_$mode)] ? $::env(FLAT_SDC_$mode) : "$root/constraints/bracken_top_$mode.sdc"}]
 
 section "Inputs"
 

@@ -41,6 +41,7 @@ marked T1 and eco1 are from the first pass (T1: top on a 627.3 x 303.3 um die).
 | Top setup / hold (partitions by their views) | >= 0 | +29.4 ps / +12.9 ps (FF); hold at SS +32.8 ps | T3b |
 | Top clock-pin slew at TT / port-register skew | <= 60 ps / <= 47.05 ps | 49.0 ps at TT (u_config.u_track_active_sync.stage1) / 27.7 ps | T3b |
 | Flat setup / hold, func | >= 0 | +15.3 ps / +1.5 ps (SS), +286.9 / +3.8 (FF); shift met | flow-flat on R3, R2, T3 and T3b |
+| Flat setup / hold, func, Revision B | >= 0 | +15.3 ps / +1.5 ps (SS), +204.4 / +3.8 (FF); shift met | flow-flat-revb on R3, R2, B1 |
 | Placed utilization, slice / decoder | 52% / 50% | 52.2% / 49.2% | placement of R3, R2 |
 | SLVT share, slice / decoder / top | <= 28% | 17.1% / 11.7% / 10.7% | R3, R2, T3 (T3b has T3's cells) |
 | Top channels between partitions | <= 12 um | 11.69, 2.14, 2.24 um | T2, T3 (same floorplan) |
@@ -125,16 +126,15 @@ Closed:
   and the fixed tap ECO) then passed the full sign-off: SIGNOFF PASS, recorded.
   Flat timing ran on R3, R2, T3 and T3b (met in both modes at SS and FF).
 
-- Revision B (runs/revision_b.rst): the ECO script and `make flow-top-revb`,
+- Revision B (runs/revision_b.rst): the ECO script and `make flow-top-revb`
+  (which rebuilt B1's DEF and netlist exactly at 8 threads), flat timing,
   the Revision B constraints, the top's Revision B sign-off configuration with
   a frozen table, and run B1 signed off (SIGNOFF PASS, recorded). Its
   partitions are Revision A's, signed off by R3 and R2.
 
 Open:
 - Revision B: the partitions have no sign-off configuration of their own,
-  since sign-off refuses a frozen check whose start equals the final layout;
-  flat timing was not run on B1; `make flow-top-revb` has run only as far as
-  the ECO in a dry run (B1 was run stage by stage with the same commands).
+  since sign-off refuses a frozen check whose start equals the final layout.
 - clock_leaf_fix.tcl names the registers on output paths by the worst path to
   each output, and missed u_hints_out.rh_data[0]; eco_clock_tap.tcl traces
   every output and caught it. The tree step was not changed after T3.
@@ -164,7 +164,7 @@ signed off.
 | `make bench-bracken_top` | sign-off function groups of one level |
 | `make signoff` | every level from a clean checkout to GDS, ECOs and Revision B included, then `signoff run` on each and the own checks (outside CI, hours) |
 | `make flow-top-revb` | Revision B: the ECO on Revision A's routed top, its final report and GDS |
-| `make flow-flat` | flat timing of the routed hierarchy, both modes, SS and FF |
+| `make flow-flat` | flat timing of the routed hierarchy, both modes, SS and FF (`make flow-flat-revb` for Revision B) |
 | `make scan-shift`, `make reset-xcheck` | scan flush through every chain; four-state reset simulation |
 | `make flow-targets` | utilization, channels, SLVT share and chain lengths of the latest databases |
 
