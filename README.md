@@ -169,8 +169,9 @@ signed off.
 | `make flow-targets` | utilization, channels, SLVT share and chain lengths of the latest databases |
 
 `make ci` (.ci/run with an empty HOME) passed on a clean checkout of commit
-548f4b2 in 22 minutes, beside a sign-off run, and of 9b7e78c in 16 (470f7c5 in
-17). Earlier it passed on e4518ea
+950e20f in 16 minutes and of 548f4b2 in 22, beside a sign-off run; the
+commits after 950e20f change only the README. Earlier it passed on 9b7e78c in
+16 minutes and 470f7c5 in 17. Earlier it passed on e4518ea
 in 19 minutes and on 0a0bf90 in 18. Before that, on commit 6859fbd in 18 minutes, with
 coverage at every level, the slice at 52.6% utilization with 8 scan chains of
 466 to 467 flops, the chains of the placed slice and decoder flushed, the reset
