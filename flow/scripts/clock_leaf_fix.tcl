@@ -14,11 +14,14 @@
 #    corner, placement estimate) has its sinks grouped by distance, and each
 #    group away from the driver gets a buffer of its own at its centre, with
 #    a repeater every 45 um on the way there.
-# 2. Skew: a buffer whose port registers arrive more than CLOCK_LEAF_SKEW_PS
-#    before or after their clock's mean is moved to an earlier or later
-#    buffer of the same ungated tree (behind a clock gate, only to a net of
-#    its own branch). Every candidate is tried and the arrival measured; a move
-#    is kept only when it brings the worst offset closer.
+# 2. Skew: the port registers are every register that a setup-timed path
+#    joins to an input or an output, found by walking each port's cone
+#    (port_registers.tcl). A buffer whose port registers arrive more than
+#    CLOCK_LEAF_SKEW_PS before or after their clock's mean is moved to an
+#    earlier or later buffer of the same ungated tree (behind a clock gate,
+#    only to a net of its own branch). Every candidate is tried and the
+#    arrival measured; a move is kept only when it brings the worst offset
+#    closer.
 # The record goes to reports/4_clock_leaf_fix.txt. A buffer left with no
 # load is removed. Hold and setup repair follow in post_cts.tcl.
 
@@ -205,22 +208,10 @@ dict for {name slew} $nets {
 # 2. Port-register skew
 # ---------------------------------------------------------------------------
 
-# Port registers: ending a path from an input or starting one to an output
-set ::leaf_fix::port_cells {}
-foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
-                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set pin [$path_end pin]
-  if {![$pin is_top_level_port]} {
-    dict set ::leaf_fix::port_cells [get_full_name [$pin instance]] 1
-  }
-}
-foreach path_end [find_timing_paths -to [all_outputs] -path_delay max \
-                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set start [lindex [[$path_end path] pins] 0]
-  if {![$start is_top_level_port]} {
-    dict set ::leaf_fix::port_cells [get_full_name [$start instance]] 1
-  }
-}
+# Port registers
+source [file dirname [info script]]/port_registers.tcl
+set ::leaf_fix::port_cells [port_registers]
+puts $::leaf_fix::report "skew: [port_register_counts $::leaf_fix::port_cells]"
 
 # {clock {mean, {pin offset} of port registers}}, in ps, slow corner
 proc ::leaf_fix::offsets {} {

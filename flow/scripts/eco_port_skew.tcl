@@ -4,11 +4,13 @@
 
 # Run through ORFS on 6_final with its extracted parasitics, after the
 # Vt-swap setup ECO. Sign-off holds the registers on port paths within 5% of
-# the period of the mean clock arrival at every corner. A port register that
-# arrives late gets the clock buffer that drives it swapped to the next faster
-# flavour of the same footprint, so that no wire changes. A round that breaks
-# setup or hold is undone. Only when cells were swapped is the result written
-# as 6_1_fill.odb, with 6_eco_skew.changed beside it, for the final report and
+# the period of the mean clock arrival at every corner. The port registers are
+# found by walking the cones of every timed port (port_registers.tcl), which
+# gives the set that sign-off counts. A port register that arrives late gets
+# the clock buffer that drives it swapped to the next faster flavour of the
+# same footprint, so that no wire changes. A round that breaks setup or hold
+# is undone. Only when cells were swapped is the result written as
+# 6_1_fill.odb, with 6_eco_skew.changed beside it, for the final report and
 # GDS to be made again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -49,28 +51,10 @@ proc eco_faster {master_name} {
 # Port registers
 # ---------------------------------------------------------------------------
 
-# Registers ending a path from an input or starting one to an output
-set port_cells {}
-set inputs  [all_inputs -no_clocks]
-set outputs [all_outputs]
-if {[llength $inputs]} {
-  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
-                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set pin [$path_end pin]
-    if {![$pin is_top_level_port]} {
-      dict set port_cells [get_full_name [$pin instance]] 1
-    }
-  }
-}
-if {[llength $outputs]} {
-  foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
-                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set start [lindex [[$path_end path] pins] 0]
-    if {![$start is_top_level_port]} {
-      dict set port_cells [get_full_name [$start instance]] 1
-    }
-  }
-}
+source [file dirname [info script]]/port_registers.tcl
+set port_cells [port_registers]
+puts $eco_report [port_register_counts $port_cells]
+puts "eco_port_skew: [port_register_counts $port_cells]"
 
 # Offsets from the mean arrival of the clock's registers, per corner, in ps
 proc eco_offsets {} {

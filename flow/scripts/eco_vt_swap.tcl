@@ -6,7 +6,10 @@
 # failing setup path is swapped to the next faster flavour of the same
 # footprint (RVT, then LVT, then SLVT), whose pins and outline are those of the
 # original, so that no wire changes. Paths within 10 ps of failing are taken
-# too, since sign-off extracts afresh. A round that breaks hold is undone. The
+# too, since sign-off extracts afresh. Clock cells are never swapped: on the
+# slice a swapped clock root moved hold at SS from 6.7 to 0.1 ps. A round
+# that takes hold below 10 ps (or below its start, if that is lower) is
+# undone. The
 # result is written as 6_1_fill.odb, from which the flow's final report and
 # GDS are made again.
 
@@ -50,6 +53,7 @@ puts $eco_report [format "before: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f 
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
+set hold_floor [expr {min(10.0, [sta::worst_slack_cmd min] * 1e12)}]
 set swapped 0
 for {set round 1} {$round <= $max_rounds} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin_ps]
@@ -69,6 +73,15 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       if {$inst eq "NULL" || [dict exists $changes [$inst getName]]} {
         continue
       }
+      set clock_cell 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock_cell 1
+        }
+      }
+      if {$clock_cell} {
+        continue
+      }
       set twin [$db findMaster [eco_faster [[$inst getMaster] getName]]]
       if {$twin eq "NULL"} {
         continue
@@ -83,7 +96,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
   set share [eco_slvt_share $block]
-  if {$hold < 0 || $share > $slvt_max} {
+  if {$hold < $hold_floor || $share > $slvt_max} {
     dict for {name master} $changes {
       [$block findInst $name] swapMaster [$db findMaster $master]
     }

@@ -11,16 +11,17 @@ set stage  $::env(ABSTRACT_SOURCE)
 set view_corner $::env(CORNERS)
 lassign [find_sdc_file $stage.odb] number sdc
 
-# write_timing_model counts the clock port's driving cell into every arc, and
-# no command removes a driving cell, so the views are written from a copy of
-# the SDC without it.
+# write_timing_model counts a port's driving cell into its arcs, which the top
+# then times again through its own driver: on the clock that lengthens every
+# arc, and on data inputs it hid up to 32 ps of hold. No command removes a
+# driving cell, so the views are written from a copy of the SDC without any.
 set handle [open $sdc]
 set lines [split [read $handle] "\n"]
 close $handle
 set ideal_sdc $::env(OBJECTS_DIR)/abstract_$view_corner.sdc
 set handle [open $ideal_sdc w]
 foreach line $lines {
-  if {![regexp {^set_driving_cell .*\[get_ports \{?clk\}?\]} $line]} {
+  if {![string match set_driving_cell* $line]} {
     puts $handle $line
   }
 }
