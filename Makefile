@@ -10,11 +10,13 @@ RTL    := $(wildcard rtl/*.v rtl/slice/*.v rtl/decoder/*.v rtl/top/*.v)
 MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 LEVELS := bracken_slice bracken_decoder bracken_top
 
-.PHONY: all ci cases model-test case-check unit bench early signoff clean
+.PHONY: all ci cases model-test case-check unit bench early signoff signoff-flow clean
 
 all: ci
 
 include flow/flow.mk
+include flow/views.mk
+include flow/pictures.mk
 
 # ---------------------------------------------------------------------------
 # Reference model and cases
@@ -70,6 +72,25 @@ early-bracken_top:
 	  --early $(call flow_results,bracken_top)/1_2_yosys.v --out build/signoff/bracken_top.early
 
 # ---------------------------------------------------------------------------
+# Revision B limits
+# ---------------------------------------------------------------------------
+
+.PHONY: revb-limits revb-limits-check revb-limits-selftest
+
+revb-limits:
+	$(PYTHON) scripts/revb_limits.py
+
+revb-limits-check:
+	$(PYTHON) scripts/revb_limits.py --check
+
+# A top limit changed in a copy: the committed Revision B limits must differ
+revb-limits-selftest:
+	@mkdir -p build/checks
+	sed 's/^cells = 18000/cells = 18001/' signoff/bracken_top.limits.toml > build/checks/top_limits_changed.toml
+	! $(PYTHON) scripts/revb_limits.py --check --limits build/checks/top_limits_changed.toml
+	@echo "revb-limits-selftest: the check failed as it should"
+
+# ---------------------------------------------------------------------------
 # Scan shift and reset simulations
 # ---------------------------------------------------------------------------
 
@@ -105,20 +126,33 @@ reset-xcheck-selftest:
 # Sign-off of every level from a clean checkout
 # ---------------------------------------------------------------------------
 
-# Every level is built to GDS, then judged in full, the partitions first since
-# the top reads their verdicts, then Revision B's top, whose partitions are
-# Revision A's. The project's own checks follow on Revision A's final
-# databases. Every step runs even when an
-# earlier one fails; the target fails at the end if any did.
+# Every level is built to GDS, the partitions side by side (make -j2 signoff),
+# then judged in full, the partitions first since the top reads their
+# verdicts, then Revision B's top, whose partitions are Revision A's. The
+# project's own checks and the hand-off views follow. Every step runs even
+# when an earlier one fails; the target fails at the end if any did. Each
+# step's wall time goes to build/signoff/stage_times.txt.
 SIGNOFF_CONFIGS := $(LEVELS) bracken_top_revb
+SIGNOFF_CHECKS  := flow-targets scan-shift reset-xcheck flow-flat flow-flat-revb views pictures
+STAGE_TIMES     := build/signoff/stage_times.txt
 
-signoff: flow-top-final flow-top-revb
+signoff-flow: flow-top-final
+	@mkdir -p build/signoff
+	@echo "flow to Revision A's top done $$(date -u +%FT%TZ)" >> $(STAGE_TIMES)
+	$(MAKE) --no-print-directory flow-top-revb
+	@echo "flow of Revision B done $$(date -u +%FT%TZ)" >> $(STAGE_TIMES)
+
+signoff: signoff-flow
 	status=0; \
 	for level in $(SIGNOFF_CONFIGS); do \
+	  start=$$(date +%s); \
 	  signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || status=1; \
+	  echo "signoff run $$level $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES); \
 	done; \
-	for check in flow-targets scan-shift reset-xcheck flow-flat; do \
+	for check in $(SIGNOFF_CHECKS); do \
+	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=6_final SCAN_STAGE=6_final || status=1; \
+	  echo "make $$check $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES); \
 	done; \
 	exit $$status
 
@@ -138,7 +172,7 @@ flow-top-synth: flow-abstracts
 .PHONY: ci-flow ci-unit ci-function
 
 ci:
-	$(MAKE) model-test case-check
+	$(MAKE) model-test case-check revb-limits-check revb-limits-selftest
 	$(MAKE) -j3 ci-flow ci-unit ci-function
 	$(MAKE) -j3 early scan-shift-bracken_slice scan-shift-bracken_decoder reset-xcheck
 
