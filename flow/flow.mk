@@ -4,7 +4,8 @@
 
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_BUILD   ?= $(CURDIR)/build/flow
-FLOW_CORES   ?= 4
+# Routing results depend on the thread count, so every run uses this one.
+FLOW_CORES   ?= 8
 FLOW_VARIANT ?= base
 FLOW_LEVELS  ?= bracken_slice bracken_decoder bracken_top
 FLOW_SLVT_MAX = 28
@@ -134,7 +135,7 @@ flow-check:
 
 # CI: the slice through placement, held to its floorplan, scan and Vt targets
 flow-ci:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_CORES=8 flow-slice-place
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-slice-place
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_LEVELS=bracken_slice flow-vt flow-check
 
 # ---------------------------------------------------------------------------

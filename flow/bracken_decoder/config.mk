@@ -37,6 +37,15 @@ export PDN_TCL        = $(BRACKEN_FLOW)/scripts/partition_pdn.tcl
 export PLACE_DENSITY = 0.60
 
 # ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The stock tree leaves the gated branches up to 40 ps early; they get delay
+# in front of their gates (clock_branch_balance.tcl). Tree stage, SS: spread
+# 60.1 to 39.6 ps for 13 ps more insertion.
+export CLOCK_BRANCH_BALANCE_TCL = $(BRACKEN_FLOW)/scripts/clock_branch_balance.tcl
+
+# ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 

@@ -2,17 +2,16 @@
 # post_cts.tcl  SRAM clock taps, port budgets, then timing repair
 # ---------------------------------------------------------------------------
 
-# The SDC counts port delays from the mean clock arrival, which exists only
-# once the tree is built, so it is read again here and the repair that ORFS
-# skips in its tree step is run against it.
-# Where set (the top), leaf buffers and port-register taps are mended first,
-# so that the port budgets are counted from the mended tree.
+# Tree edits first: leaf buffers and port-register taps at the top, leaves
+# and gated branches balanced in the partitions
 if {[env_var_exists_and_non_empty CLOCK_LEAF_FIX_TCL]} {
   source $::env(CLOCK_LEAF_FIX_TCL)
 }
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+if {[env_var_exists_and_non_empty CLOCK_BRANCH_BALANCE_TCL]} {
+  source $::env(CLOCK_BRANCH_BALANCE_TCL)
+}
 set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
@@ -148,6 +147,14 @@ close $tap_report
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
+
+# The SDC counts port delays from the mean clock arrival, which exists only
+# once the tree is built. It is read after every clock edit and with the
+# clock wires on M5: read with the platform's clock wires, the mean came out
+# 40 ps late on the slice, and repair timed the ports against that.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
 
 # Hold repair may use the kit's delay cells, which the platform's weak-cell
 # pattern bars.

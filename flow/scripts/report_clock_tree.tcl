@@ -69,7 +69,6 @@ foreach {label property} {slow arrival_max_rise fast arrival_min_rise} {
     set by_gate   [dict create]
     foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
       set arrival [get_property $pin $property]
-      lappend registers $arrival
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm eq "NULL"} {
         error "report_clock_tree: no instance behind [get_full_name $pin]"
@@ -77,6 +76,7 @@ foreach {label property} {slow arrival_max_rise fast arrival_min_rise} {
       if {[string match fakeram_* [[[$iterm getInst] getMaster] getName]]} {
         continue
       }
+      lappend registers $arrival
       dict lappend by_gate [gate_of [$iterm getInst]] $arrival
     }
     if {[llength $registers] == 0} {
