@@ -258,38 +258,81 @@ at SS (0.63 V, 100 C) and hold at SS and FF, with 5% derates on cells and nets
 and 10% on the macros. In mode shift scan_en is 1 and every chain shifts at
 100 MHz. Clock gates are ICG cells with their test enable on scan_en.
 
+7.1 Clock trees
+---------------
+
+Each level has its own tree, built from BUFx12 buffers. The trees as signed
+off are listed below. The mean arrival is taken over the level's own
+registers, and the spread is that between its earliest and latest register
+clock pin. The slew is the worst at a register clock pin at TT (limit 60 ps).
+The port offset is the worst distance of a port register from the mean in mode
+func (limit 5% of the period, 47.05 ps for clk).
+
+===============  ====  ===========  =====================  ========  ========  ===========
+Level            Run   Clock pins   Mean arrival, SS / TT  Spread    Slew      Port offset
+                                    / FF, ps
+===============  ====  ===========  =====================  ========  ========  ===========
+bracken_slice    R3    3,744        339.6 / 258.2 / 213.2  142.2 ps  55.4 ps   43.0 ps
+bracken_decoder  R2    7,010        280.4 / 209.3 / 169.2  61.2 ps   28.0 ps   22.1 ps
+bracken_top      T3b   1,747        622.7 / 471.7 / 387.0  151.4 ps  49.0 ps   25.5 ps
+bracken_top      B1    1,747        622.4 / 471.4 / 386.7  151.2 ps  49.1 ps   25.8 ps
+===============  ====  ===========  =====================  ========  ========  ===========
+
+The slice's clock pins include its ten SRAMs, and the top's the clock pins of
+the five partitions. The top's mean arrival and port offset are those of clk.
+Its ring_clk tree reaches the mean at 225.5 ps at SS (T3b), with its port
+registers within 27.7 ps of it. B1 keeps T3b's tree, as its frozen check
+confirms.
+
+In the slice each SRAM hangs on a buffer of its own, tapped so that the SRAM
+is clocked 60 to 100 ps ahead of the registers. At the tree stage of R3 the
+SRAMs came 53.9 to 84.2 ps ahead at SS, two of them (u_reliability1 and 2) at
+54 ps, under that window. These offsets rest on the SRAMs' typical-only view
+and are estimates. The record of the partition clock trees traces the slice's
+spread to the branches behind clock gates, which the tree builder balances
+only at their roots.
+
+7.2 Resets
+----------
+
 Both resets are asynchronous at the pins and synchronized to their own clock,
 and they act synchronously inside because the scan flops of the kit have no
 asynchronous reset. The core reset reaches each partition through a registered
-pipeline of two stages. rst_n must stay low for at least 8 clk cycles: two for
-the synchronizer, two for the pipeline and the rest as margin for one cycle of
-reset at every register. ring_rst_n must stay low for at least 4 ring_clk
-cycles. Neither reset needs the other clock, and the configuration handshake
-recovers from a reset of either side.
+pipeline of two stages, so a partition's reset lags the top's by two cycles.
+rst_n must stay low for at least 8 clk cycles and ring_rst_n for at least
+4 ring_clk cycles, twice the lengths derived in section 4.2 of the integration
+notes. Each clock must run while its reset is low. Neither reset needs the
+other clock, and the configuration handshake recovers from a reset of either
+side.
 
 8. Floorplan
 ============
 
 The die is a 2:1 rectangle with its long side to the south. The slices fill the
 four quadrants around a central column, each mirrored so that its interface
-corner faces the die centre.
+corner faces the die centre. The decoder sits at the north end of the column
+with its pins on its south edge. The top's centre region fills the column below
+it, and its I/O registers lie at the column's south end.
 
-=========  ===========  ============  =================
-Slice      Quadrant     Orientation   Interface corner
-=========  ===========  ============  =================
-u_slice3   north-west   R0            south-east
-u_slice2   south-west   MX            north-east
-u_slice1   south-east   R180          north-west
-u_slice0   north-east   MY            south-west
-=========  ===========  ============  =================
+The placement of the partitions in T3b is given below, in um from the die's
+lower-left corner. B1 places them identically.
 
-The decoder sits at the north end of the central column with its pins on its
-south edge. The top's centre region fills the column below it, and its I/O
-registers lie at the column's south end. The sector-in pins run lanes 3 to 0 from
-west to east at the foot of the column, and the correction-out pins lie east of
-them. The 60 um of south edge east of the correction-out pins and a strip of at
-most 12 um between the south-east slice and the die edge are kept free for
-Revision B. The west pins lie at the height of the horizontal channel.
+=========  ===============  ===========  ============  =================  ==================
+Instance   Master           Quadrant     Orientation   Interface corner   Lower-left corner
+=========  ===============  ===========  ============  =================  ==================
+u_slice3   bracken_slice    north-west   R0            south-east         2.160, 162.288
+u_slice2   bracken_slice    south-west   MX            north-east         2.160, 11.911
+u_slice1   bracken_slice    south-east   R180          north-west         381.371, 11.911
+u_slice0   bracken_slice    north-east   MY            south-west         381.371, 162.288
+u_decoder  bracken_decoder  column       R0            south edge         248.208, 215.190
+=========  ===============  ===========  ============  =================  ==================
+
+The sector-in pins run lanes 3 to 0 from west to east at the foot of the
+column, followed by clk and the correction-out pins. The west pins lie at the
+height of the horizontal channel. Revision B moved the correction-out pins
+60 um east into the south edge kept free for it, and routed them through the
+strip of 11.911 um between u_slice1 and the die edge, which holds no rows. The
+pin map of both revisions is given in section 2 of the integration notes.
 
 Top-level signals cross a partition only vertically on M7. Each slice's 320-bit
 response leaves its interface corner and crosses one channel into the centre
@@ -298,31 +341,116 @@ region.
 8.1 Sizes
 ---------
 
-The sizes below are estimates from the plan's cell counts, to be fixed at RTL
-freeze from placed databases.
+The outlines were set at RTL freeze from the placed databases, and the die-area
+goals of the sign-off limits were locked at them after the runs below, which
+therefore did not judge them. The sizes as signed off are listed below, and
+each lies under its goal.
 
-================  ===========  ==============  ==========  ==================
-Level             Cells        Macro area      Use         Outline
-================  ===========  ==============  ==========  ==================
-bracken_slice     20,000       12,640 um2      52%         about 230 x 130 um
-bracken_decoder   24,000       --              50%         about 85 x 90 um
-bracken_top       9,000 own    5 partitions    --          about 560 x 280 um
-================  ===========  ==============  ==========  ==================
+================  ====  ======================  =============  ===========
+Level             Run   Outline, um             Area, um2      Goal, um2
+================  ====  ======================  =============  ===========
+bracken_slice     R3    243.805 x 138.689       33,813.1       33,814
+bracken_decoder   R2    131.026 x 96.232        12,608.9       12,609
+bracken_top       T3b   627.318 x 313.740       196,814.7      196,816
+================  ====  ======================  =============  ===========
 
-A slice's macro area is 8 x 16.72 x 84 + 2 x 16.72 x 42 = 12,640 um2. At 52%
-with about 3,000 um2 of cells the core is about 30,000 um2, which is 230 x 130 um.
-Two slices and the column give 2 x 230 + 85 plus two channels of 12 um, about
-570 um of width; two slices and a channel give 2 x 130 + 12 = 272 um of height.
+B1 has T3b's outline. The cells of each level are counted below. Placed cells
+exclude taps and fill and include the cells added by repair, hold cells among
+them. Utilization counts cells, taps and macros over the core.
+
+================  ====  ===========  ============  =========  ========  =========================
+Level             Run   Synthesized  Placed cells  Registers  Macros    Utilization, placed /
+                                                                        final
+================  ====  ===========  ============  =========  ========  =========================
+bracken_slice     R3    33,106       37,125        3,734      10 SRAMs  52.2% / 54.1%
+bracken_decoder   R2    40,411       46,414        7,010      --        49.2% / 57.1%
+bracken_top       T3b   6,115        9,892         1,742      5 blocks  -- / 76.8%
+bracken_top       B1    6,115        9,891         1,742      5 blocks  -- / 76.8%
+================  ====  ===========  ============  =========  ========  =========================
+
+The chip holds 164,500 logic cells over all its levels, buffers and ties aside.
+The decoder's final utilization is well above its placed one because the
+clock tree and hold repair added cells after placement.
+
+The outlines follow from the floorplan settings, as derived below.
+
+* Slice. A slice's ten SRAMs take 8 x 16.72 x 84 + 2 x 16.72 x 42 =
+  12,640 um2. With 4,515 um2 of synthesized cells, the floorplan of R3 held
+  17,156 um2, which at 52% utilization and an aspect ratio of 0.565 gave a
+  core of 241.596 x 136.350 um (32,942 um2 after rounding to whole rows and
+  sites). A margin of at least 1.08 um on each side gives the outline.
+* Decoder. Its 6,061 um2 of cells at 50% and an aspect ratio of 0.73 gave a
+  core of 128.844 x 93.960 um (12,106 um2) in R2. The aspect ratio keeps at
+  least 40 um of each north slice's column edge open below the decoder.
+* Column. The decoder's width plus 4.32 um sets the column, and the placer
+  moved each slice by less than a routing pitch to put its mirrored pins on
+  track. The column is 135.406 um wide, with 2.243 and 2.137 um beside the
+  decoder.
+* Width. 2.160 + 243.805 + 135.406 + 243.805 + 2.142 = 627.318 um, the slices
+  and the column between margins.
+* Height. The partitions need 11.911 (Revision B strip) + 138.689 + 11.688
+  (channel) + 138.689 + 2.160 = 303.137 um. Half the width, rounded up to whole
+  rows of 0.27 um, is 313.740 um, so the 2:1 die sets the height and the north
+  margin takes the remaining 12.763 um.
+
+The channels of 11.688 um (horizontal) and 2.137 to 2.243 um (beside the
+decoder) lie within the limit of 12 um.
+
+8.2 Slice macros
+----------------
+
+The ten SRAMs of a slice stand upright in one row along its north edge, from
+y = 52.4 to 137.4 um, with the two 256x64 of the syndrome banks stacked
+1 um apart in one column. They form back-to-back pairs whose pin edges face
+channels of 15 um, so that each pin edge faces logic. The columns of R3 are
+listed below in the slice's own frame, from west to east.
+
+=========================  ===============  ============  ===========
+Macros                     Master           x, um         Orientation
+=========================  ===============  ============  ===========
+u_syndrome_bank0_hi        fakeram_256x128  1.08          MY
+u_syndrome_bank0_lo        fakeram_256x128  32.80         R0
+u_syndrome_bank1_hi        fakeram_256x128  49.52         MY
+u_syndrome_bank1_lo        fakeram_256x128  81.24         R0
+u_syndrome_bank0_top       fakeram_256x64   97.96         MY
+u_syndrome_bank1_top       fakeram_256x64   97.96         MY
+u_reliability0             fakeram_256x128  129.68        R0
+u_reliability1             fakeram_256x128  146.40        MY
+u_reliability2             fakeram_256x128  178.12        R0
+u_reliability3             fakeram_256x128  194.84        MY
+=========================  ===============  ============  ===========
+
+The locator former and the port registers lie in the band along the south
+edge, whose south-east interface corner holds no macro.
+
+8.3 Partition pins
+------------------
+
+The partitions' signal pins are listed below by edge, as placed in R3 and R2,
+in each partition's own frame.
+
+================  =======================================  =====  =====  ====================
+Level             Ports                                    Pins   Layer  Edge and extent
+================  =======================================  =====  =====  ====================
+bracken_slice     sd_*                                     374    M4     east, y 4.1 to 39.9
+bracken_slice     ig_*, rq_*, st_*, clk, rst_n, scan_*     80     M5     south, x 203.8 to
+                                                                         211.4
+bracken_decoder   all                                      515    M5     south, x 0.8 to 116.8
+================  =======================================  =====  =====  ====================
+
+The slice's side pins are on M4 alone, because two copies are mirrored top to
+bottom and no origin puts both M4 and M6 pins on their tracks then.
 
 9. Power
 ========
 
 Each partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on
-M6. The top repeats those rails and straps in its own rows, runs M7 straps over
-the whole die, joined to the partitions' M6 pins, and carries an M8 and M9 mesh
-that is fed at bump sites on M9. The static drop limit of 3% per rail is shared
-as 1% inside each partition and 2% in the top, which is 14 mV of the typical
-0.7 V supply. For the drop analysis each 256x128 macro counts as 2.5 mW and each
+M6 (26 shapes a rail on the slice and 18 on the decoder). The top repeats those
+rails and straps in its own rows, runs M7 straps over the whole die, joined to
+the partitions' M6 pins, and carries an M8 and M9 mesh that is fed at bump
+sites on M9. The static drop limit of 3% per rail is shared as 1% inside each
+partition and 2% in the top, which is 14 mV of the typical 0.7 V supply. For
+the drop analysis of a slice each 256x128 macro counts as 2.5 mW and each
 256x64 as 1.5 mW.
 
 9.1 Bumps
@@ -344,8 +472,10 @@ First bump       column 0, row 0 (VDD) at x0 = (W - 585) / 2 and
 Present die      W = 627.3 um and H = 313.7 um, so x0 = 21.2 um, y0 = 21.9 um
 ===============  ==========================================================
 
-At 1.6 W/mm2 the die draws about 300 mW, or 0.43 A at 0.7 V, which is 8.9 mA for
-each bump of a rail.
+In the workload of the top-level bench the block draws 265.8 mW at TT (T3b),
+of which 261.4 mW in the partitions. That is 0.38 A at 0.7 V, or 7.8 mA for
+each bump of a rail. The figure rests on the SRAMs' typical-only view and is an
+estimate.
 
 9.2 Grid
 --------
@@ -369,8 +499,10 @@ M9     vertical    1.5        5.0        mesh, under the bumps
 M8 and M9 carry no signal, so their straps are spaced at the wide-metal rule of
 1.0 um and cover 60% of each layer. The M9 straps are phased so that every bump
 column lies midway between a VDD and a VSS strap, and three straps of each net
-then pass wholly under every pad. The sign-off configuration feeds each of those
-straps at three points 6 um apart across the pad. Vias between M6 and M7 have a
+then pass wholly under every pad. In T3b this gives 125 VDD straps at
+x = 4.95 + 5 k um and 124 VSS straps at x = 7.45 + 5 k um, which are the
+block's supply pins. The sign-off configuration feeds each strap under a pad at
+three points 6 um apart, 441 points a rail. Vias between M6 and M7 have a
 cut pitch of 0.078 um and those between M8 and M9 one of 0.114 um, because
 pdngen's default arrays break the kit's cut spacing above M6.
 
@@ -380,36 +512,28 @@ draws a hardened partition's current at the middle of each of its pin shapes, an
 without that pair the current would run along the 0.288 um pins to the nearest
 M7 strap of its net.
 
-9.3 Drop estimate
------------------
+9.3 Static drop
+---------------
 
-The drop was estimated with OpenROAD's static analysis on the top's floorplan,
-with the partitions as abstracts. It used the sign-off resistances (0.38 ohm a
-square on M6 and 0.40 on M7 to M9), the feed points of the sign-off
-configuration and a 0.7 V supply. Each partition drew 1.6 W/mm2 of its outline,
-236.6 mW for the five. The top's own logic drew 14 mW, about 2 uW a cell, which
-is what that density leaves a slice's logic beside its macros. On the present
-floorplan that power was spread over the top's tap cells, and on the placed
-database of the previous floorplan (303.2 um tall, same grid and bump pitch)
-over its 7,087 placed cells, where the partitions read within 0.5 mV of the
-figures below. The estimate came before any workload power of a routed top, so all figures
-below are estimates; the sign-off drop of the routed top is in the README.
+The static drop of each level was measured by the sign-off runs with the
+sign-off resistances and a 0.7 V supply, each partition from its M6 pins and
+the top from its bump feed points with each partition drawing the power of its
+own run. The results are listed below. The slice's and the top's figures rest
+on the SRAMs' typical-only view and the macro powers above, and are
+estimates.
 
-The worst point of each rail and the partitions' figures are listed below.
+================  ====  =================  =================  =====
+Level             Run   VDD                VSS                Limit
+================  ====  =================  =================  =====
+bracken_slice     R3    0.633%, 4.43 mV    0.666%, 4.66 mV    1%
+bracken_decoder   R2    0.250%, 1.75 mV    0.242%, 1.69 mV    1%
+bracken_top       T3b   1.670%, 11.7 mV    1.619%, 11.3 mV    2%
+bracken_top       B1    1.670%, 11.7 mV    1.619%, 11.3 mV    2%
+================  ====  =================  =================  =====
 
-====  ==========  =====  ========  =========================  ===========
-Rail  Worst drop  Share  At        Other slices               u_decoder
-====  ==========  =====  ========  =========================  ===========
-VDD   10.1 mV     1.44%  u_slice1  9.9 to 10.0 mV             5.7 mV
-VSS   9.8 mV      1.39%  u_slice2  9.6 to 9.7 mV              5.5 mV
-====  ==========  =====  ========  =========================  ===========
-
-The top's placed cells read at most 6.2 mV, in the horizontal channel beside
-the west slices. The drop is linear in the power, so with this distribution the
-top's 14 mV is reached at about 340 mW. The top's own logic is the closer
-margin. Charged with 1.6 W/mm2 of all the die outside the partitions (67.8 mW,
-nearly five times the figure above), its placed cells in the centre region read
-up to 22.7 mV (3.2%), so that logic must stay below about 40 mW.
+The top's worst points lie inside u_slice1 (VDD) and u_slice2 (VSS), half way
+up those slices. Adding a slice's worst drop to the top's gives at most 2.30%
+on VDD and 2.29% on VSS from bump to cell, within the 3% of a rail.
 
 10. Revision B
 ==============
