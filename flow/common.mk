@@ -59,5 +59,10 @@ export MIN_CLK_ROUTING_LAYER  = M4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BRACKEN_FLOW)/scripts/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 20
+# Hold margin from the largest shortfall of sign-off FF against the repair
+# step's fast corner, over the endpoints that repair left within 5 ps of its
+# margin: 18.0 ps on slice R3 (3 ps of it from a clock buffer swapped since),
+# 4.5 ps on decoder R2 (scripts/hold_margin.py). At 20 ps the scan hops, which
+# have about 19.5 ps, each took a delay cell: four fifths of all hold cells.
+export HOLD_SLACK_MARGIN      = 18
 export TNS_END_PERCENT        = 100
