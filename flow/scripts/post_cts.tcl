@@ -10,24 +10,36 @@ if {[env_var_exists_and_non_empty CLOCK_LEAF_FIX_TCL]} {
 if {[env_var_exists_and_non_empty CLOCK_BRANCH_BALANCE_TCL]} {
   source $::env(CLOCK_BRANCH_BALANCE_TCL)
 }
+# The SDC counts port delays from the mean clock arrival, which exists only
+# once the tree is built, so it is read after the tree edits and with the
+# clock wires on M5. Read with the platform's clock wires, the mean came out
+# 40 ps late on the slice, and repair timed the ports against that. The
+# SRAM taps below are placed in the same frame, with the clock port's driver.
 set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins on an earlier tap
 # ---------------------------------------------------------------------------
 
-# The SRAMs are clocked about 80 ps ahead of the registers, so that their read
-# data, which fans out across the slice, gains that time, and their inputs get
-# the hold margin that the macros' views ask for. Buffers behind a clock gate
-# never serve as taps.
+# The SRAMs are clocked 60 to 100 ps ahead of the registers, so that their
+# read data, which fans out across the slice, gains that time, and their
+# inputs get the hold margin that the macros' views ask for. The tap aims at
+# 65 ps on placement estimates, since in R3 the routed offsets came out 10 to
+# 40 ps earlier than the tree stage's. Buffers behind a clock gate never
+# serve as taps.
 set block       [ord::get_db_block]
-set early_ps    80.0
+set early_ps    65.0
 set tap_report  [open $::env(REPORTS_DIR)/4_macro_clock_taps.txt w]
 
 set arrivals {}
+# The SRAMs' own clock pins are off the net here and must not count
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match fakeram_* [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
+    continue
+  }
   lappend arrivals [get_property $pin arrival_max_rise]
 }
 set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -147,14 +159,6 @@ close $tap_report
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
-
-# The SDC counts port delays from the mean clock arrival, which exists only
-# once the tree is built. It is read after every clock edit and with the
-# clock wires on M5: read with the platform's clock wires, the mean came out
-# 40 ps late on the slice, and repair timed the ports against that.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
 
 # Hold repair may use the kit's delay cells, which the platform's weak-cell
 # pattern bars.
