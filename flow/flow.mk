@@ -66,8 +66,12 @@ flow_eco_skew = test $(call flow_results,$(1))/6_eco_skew.stamp -nt $(call flow_
 	  { test ! -e $(call flow_results,$(1))/6_eco_skew.changed || $(call orfs,$(1)) do-6_report do-gds; } && \
 	  touch $(call flow_results,$(1))/6_eco_skew.stamp; }
 
+# The slice's routed nets round the SRAMs can miss the slew limit (R4's first
+# sign-off: a 93-load net at 330 ps against 320), so it takes the routed
+# slew and load repair of the top first.
 flow-slice-final:
 	$(call orfs,bracken_slice) finish
+	$(call flow_eco_repair,bracken_slice)
 	$(call flow_eco,bracken_slice)
 	$(call flow_eco_skew,bracken_slice)
 
