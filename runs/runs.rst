@@ -33,6 +33,9 @@ T2    bracken_top       0a0bf90  GDS, ECO   +0.8      0.0        -13.5     0    
 T3    bracken_top       470f7c5  GDS, ECO   +29.4     0.0        +12.9     0         0     14,375 cells, 627 x 314 um
 T3b   bracken_top       9b7e78c  GDS, ECO   +29.4     0.0        +12.9     0         0     14,375 cells, 627 x 314 um
 B1    bracken_top       548f4b2  GDS, ECO   +27.5     0.0        +12.8     0         0     14,374 cells, 627 x 314 um
+R5    bracken_decoder   ca9371c  GDS, ECO   +4.2      0.0        +9.4      0         0     45,561 cells, 56.4%
+R4    bracken_slice     fe61e35  GDS, ECO   +14.0     0.0        +7.0      0         0     36,119 cells, 53.8%
+T4    bracken_top       fe61e35  GDS, ECO   +22.9     0.0        +5.4      0         0     14,196 cells, 627 x 314 um
 ====  ================  =======  =========  ========  =========  ========  ========  ====  =========================
 
 R1, R2 and T1 are the first full passes, from placement through the clock
@@ -62,6 +65,13 @@ B1 is Revision B, the pin and timing ECO of eco_revision_b.tcl on T3b's routed
 database with the Revision B budgets (record revision_b). Its figures are
 sign-off's (SS setup, FF hold) at those budgets.
 
+R5, R4 and T4 are the fourth pass (record fourth_pass): every level built by
+`make` at FLOW_CORES = 8, with the partitions' new clock trees and the
+derived hold margin. Their figures are sign-off's (SS setup, FF hold). R4
+fails sign-off's clock-pin slew and T4 its port skew (signoff/pending); R5
+passes. Earlier runs were built at 4 threads unless their record says
+otherwise.
+
 P3b reshaped the decoder to a 0.73 aspect ratio, which took the top's global
 route from 17,985 overflows to none; its setup paths lie in the top's ingest
 logic (README, open items). Hold figures at placement are before any hold repair and are not judged.
@@ -84,4 +94,5 @@ first_pass         routing, ECO, sign-off and flat timing of every level
 second_pass        slice rerun and sign-off; top on the 2:1 die; flat reference
 third_pass         top clock tree, tap ECO (T3); the top signed off (T3b)
 revision_b         Revision B: correction-out pins east, a hold cell removed (B1)
+fourth_pass        trees, hold margin, views at the cause: R4, R5, T4
 =================  ==========================================================
