@@ -17,6 +17,7 @@ all: ci
 include flow/flow.mk
 include flow/views.mk
 include flow/pictures.mk
+include formal/formal.mk
 
 # ---------------------------------------------------------------------------
 # Reference model and cases

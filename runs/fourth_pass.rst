@@ -259,3 +259,36 @@ gated branches, and eco_clock_tap.tcl found no other net of that branch.
   run again on that GDS. Revision B was not rebuilt on T4 in this pass.
 - Flat timing, scan shift and the reset X check were not run on R4, R5 and
   T4. `make views` was not run on them.
+
+7. Mutants
+==========
+
+The four survivors of the top's mutant draw were each compared with the
+original by an sby proof with two copies side by side, from all zeros, with
+k-induction (formal/, `make formal`, 7 minutes; each check also sees an
+observable control mutant refused). The top's mutant check ran again with the
+same result (93.3% and 90.0%, the same four survivors), and lock, design and
+bench passed.
+
+=========  =====================================================  ==========================================
+Survivor   Mutant                                                 Status
+=========  =====================================================  ==========================================
+10         solver element 21's mask stuck at 0                    unobservable, proved unbounded
+109        first_step inverted as lane 0's point_failed load      unobservable, proved unbounded (with the
+                                                                  proof that the decoder starts the
+                                                                  evaluator only while it is ready)
+97         send_close inverted as the end-of-hints load           unobservable under two assumptions; the
+                                                                  first (no pass starts while the hints
+                                                                  logic is busy) is proved on the top, the
+                                                                  second (no interleave is given up then)
+                                                                  is open, an attempt stopped undecided
+                                                                  after 17 minutes
+20         list-0 mask write of context 7 stuck at 1              undecided: 554 generated tracks never
+                                                                  used an eighth context, and a bounded
+                                                                  search reached only 53 cycles
+=========  =====================================================  ==========================================
+
+Survivors 97 and 20 stay uncaught. The proofs start from all zeros as the
+mutant check does, run every register on one clock, and follow sign-off's
+wording of each mutant; they were not checked against sign-off's own mutated
+netlists.

@@ -1,0 +1,32 @@
+# ---------------------------------------------------------------------------
+# formal.mk  Proofs of the top's surviving mutants
+# ---------------------------------------------------------------------------
+
+FORMAL_OUT     ?= $(CURDIR)/build/formal
+FORMAL_MUTANTS := $(FORMAL_OUT)/mutants
+FORMAL_RTL     := $(wildcard rtl/*.v rtl/slice/*.v rtl/decoder/*.v rtl/top/*.v)
+FORMAL_PROOFS  := solver_mask point_failed evaluator_start end_hints pass_protocol
+
+.PHONY: formal formal-setup $(FORMAL_PROOFS:%=formal-%)
+
+formal: $(FORMAL_PROOFS:%=formal-%)
+
+# Mutated copies, and the RTL in one file for the top-level proofs
+formal-setup:
+	rm -rf $(FORMAL_MUTANTS)
+	mkdir -p $(FORMAL_OUT)
+	$(or $(PYTHON),python3) formal/mutate.py --out $(FORMAL_MUTANTS)
+	cat $(FORMAL_RTL) > $(FORMAL_OUT)/design.v
+
+# Task proof must end in PASS. Task control runs the same check on an
+# observable mutant or on a false claim, and its engine must return FAIL.
+# The trace of a top-level control is not written out, because the witness
+# conversion breaks on cut points, so the engine's own status is read.
+$(FORMAL_PROOFS:%=formal-%): formal-%: formal-setup
+	FORMAL_ROOT=$(CURDIR) FORMAL_MUTANTS=$(FORMAL_MUTANTS) FORMAL_OUT=$(FORMAL_OUT) \
+	  sby -f -j 2 --sequential --prefix $(FORMAL_OUT)/$* formal/$*.sby > $(FORMAL_OUT)/$*.log 2>&1 || true
+	@grep -q "$*_proof\] DONE (PASS" $(FORMAL_OUT)/$*.log \
+	  || { grep "DONE\|ERROR" $(FORMAL_OUT)/$*.log; echo "FAIL  formal $*: proof did not pass"; exit 1; }
+	@grep -q "$*_control\] summary: engine_0 .* returned FAIL" $(FORMAL_OUT)/$*.log \
+	  || { grep "DONE\|ERROR" $(FORMAL_OUT)/$*.log; echo "FAIL  formal $*: control was not refused"; exit 1; }
+	@echo "PASS  formal $*: proof passed, control refused"
