@@ -257,8 +257,18 @@ gated branches, and eco_clock_tap.tcl found no other net of that branch.
 - Running `make flow-top-revb` after the partitions' sign-off re-merged the
   partitions' GDS, which stamps the time into it; the decoder's sign-off was
   run again on that GDS. Revision B was not rebuilt on T4 in this pass.
-- Flat timing, scan shift and the reset X check were not run on R4, R5 and
-  T4. `make views` was not run on them.
+- Flat timing on R4, R5 and T4 (`make flow-flat`,
+  runs/reports/flat_timing_summary_t4.txt) misses: setup -5.4 ps at SS on
+  one endpoint, from the top's u_arbiter.sd_ack[2] to slice 2's
+  u_request.ack (runs/reports/worst_path_flat_t4.txt), and hold -0.0 ps at
+  FF on one endpoint. T3b's flat figures were +15.3 and +1.5 ps. Shift mode
+  meets setup, and its hold is the same -0.0 ps at FF. The flat script
+  reports slack without judging it, so its own verdict (PASS) covers only its
+  inputs and annotation.
+- Scan shift through every chain (`make scan-shift SCAN_STAGE=6_final`) and
+  the reset X check passed on R4, R5 and T4. `make views` wrote Revision A's
+  views of R4, R5 and T4 (build/handoff/revision_a, with its manifest) and
+  failed, as it must, on Revision B, whose top was not built.
 
 7. Mutants
 ==========

@@ -1,5 +1,7 @@
 # Bracken-TLC
 
+![Routed die of Revision A, run T4](runs/pictures/bracken_top_routed.png)
+
 Bracken-TLC is the track-level Reed-Solomon outer-code decoder of a hard-disk
 drive SoC, built in ASAP7 at 1.0625 GHz (941 ps). It forms the GF(2^10)
 syndromes of the 3,277 interleaves of a track as the sectors stream in, keeps
@@ -10,143 +12,155 @@ decoder partition and the top. Revision A ships at the base port budgets;
 Revision B, a pin and timing ECO on Revision A's routed top, meets the tighter
 sector-in and correction-out budgets with the correction-out pins 60 um east.
 
-![Routed slice partition](runs/pictures/bracken_slice_routed.png)
+The picture shows the routed die of run T4 (627.3 x 313.7 um): cell density
+per 2 um tile, the four slices with their SRAMs and the decoder drawn from
+their own databases (R4, R5), and the pins on the south and west edges. Each
+level's picture is in runs/pictures (`make pictures`).
 
-The picture shows the routed slice (run R3 in runs/runs.rst, SIGNOFF PASS):
-the ten SRAM macros along its north edge, pins facing the logic to the south.
-The routed decoder (R2) and top (T3b, on the 2:1 die) are in runs/pictures.
+## Fourth pass: what this commit holds
+
+Every level of Revision A was rebuilt by `make` from committed files at the
+pinned thread count (FLOW_CORES = 8): slice R4, decoder R5 and top T4
+(record runs/fourth_pass.rst). The causes found and fixed on the way:
+
+- Clock trees: the slice's free registers spread over 108 ps because the
+  tree builder's H-tree detours round the SRAM columns, and gated branches
+  were balanced only at their gates. Shorter leaves and paired gates on the
+  slice, and delay in front of early gated branches on both partitions
+  (clock_branch_balance.tcl), took the slice's routed register spread at SS
+  from 152.9 ps (R3) to 122.4 ps and its mean insertion from 363.1 to
+  349.3 ps; the decoder's from 64.0 to 59.4 ps and 300.7 to 293.7 ps. Every
+  SRAM of R4 is clocked 70.7 to 94.1 ps ahead of the registers (R10: 60 to
+  100 ps; R3 had 65.2 to 122.8).
+- Hold repair: four fifths of the hold cells served bare scan hops, whose
+  natural slack (about 19.5 ps) lay just under the 20 ps margin. The margin
+  is now derived from sign-off against the repair step (18 ps,
+  scripts/hold_margin.py). Hold cells fell from 3,178 to 2,255 (slice) and
+  5,956 to 5,103 (decoder); cells in all from 37,125 to 36,113 and 46,414 to
+  45,561.
+- Constraints: the SDC was read before the clock wire model, so the mean
+  arrival that the port budgets count from was 40 ps late; the partition
+  views kept the data inputs' driving cells, which hid up to 32.5 ps of hold
+  at the top; the Vt-swap ECO swapped clock buffers and let hold fall to
+  0.1 ps.
+- Scripts: eco_port_skew.tcl and clock_leaf_fix.tcl now find the port
+  registers that sign-off finds (529 on the slice, was 157).
+- Revision B's port check had held its SDC to Revision A's budgets: its
+  configuration now includes signoff/bracken_top_revb.limits.toml, generated
+  from the locked top limits with the Revision B budgets in place.
 
 ## Targets and results
 
+Routed figures come from `signoff run` on the databases of R4 (slice), R5
+(decoder) and T4 (top), at the slow corner SS with extracted parasitics and
+OCV; hold is at FF unless named. R5 was built at commit ca9371c and R4 at
+fe61e35 (whose scripts differ from ca9371c only in the SRAM taps, which the
+decoder does not have); their sign-off configuration is that of this commit.
 Bench figures come from the top-level bench on commit 3a9301a (the top's again
-on 4b39188). Routed figures come from runs R2, R3 and T3b (runs/runs.rst,
-records runs/first_pass.rst, runs/second_pass.rst and runs/third_pass.rst) and
-their `signoff run` at the slow corner SS with extracted parasitics and OCV;
-hold is at FF unless named. R2 was judged on the sign-off configuration of
-commit 26cdbba, R3 on that of 317838a, T3b on that of 9b7e78c (flow variant
-c3g, `-D variant=c3g`) and Revision B's B1 on that of 548f4b2
-(`signoff/bracken_top_revb.toml -D revision_a=c3g`), each in full with SIGNOFF
-PASS. T3, the same top
-before its routing was finished again, was judged on that of 470f7c5. Figures
-marked T1 and eco1 are from the first pass (T1: top on a 627.3 x 303.3 um die).
+on 4b39188).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Decoder cycles per interleave x lanes | <= 544 | 136 x 4 = 544 | bench, workload |
 | Ingest per full-length sector | <= 836 cycles | 820 | bench, workload |
 | Coverage, lines and branches, every level | >= 90% | 100% and 100% | coverage |
-| Mutants, every level | 85% and 70% | pass (top 93% and 90%) | mutants |
-| Slice setup / hold | >= 0 | +8.7 ps / +0.09 ps (SS), +3.5 ps (FF) | R3 |
-| Decoder setup / hold | >= 0 | +10.0 ps / +17.3 ps | R2 |
-| Top setup / hold (partitions by their views) | >= 0 | +29.4 ps / +12.9 ps (FF); hold at SS +32.8 ps | T3b |
-| Top clock-pin slew at TT / port-register skew | <= 60 ps / <= 47.05 ps | 49.0 ps at TT (u_config.u_track_active_sync.stage1) / 27.7 ps | T3b |
-| Flat setup / hold, func | >= 0 | +15.3 ps / +1.5 ps (SS), +286.9 / +3.8 (FF); shift met | flow-flat on R3, R2, T3 and T3b |
-| Flat setup / hold, func, Revision B | >= 0 | +15.3 ps / +1.5 ps (SS), +204.4 / +3.8 (FF); shift met | flow-flat-revb on R3, R2, B1 |
-| Placed utilization, slice / decoder | 52% / 50% | 52.2% / 49.2% | placement of R3, R2 |
-| SLVT share, slice / decoder / top | <= 28% | 17.1% / 11.7% / 10.7% | R3, R2, T3 (T3b has T3's cells) |
-| Top channels between partitions | <= 12 um | 11.69, 2.14, 2.24 um | T2, T3 (same floorplan) |
-| Static drop, slice / decoder | <= 1% | 0.67% / 0.25% | R3, R2 |
-| Static drop, top | <= 2% | 1.67% (VDD), 1.62% (VSS) at the bumps | T3, T3b |
-| SRAM clock ahead of the registers (R10) | 60 to 100 ps | 53.9 to 84.2 ps at SS (two SRAMs at 54) | R3, tree stage |
+| Mutants, every level | 85% and 70% | pass at every level | mutants |
+| Die area, slice / decoder / top | <= 33,814 / 12,609 / 196,816 um2 | 33,813 / 12,609 / 196,815 | R4, R5, T4 |
+| Slice setup / hold | >= 0 | +14.0 ps / +7.0 ps (FF), +13.9 ps (SS) | R4 |
+| Decoder setup / hold | >= 0 | +4.2 ps / +9.4 ps (FF), +23.3 ps (SS) | R5 |
+| Top setup / hold (partitions by their views) | >= 0 | +22.9 ps / +5.4 ps | T4 |
+| Clock-pin slew at TT | <= 60 ps | slice 91.3 ps (fails, 2 pins), decoder 20.4 ps | R4, R5 |
+| Port-register skew | <= 47.05 ps | slice 41.8, decoder 21.8, top 49.1 ps (fails) | R4, R5, T4 |
+| Register clock spread at SS, slice / decoder | -- | 122.4 / 59.4 ps (R3, R2: 152.9 / 64.0) | R4, R5 |
+| SRAM clock ahead of the registers (R10) | 60 to 100 ps | 70.7 to 94.1 ps at SS | R4 |
+| Hold cells, slice / decoder / top | -- | 2,255 / 5,103 / 1,977 (R3, R2, T3b: 3,178 / 5,956 / 2,089) | R4, R5, T4 |
+| Cells, decoder | <= 48,000 | 45,561 | R5 |
+| Static drop, slice / decoder | <= 1% | 0.45% / 0.28% | R4, R5 |
 | Scan chains | <= 800 flops | slice 8 x 466 to 467, decoder 12 x 584 to 585 | scan-shift, placed (CI) |
-| Routing and DRC violations | 0 | slice 0, decoder 0, top 0 (sign-off's routing check failed on T3, whose patches were lost, and passed on T3b) | R3, R2, T3b |
-| Revision B top setup / hold, budgets 517 ps (sector-in) and 489 ps (correction-out) | >= 0 | +27.5 ps (SS) / +12.8 ps (FF); co_ready -39.3 ps on T3b, +49.8 ps after the ECO | B1 |
-| Revision B cells added or moved, top | <= 5% | 0 added, 0 moved, 1 removed (0.0% of 9,891) | B1 |
-| Revision B clock tree, pin order, logic | frozen | unchanged (sign-off's frozen check) | B1 |
+| Routing and DRC violations | 0 | slice 0, decoder 0 | R4, R5 |
+
+The last full sign-off of both revisions is that of the third pass: slice R3,
+decoder R2, top T3b and Revision B's B1, each SIGNOFF PASS in full and
+recorded then (records third_pass and revision_b). Their databases are kept
+under flow variants a3 (partitions), c3g (T3b) and b1 (B1) in the build
+folder, and their figures are in those records.
 
 ## Verdicts
 
-| Level | Verdict | Open items (signoff/pending) |
-|---|---|---|
-| bracken_decoder | SIGNOFF PASS, both modes (R2) | none; run again on its GDS as written again during T2: SIGNOFF PASS, record within 2% |
-| bracken_slice | SIGNOFF PASS, both modes (R3) | none |
-| bracken_top | SIGNOFF PASS, both modes (T3b, recorded) | none. T3's full run had failed routing, since its tap ECO's database lost the router's patches |
-| bracken_top, Revision B | SIGNOFF PASS, both modes (B1, recorded; signoff/bracken_top_revb.toml) | none |
-| bracken_slice and bracken_decoder, Revision B | Revision A's databases and GDS, unchanged: SIGNOFF PASS of R3 and R2, which B1's levels check found on that GDS | none |
+| Level | Run | Verdict | Open items (signoff/pending) |
+|---|---|---|---|
+| bracken_decoder | R5 | SIGNOFF PASS, both modes, recorded | none |
+| bracken_slice | R4 | SIGNOFF FAIL, recorded: clock-pin slew 91.3 ps at TT on 2 of 3,734 pins | the slew row |
+| bracken_top | T4 | @@TOPVERDICT@@ | port skew 49.1 ps; levels (slice R4) |
+| bracken_top, Revision B | -- | not rebuilt on T4 in this pass; B1 on T3b passed | -- |
 
-T3 is the top's clock tree built again on T2's placement, with the tree
-builder's macro grouping narrowed, a leaf-and-tap step after the tree
-(clock_leaf_fix.tcl) and a routed tap ECO for port registers
-(eco_clock_tap.tcl); record runs/third_pass.rst. T3b (flow variant c3g) is
-T3's route finished again with the fixed ECO scripts of 9b7e78c. Every level of
-Revision A is signed off: slice R3, decoder R2 and top T3b, each with SIGNOFF
-PASS in a full run in both modes.
+The verdicts of this commit's databases are therefore not a sign-off of the
+design: R4 and T4 each miss one clock item, with their causes in
+signoff/pending and runs/fourth_pass.rst section 6.
 
-Revision B (run B1, record runs/revision_b.rst) is built by
-flow/scripts/eco_revision_b.tcl on T3b's routed database with the constraints
-in eco/revision_b/: the 66 correction-out pins move 60 um east in their order,
-and one hold delay cell at co_ready, which left that input 39.3 ps short of the
-Revision B budget, is removed; only the touched nets are routed again. The RTL,
-the clock tree and the partitions are Revision A's.
+## Release 1.0
 
-## RTL freeze and die
-
-The RTL is frozen at commit 3a9301a. After it, an RTL change needs a reason
-from a report, a review or a failing test. One change has followed: commit
-4b39188 registers track-active ahead of its synchronizer, for the top's
-crossings report of run T1. The outlines follow from the
-placed utilizations of that commit: the slice is 243.8 x 138.7 um (52.1%) and
-the decoder 131.0 x 96.2 um (49.2%). The die is a 2:1 rectangle, long side
-south: 627.3 um wide and 313.7 um high, 196,815 um2
-(flow/scripts/top_plan.tcl). The routed tops of runs T2 and T3 have that
-outline (196,815 um2 in their final reports); the first-pass top T1 was
-627.3 x 303.3 um.
+Release 1.0 has not been made. It needs one `make signoff` from a clean
+checkout with build/ linked to an empty folder, giving SIGNOFF PASS for
+bracken_slice, bracken_decoder, bracken_top and bracken_top_revb and passing
+flat timing of both revisions, scan shift, the reset X check and the layout
+targets, recorded in runs/. This commit's `make signoff` builds all of that,
+the hand-off views and the pictures; the levels of this pass were built by the
+same targets, stage by stage, and judged one at a time.
 
 ## Status
 
-Closed:
-- Interface, specification and review record (doc/); reference model and 30
-  cases; full-size RTL of every level; unit benches and the top-level bench.
-- Placement pass: every level placed at full size, EVAL_LANES set from the counts, the
-  top's placed setup met after the ingest pin registers (T1 at placement
-  0.0 ps), and the R9 record (runs/r9_channel_mouths.rst).
-- Clock trees with the SRAMs on an earlier tap, routing to GDS, views per
-  corner, the Vt-swap ECO stage, full sign-off of every level, flat timing,
-  scan shift and reset X simulations, layout target checks, coverage in CI.
-
-- Second pass (runs/second_pass.rst): the slice rerun from floorplan and
-  signed off (R3, SIGNOFF PASS, recorded); the track-active register ahead of
-  its synchronizer (commit 4b39188, reason: the top's crossings report of T1);
-  the top routed on the 2:1 die with slew and capacitance margins (T2: no slew
-  miss); ECO stages for slew repair at the top and port-register skew at the
-  partitions; flat timing with the top's own port reference (hold met on the
-  first-pass layouts); the utilization target judged on the placed database
-  (decoder 49.2%, 56.8% after routing shown, not judged); the decoder's
-  sign-off run again on its GDS as written again during T2 (SIGNOFF PASS).
-
-- Third pass (runs/third_pass.rst): the top's clock tree mended (T3): tree
-  builder settings, clock_leaf_fix.tcl and the eco_clock_tap.tcl stage; the
-  sign-off configuration takes the flow variant as a variable. T3 passed
-  slack (setup +29.4 ps SS, hold +12.9 ps FF), clocks (the T2 misses are
-  gone), electrical, crossings, ir, power, equiv, gatesim, bench and coverage
-  in its full run, and failed routing: eco_clock_tap.tcl wrote its database
-  after extraction, which drops the router's patches from every wire. The
-  script now writes it first (eco_repair_design.tcl had the same order and is
-  fixed too). T3b (flow variant c3g: T3's route finished again, the Vt swap
-  and the fixed tap ECO) then passed the full sign-off: SIGNOFF PASS, recorded.
-  Flat timing ran on R3, R2, T3 and T3b (met in both modes at SS and FF).
-
-- Revision B (runs/revision_b.rst): the ECO script and `make flow-top-revb`
-  (which rebuilt B1's DEF and netlist exactly at 8 threads), flat timing,
-  the Revision B constraints, the top's Revision B sign-off configuration with
-  a frozen table, and run B1 signed off (SIGNOFF PASS, recorded). Its
-  partitions are Revision A's, signed off by R3 and R2.
+Closed in this pass (issue "Closure at the cause"):
+- Clock trees of both partitions mended at the tree stage and rebuilt by
+  make (section 2 of runs/fourth_pass.rst), the SRAM taps inside R10.
+- Hold cells sorted by the paths they serve at every level, the repair
+  margin derived from measurement (18 ps), and the top's growth broken down
+  by kind (runs/fourth_pass.rst sections 3 and 5).
+- The slice's thin margins widened at their causes (hold at SS 0.09 to
+  13.9 ps, port-skew margin 0.2 to 5.3 ps).
+- eco_port_skew.tcl and clock_leaf_fix.tcl find sign-off's port registers.
+- Every level rebuilt by `make` at one pinned thread count; the decoder
+  signed off and recorded.
+- Revision B's budgets now bind in its configuration.
+- Hand-off views (`make views`), routed pictures with cells, macros and pins
+  (`make pictures`), the integration notes (doc/integration.rst) and the
+  specification's sections as built (on R3, R2, T3b and B1).
 
 Open:
-- Revision B: the partitions have no sign-off configuration of their own,
-  since sign-off refuses a frozen check whose start equals the final layout.
-- clock_leaf_fix.tcl names the registers on output paths by the worst path to
-  each output, and missed u_hints_out.rh_data[0]; eco_clock_tap.tcl traces
-  every output and caught it. The tree step was not changed after T3.
-- Slice R3 meets hold at SS by 0.09 ps and port skew by 0.2 ps; two of its
-  SRAMs take their clock 54 ps ahead of the registers, under R10's 60 ps.
-- eco_port_skew.tcl counts 157 port registers of the slice where sign-off
-  counts 529; a late register outside its count would not be repaired.
-- Known weaknesses: a record without beats directly ahead of an end record
-  holds it until rst_n (doc/interface.rst 6.3). Four top mutants survive: the
-  solver's mask in element 21, the end-of-hints select and a point-failed load
-  were argued unobservable at the ports; context 7 of the list-0 mask table was
-  not reached by any run and is not proved unreachable.
+- Slice R4: clock-pin slew at TT (signoff/pending). The fix is the tree
+  step's leaf split at the partitions; not run.
+- Top T4: port skew of the correction-out registers behind one clock gate,
+  early by 49 ps (signoff/pending). The fix is the partitions' branch delay
+  at the top's tree step; not run.
+- Flat timing on R4, R5 and T4 misses setup by 5.4 ps at SS on one path
+  from the top's arbiter into slice 2 (u_arbiter.sd_ack[2] to
+  u_request.ack) and hold by -0.0 ps at FF on one endpoint; T3b's flat
+  figures were +15.3 and +1.5 ps. Scan shift and the reset X check pass on
+  R4, R5 and T4; `make views` wrote Revision A's views from them.
+- Revision B was not rebuilt on T4, so its sign-off, flat timing and views of
+  this pass were not made. Release 1.0 is not made.
+- The decoder was built at ca9371c and the slice and top at fe61e35; the
+  scripts differ only in the SRAM taps. T4 was placed against the slice's
+  views from before its slew repair.
+- `make flow-top-revb` after a partition's sign-off re-merges that
+  partition's GDS and stamps a new time into it, so its sign-off no longer
+  names the file; `make signoff` builds everything before judging, so it is
+  not affected.
+- Four fifths of the hold cells still serve scan hops that keep 0 to 18 ps
+  without them (a lower margin on SI pins alone was not tried). The
+  decoder's setup margin fell to 4.2 ps on a port input behind two hold
+  cells.
+- The frame in which post_cts.tcl aims the SRAM taps reads the registers'
+  mean 24 ps earlier than report_clock_tree.tcl on the same database; the
+  taps are aimed empirically (65 ps) and the cause was not found.
+- Top mutants: survivors 10 (solver mask, element 21) and 109 (lane 0's
+  point-failed load) are proved unobservable (formal/, `make formal`);
+  97 (end-of-hints select) only under one open assumption, and 20
+  (context 7 of the list-0 mask table) is neither reached nor proved
+  unreachable (runs/fourth_pass.rst section 7).
+- Known weaknesses carried over: a record without beats directly ahead of
+  an end record holds it until rst_n (doc/interface.rst 6.3);
+  clock_leaf_fix.tcl's moves behind one gate can undo each other.
 
 ## Use
 
@@ -162,20 +176,46 @@ signed off.
 | `make unit` | runs the unit benches |
 | `make flow-slice-place` | slice from RTL through placement (also decoder, top) |
 | `make bench-bracken_top` | sign-off function groups of one level |
-| `make signoff` | every level from a clean checkout to GDS, ECOs and Revision B included, then `signoff run` on each and the own checks (outside CI, hours) |
+| `make -j2 signoff` | every level from a clean checkout to GDS at FLOW_CORES = 8, the partitions side by side, ECOs and Revision B included, then `signoff run` on each, the own checks, the views and the pictures, with each step's wall time in build/signoff/stage_times.txt (outside CI, hours) |
 | `make flow-top-revb` | Revision B: the ECO on Revision A's routed top, its final report and GDS |
 | `make flow-flat` | flat timing of the routed hierarchy, both modes, SS and FF (`make flow-flat-revb` for Revision B) |
 | `make scan-shift`, `make reset-xcheck` | scan flush through every chain; four-state reset simulation |
 | `make flow-targets` | utilization, channels, SLVT share and chain lengths of the latest databases |
+| `make views` | hand-off views of every level and revision, with a manifest (build/handoff) |
+| `make pictures` | routed pictures of every level (build/pictures) |
+| `make revb-limits` | writes Revision B's limits from the locked top limits (`make revb-limits-check` in CI) |
 
 `make ci` (.ci/run with an empty HOME) passed on a clean checkout of commit
-950e20f in 16 minutes and of 548f4b2 in 22, beside a sign-off run; the
-commits after 950e20f change only the README. Earlier it passed on 9b7e78c in
-16 minutes and 470f7c5 in 17. Earlier it passed on e4518ea
-in 19 minutes and on 0a0bf90 in 18. Before that, on commit 6859fbd in 18 minutes, with
-coverage at every level, the slice at 52.6% utilization with 8 scan chains of
-466 to 467 flops, the chains of the placed slice and decoder flushed, the reset
-X check and the early checks passing.
+c429901 in 19 minutes, beside the top's flow and two sign-off runs; the
+commits after it change only records, reports, pictures, signoff/pending and
+the README. Before this pass it passed on 950e20f in 16 minutes.
+
+## Hand-off views
+
+`make views` writes the views that chip integration needs into
+build/handoff/REVISION/LEVEL (REVISION is revision_a or revision_b) from the
+routed databases of FLOW_VARIANT, and Revision B's top from
+REVISION_B_VARIANT (revb unless set). They are not committed. Revision B's
+partitions are Revision A's databases, so their views are copies, made only
+after the databases are found equal. Each revision folder holds manifest.txt
+with the size and SHA-256 of every view and input, the database and variant
+of each level, the commit and the command.
+
+| File | Content | Made from |
+|---|---|---|
+| LEVEL.gds | layout | 6_final.gds |
+| LEVEL.lef | abstract | write_abstract_lef of 6_final.odb |
+| LEVEL_slow.lib, LEVEL_fast.lib, LEVEL_typical.lib | timing model at SS, FF and TT | write_timing_model, one session per corner, from an SDC without set_driving_cell |
+| LEVEL.v | final netlist without power pins | 6_final.v |
+| LEVEL_slow.spef, LEVEL_fast.spef, LEVEL_typical.spef | parasitics | 6_final.spef (ASAP7 has one set of extraction rules, so the three hold the same extraction) |
+| LEVEL_func.sdc, LEVEL_shift.sdc | mode constraints | constraints/, and eco/revision_b for Revision B's top in func |
+
+Each Liberty view is read back, and every clock-to-output arc must be fastest
+at FF and slowest at SS (`make views-selftest` shows the check failing on a
+fast view copied from the slow one). The mode SDCs source the sign-off's
+arrival helper (/opt/signoff/sdc.tcl), which an integration flow must provide.
+On R3, R2, T3b and B1, `make views` took 4.5 minutes at two threads; it has not
+been run on the databases of this pass.
 
 ## Layout of the repository
 
@@ -187,6 +227,7 @@ X check and the early checks passing.
 | tests/cases/ | generated test vectors |
 | constraints/ | SDC by level and mode |
 | eco/ | Revision B constraints |
+| formal/ | proofs for the surviving mutants |
 | flow/ | ORFS configuration, Tcl hooks and ECO scripts |
 | scripts/ | own checks (floorplan, targets, scan shift, reset X, flat timing, channel mouths) and layout picture |
 | signoff/ | sign-off configurations, locked limits, open items |
