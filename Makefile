@@ -10,7 +10,7 @@ RTL    := $(wildcard rtl/*.v rtl/slice/*.v rtl/decoder/*.v rtl/top/*.v)
 MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 LEVELS := bracken_slice bracken_decoder bracken_top
 
-.PHONY: all ci cases model-test case-check unit bench early signoff signoff-flow clean
+.PHONY: all ci cases model-test case-check unit bench early signoff clean
 
 all: ci
 
@@ -127,34 +127,87 @@ reset-xcheck-selftest:
 # Sign-off of every level from a clean checkout
 # ---------------------------------------------------------------------------
 
-# Every level is built to GDS, the partitions side by side (make -j2 signoff),
-# then judged in full, the partitions first since the top reads their
-# verdicts, then Revision B's top, whose partitions are Revision A's. The
-# project's own checks and the hand-off views follow. Every step runs even
-# when an earlier one fails; the target fails at the end if any did. Each
-# step's wall time goes to build/signoff/stage_times.txt.
-SIGNOFF_CONFIGS := $(LEVELS) bracken_top_revb
-SIGNOFF_CHECKS  := flow-targets scan-shift reset-xcheck flow-flat flow-flat-revb views pictures
-STAGE_TIMES     := build/signoff/stage_times.txt
+# Every level is built to GDS and judged in two phases, so that sign-off runs
+# beside the flow where their inputs allow (make signoff runs its phases at
+# -j2 and -j3 itself):
+#   1. the partitions' flows side by side, each partition judged once routed,
+#      beside the other's flow and then the top's;
+#   2. Revision A's top judged, beside Revision B's ECO on it and then
+#      Revision B's sign-off, and beside the project's own checks.
+# The top reads the partitions' verdicts, so it is judged in phase 2 only.
+# Phase 2 names no flow target of Revision A, so that nothing rewrites a
+# database that a sign-off run is reading. Every step runs even when an
+# earlier one fails: each sign-off run writes its exit status to
+# build/signoff/LEVEL.rc and its output to build/signoff/LEVEL.log, and the
+# target fails at the end if any step did. Each step's wall time goes to
+# build/signoff/stage_times.txt.
+SIGNOFF_CONFIGS  := $(LEVELS) bracken_top_revb
+SIGNOFF_CHECKS_A := flow-targets scan-shift reset-xcheck flow-flat
+SIGNOFF_CHECKS_B := flow-flat-revb views pictures
+STAGE_TIMES      := build/signoff/stage_times.txt
 
-signoff-flow: flow-top-final
-	@mkdir -p build/signoff
-	@echo "flow to Revision A's top done $$(date -u +%FT%TZ)" >> $(STAGE_TIMES)
-	$(MAKE) --no-print-directory flow-top-revb
-	@echo "flow of Revision B done $$(date -u +%FT%TZ)" >> $(STAGE_TIMES)
+.PHONY: signoff-phase1 signoff-phase2 signoff-checks-a signoff-checks-b signoff-revb-flow
 
-signoff: signoff-flow
-	status=0; \
-	for level in $(SIGNOFF_CONFIGS); do \
-	  start=$$(date +%s); \
-	  signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || status=1; \
-	  echo "signoff run $$level $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES); \
-	done; \
-	for check in $(SIGNOFF_CHECKS); do \
+stage_time = echo "$(1) $$(date -u +%FT%TZ)" >> $(STAGE_TIMES)
+
+# $(call signoff_level,CONFIG): one sign-off run, its status kept
+signoff_level = start=$$(date +%s); \
+	signoff run signoff/$(1).toml -j $(JOBS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+	rc=$$?; echo $$rc > build/signoff/$(1).rc; \
+	echo "signoff run $(1) $$(( $$(date +%s) - start )) s, exit $$rc, ended $$(date -u +%FT%TZ)" >> $(STAGE_TIMES); \
+	tail -1 build/signoff/$(1).log
+
+signoff-run-bracken_slice: flow-slice-final
+	@$(call signoff_level,bracken_slice)
+
+signoff-run-bracken_decoder: flow-decoder-final
+	@$(call signoff_level,bracken_decoder)
+
+signoff-run-bracken_top:
+	@$(call signoff_level,bracken_top)
+
+signoff-run-bracken_top_revb: signoff-revb-flow
+	@$(call signoff_level,bracken_top_revb)
+
+signoff-phase1: flow-top-final signoff-run-bracken_slice signoff-run-bracken_decoder
+	@$(call stage_time,flow of Revision A done)
+
+# Revision B's ECO without Revision A's flow targets ahead of it
+signoff-revb-flow:
+	$(MAKE) --no-print-directory flow-top-revb REVISION_B_ONLY=1
+	@$(call stage_time,flow of Revision B done)
+
+# $(call signoff_checks,TARGETS,STATUS FILE)
+signoff_checks = status=0; \
+	for check in $(1); do \
 	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=6_final SCAN_STAGE=6_final || status=1; \
-	  echo "make $$check $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES); \
+	  echo "make $$check $$(( $$(date +%s) - start )) s, ended $$(date -u +%FT%TZ)" >> $(STAGE_TIMES); \
 	done; \
+	echo $$status > $(2)
+
+signoff-checks-a:
+	@$(call signoff_checks,$(SIGNOFF_CHECKS_A),build/signoff/checks_a.rc)
+
+signoff-checks-b: signoff-revb-flow
+	@$(call signoff_checks,$(SIGNOFF_CHECKS_B),build/signoff/checks_b.rc)
+
+signoff-phase2: signoff-run-bracken_top signoff-run-bracken_top_revb signoff-checks-a signoff-checks-b
+
+signoff:
+	@mkdir -p build/signoff
+	@rm -f build/signoff/*.rc
+	@$(call stage_time,make signoff started)
+	$(MAKE) --no-print-directory -j2 signoff-phase1
+	$(MAKE) --no-print-directory -j3 signoff-phase2
+	@status=0; \
+	for level in $(SIGNOFF_CONFIGS); do \
+	  test "$$(cat build/signoff/$$level.rc 2>/dev/null)" = 0 || { echo "signoff: $$level did not pass"; status=1; }; \
+	done; \
+	for part in checks_a checks_b; do \
+	  test "$$(cat build/signoff/$$part.rc 2>/dev/null)" = 0 || { echo "signoff: $$part did not pass"; status=1; }; \
+	done; \
+	$(call stage_time,make signoff ended with status $$status); \
 	exit $$status
 
 # ---------------------------------------------------------------------------

@@ -225,7 +225,7 @@ revision_b_inputs = $(call revision_results,bracken_top,$(REVISION_A_VARIANT))/6
 
 .PHONY: flow-top-revb
 
-flow-top-revb: flow-top-final
+flow-top-revb: $(if $(REVISION_B_ONLY),,flow-top-final)
 	set -e; \
 	a=$(call revision_results,bracken_top,$(REVISION_A_VARIANT)); \
 	b=$(call revision_results,bracken_top,$(REVISION_B_VARIANT)); \

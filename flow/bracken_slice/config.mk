@@ -60,6 +60,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
                   -macro_clustering_size 2 -macro_clustering_max_diameter 30 \
                   -distance_between_buffers 60
 
+# Registers that the leaf groups leave hung far from their net's buffer get a
+# buffer beside them (clock_leaf_fix.tcl, registers only, no port-register
+# moves): in run R4 one such register, 67 um from its buffer, missed
+# sign-off's clock slew at typical (91.3 ps against 60).
+export CLOCK_LEAF_FIX_TCL  = $(BRACKEN_FLOW)/scripts/clock_leaf_fix.tcl
+export CLOCK_LEAF_SINKS    = registers
+export CLOCK_LEAF_STRAY_UM = 40
+export CLOCK_LEAF_SKEW     = 0
+
 # Early gated branches then get delay in front of their gates
 # (clock_branch_balance.tcl)
 export CLOCK_BRANCH_BALANCE_TCL = $(BRACKEN_FLOW)/scripts/clock_branch_balance.tcl

@@ -73,6 +73,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 # and leaves of late port registers move to an earlier tap (clock_leaf_fix.tcl)
 export CLOCK_LEAF_FIX_TCL = $(BRACKEN_FLOW)/scripts/clock_leaf_fix.tcl
 
+# Early gated branches then get delay in front of their gates, as in the
+# partitions (clock_branch_balance.tcl): in run T4 the correction-out
+# registers behind clock gate _4646_ arrived 49 ps before the mean, over
+# sign-off's port skew limit of 47.05 ps.
+export CLOCK_BRANCH_BALANCE_TCL = $(BRACKEN_FLOW)/scripts/clock_branch_balance.tcl
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------

@@ -24,6 +24,16 @@
 #    closer.
 # The record goes to reports/4_clock_leaf_fix.txt. A buffer left with no
 # load is removed. Hold and setup repair follow in post_cts.tcl.
+#
+# In the partitions (CLOCK_LEAF_SINKS = registers, CLOCK_LEAF_SKEW = 0) only
+# part 1 runs, and only on register clock pins: the tree builder's leaf
+# groups of ten within 25 um leave a few strays hung on a branch net far from
+# its buffer (run R4: u_syndrome.pending_data[14], 67 um away, 91.3 ps of
+# slew at typical against sign-off's 60). Every register more than
+# CLOCK_LEAF_STRAY_UM from the buffer of its net, and every register on a net
+# over the slew limit, is grouped with its neighbours there and gets a buffer
+# of its own; buffer and clock-gate inputs on the net stay where they are, so
+# the branches below them keep their delay.
 
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
@@ -35,11 +45,17 @@ namespace eval ::leaf_fix {
   variable slew_ps  [expr {[info exists ::env(CLOCK_LEAF_SLEW_PS)] ? $::env(CLOCK_LEAF_SLEW_PS) : 50.0}]
   variable skew_ps  [expr {[info exists ::env(CLOCK_LEAF_SKEW_PS)] ? $::env(CLOCK_LEAF_SKEW_PS) : 15.0}]
   variable group_um 25.0
+  variable sinks    [expr {[info exists ::env(CLOCK_LEAF_SINKS)] ? $::env(CLOCK_LEAF_SINKS) : "all"}]
+  variable stray_um [expr {[info exists ::env(CLOCK_LEAF_STRAY_UM)] ? $::env(CLOCK_LEAF_STRAY_UM) : 40.0}]
+  variable skew_fix [expr {[info exists ::env(CLOCK_LEAF_SKEW)] ? $::env(CLOCK_LEAF_SKEW) : 1}]
   variable near_um  12.0
   variable repeat_um 45.0
   variable master   [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   variable count    0
   variable report   [open $::env(REPORTS_DIR)/4_clock_leaf_fix.txt w]
+  if {$sinks ni {all registers}} {
+    error "clock_leaf_fix: CLOCK_LEAF_SINKS is $sinks, not all or registers"
+  }
 }
 
 proc ::leaf_fix::driver {net} {
@@ -100,16 +116,28 @@ proc ::leaf_fix::split_net {net} {
     return 0
   }
   lassign [xy $drv] dx dy
-  set sinks {}
+  variable sinks
+  variable stray_um
+  variable register_insts
+  set kept {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend sinks [concat [list $iterm] [xy $iterm]]
+    if {[$iterm isOutputSignal]} {
+      continue
     }
+    if {$sinks eq "registers" && ![dict exists $register_insts [[$iterm getInst] getName]]} {
+      continue
+    }
+    lappend kept [concat [list $iterm] [xy $iterm]]
   }
+  if {[llength $kept] == 0} {
+    return 0
+  }
+  # A group nearer its driver than this stays on the net
+  set near [expr {$sinks eq "registers" ? $stray_um : $near_um}]
   # Groups: seeded by the sink furthest from the driver, each taking every
   # free sink within group_um of its seed
   set groups {}
-  set free [lsort -real -decreasing -index 0 [lmap s $sinks {
+  set free [lsort -real -decreasing -index 0 [lmap s $kept {
     list [expr {abs([lindex $s 1] - $dx) + abs([lindex $s 2] - $dy)}] {*}$s
   }]]
   while {[llength $free]} {
@@ -131,17 +159,23 @@ proc ::leaf_fix::split_net {net} {
   foreach group $groups {
     set cx [expr {[tcl::mathop::+ {*}[lmap g $group {lindex $g 1}]] / [llength $group]}]
     set cy [expr {[tcl::mathop::+ {*}[lmap g $group {lindex $g 2}]] / [llength $group]}]
-    if {abs($cx - $dx) + abs($cy - $dy) <= $near_um && [llength $groups] > 1} {
+    if {abs($cx - $dx) + abs($cy - $dy) <= $near && ([llength $groups] > 1 || $sinks eq "registers")} {
       continue
     }
-    if {[llength $groups] == 1 && abs($cx - $dx) + abs($cy - $dy) <= $near_um} {
+    if {[llength $groups] == 1 && abs($cx - $dx) + abs($cy - $dy) <= $near} {
       puts $report [format "slew: %s, one group beside its driver, left" [$net getName]]
       continue
     }
     # A group further than repeat_um gets repeaters on the way, so that the
     # routed wire keeps the delay that the placement estimate gives it.
     set dist    [expr {abs($cx - $dx) + abs($cy - $dy)}]
-    set stages  [expr {1 + int($dist / $repeat_um)}]
+    # A stray register group needs a buffer beside it; a repeater only where
+    # the wire would be longer than two repeat lengths.
+    if {$sinks eq "registers"} {
+      set stages [expr {1 + int($dist / (2.0 * $repeat_um))}]
+    } else {
+      set stages [expr {1 + int($dist / $repeat_um)}]
+    }
     set feed    $net
     set names   {}
     for {set stage 1} {$stage <= $stages} {incr stage} {
@@ -186,9 +220,57 @@ proc ::leaf_fix::slow_nets {} {
   return $nets
 }
 
+# Register cells (not clock gates, not macros), for the registers-only mode
+set ::leaf_fix::register_insts [dict create]
+foreach cell [all_registers -edge_triggered -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+    dict set ::leaf_fix::register_insts [$inst getName] 1
+  }
+}
+
+# Nets with a register clock pin further than stray_um from their driver
+proc ::leaf_fix::stray_nets {} {
+  variable stray_um
+  variable register_insts
+  set nets {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [iterm_of $pin]
+    if {![dict exists $register_insts [[$iterm getInst] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set drv [driver $net]
+    if {$drv eq "NULL"} {
+      continue
+    }
+    lassign [xy $drv] dx dy
+    lassign [xy $iterm] x y
+    set dist [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$dist > $stray_um} {
+      dict set nets [$net getName] [expr {max($dist, [expr {[dict exists $nets [$net getName]] ? [dict get $nets [$net getName]] : 0}])}]
+    }
+  }
+  return $nets
+}
+
 set nets [::leaf_fix::slow_nets]
-puts $::leaf_fix::report [format "slew: %d clock nets over %.0f ps at a sink (slow corner, placement estimate)" \
-  [dict size $nets] $::leaf_fix::slew_ps]
+puts $::leaf_fix::report [format "slew: %d clock nets over %.0f ps at a sink (slow corner, placement estimate); sinks split: %s" \
+  [dict size $nets] $::leaf_fix::slew_ps $::leaf_fix::sinks]
+if {$::leaf_fix::sinks eq "registers"} {
+  set strays [::leaf_fix::stray_nets]
+  puts $::leaf_fix::report [format "slew: %d clock nets with a register over %.0f um from their driver" \
+    [dict size $strays] $::leaf_fix::stray_um]
+  dict for {name dist} $strays {
+    puts $::leaf_fix::report [format "slew: stray %s, furthest register %.0f um" $name $dist]
+    if {![dict exists $nets $name]} {
+      dict set nets $name 0.0
+    }
+  }
+}
 dict for {name slew} $nets {
   puts $::leaf_fix::report [format "slew: %s %.1f ps" $name $slew]
   ::leaf_fix::split_net [$::leaf_fix::block findNet $name]
@@ -207,6 +289,12 @@ dict for {name slew} $nets {
 # ---------------------------------------------------------------------------
 # 2. Port-register skew
 # ---------------------------------------------------------------------------
+
+if {!$::leaf_fix::skew_fix} {
+  puts $::leaf_fix::report "skew: not run (CLOCK_LEAF_SKEW = 0)"
+  close $::leaf_fix::report
+  return
+}
 
 # Port registers
 source [file dirname [info script]]/port_registers.tcl
