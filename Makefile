@@ -150,10 +150,13 @@ STAGE_TIMES      := build/signoff/stage_times.txt
 
 stage_time = echo "$(1) $$(date -u +%FT%TZ)" >> $(STAGE_TIMES)
 
-# $(call signoff_level,CONFIG): one sign-off run, its status kept
+# $(call signoff_level,CONFIG): one sign-off run, recorded into
+# runs/signoff.csv, whose record check compares each run with that file. Only
+# SIGNOFF PASS counts: an open verdict also exits 0.
+SIGNOFF_RECORD ?= --record
 signoff_level = start=$$(date +%s); \
-	signoff run signoff/$(1).toml -j $(JOBS) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
-	rc=$$?; echo $$rc > build/signoff/$(1).rc; \
+	signoff run signoff/$(1).toml -j $(JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+	rc=$$?; tail -1 build/signoff/$(1).log | grep -q '^SIGNOFF PASS' || rc=1; echo $$rc > build/signoff/$(1).rc; \
 	echo "signoff run $(1) $$(( $$(date +%s) - start )) s, exit $$rc, ended $$(date -u +%FT%TZ)" >> $(STAGE_TIMES); \
 	tail -1 build/signoff/$(1).log
 
