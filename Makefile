@@ -153,9 +153,10 @@ stage_time = echo "$(1) $$(date -u +%FT%TZ)" >> $(STAGE_TIMES)
 # $(call signoff_level,CONFIG): one sign-off run, recorded into
 # runs/signoff.csv, whose record check compares each run with that file. Only
 # SIGNOFF PASS counts: an open verdict also exits 0.
-SIGNOFF_RECORD ?= --record
+SIGNOFF_RECORD   ?= --record
+SIGNOFF_TOP_JOBS ?= 7
 signoff_level = start=$$(date +%s); \
-	signoff run signoff/$(1).toml -j $(JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+	signoff run signoff/$(1).toml -j $(or $(2),$(JOBS)) $(SIGNOFF_RECORD) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
 	rc=$$?; tail -1 build/signoff/$(1).log | grep -q '^SIGNOFF PASS' || rc=1; echo $$rc > build/signoff/$(1).rc; \
 	echo "signoff run $(1) $$(( $$(date +%s) - start )) s, exit $$rc, ended $$(date -u +%FT%TZ)" >> $(STAGE_TIMES); \
 	tail -1 build/signoff/$(1).log
@@ -166,11 +167,12 @@ signoff-run-bracken_slice: flow-slice-final
 signoff-run-bracken_decoder: flow-decoder-final
 	@$(call signoff_level,bracken_decoder)
 
+# The top's runs, mostly DRC, get the cores that the flow no longer needs.
 signoff-run-bracken_top:
-	@$(call signoff_level,bracken_top)
+	@$(call signoff_level,bracken_top,$(SIGNOFF_TOP_JOBS))
 
 signoff-run-bracken_top_revb: signoff-revb-flow
-	@$(call signoff_level,bracken_top_revb)
+	@$(call signoff_level,bracken_top_revb,$(SIGNOFF_TOP_JOBS))
 
 signoff-phase1: flow-top-final signoff-run-bracken_slice signoff-run-bracken_decoder
 	@$(call stage_time,flow of Revision A done)
