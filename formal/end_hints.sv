@@ -100,8 +100,8 @@ module end_hints (
 
     // Pass protocol at the decoder
     // No pass starts and no interleave is given up while a pass end is under
-    // way. Both are taken here as assumptions. pass_protocol.sby proves the
-    // first on the top, and the second is not proved.
+    // way. Both are taken here as assumptions, and give_up_protocol.sby
+    // proves both on the top.
     always @(*) begin
         if (gold.phase != PHASE_IDLE) begin
             assume (!pass_start);

@@ -5,9 +5,11 @@
 FORMAL_OUT     ?= $(CURDIR)/build/formal
 FORMAL_MUTANTS := $(FORMAL_OUT)/mutants
 FORMAL_RTL     := $(wildcard rtl/*.v rtl/slice/*.v rtl/decoder/*.v rtl/top/*.v)
-FORMAL_PROOFS  := solver_mask point_failed evaluator_start end_hints pass_protocol
+FORMAL_PROOFS  := solver_mask point_failed evaluator_start end_hints pass_protocol \
+                  give_up_protocol form_limit
+FORMAL_OPEN    := context_seven
 
-.PHONY: formal formal-setup $(FORMAL_PROOFS:%=formal-%)
+.PHONY: formal formal-open formal-setup $(FORMAL_PROOFS:%=formal-%) $(FORMAL_OPEN:%=formal-open-%)
 
 formal: $(FORMAL_PROOFS:%=formal-%)
 
@@ -30,3 +32,15 @@ $(FORMAL_PROOFS:%=formal-%): formal-%: formal-setup
 	@grep -q "$*_control\] summary: engine_0 .* returned FAIL" $(FORMAL_OUT)/$*.log \
 	  || { grep "DONE\|ERROR" $(FORMAL_OUT)/$*.log; echo "FAIL  formal $*: control was not refused"; exit 1; }
 	@echo "PASS  formal $*: proof passed, control refused"
+
+# Undecided checks, run on request. Each reports the status of both tasks
+# and fails on nothing, since its proof is not expected to finish.
+formal-open: $(FORMAL_OPEN:%=formal-open-%)
+
+$(FORMAL_OPEN:%=formal-open-%): formal-open-%: formal-setup
+	FORMAL_ROOT=$(CURDIR) FORMAL_MUTANTS=$(FORMAL_MUTANTS) FORMAL_OUT=$(FORMAL_OUT) \
+	  sby -f -j 1 --prefix $(FORMAL_OUT)/$* formal/$*.sby control > $(FORMAL_OUT)/$*.log 2>&1 || true
+	FORMAL_ROOT=$(CURDIR) FORMAL_MUTANTS=$(FORMAL_MUTANTS) FORMAL_OUT=$(FORMAL_OUT) \
+	  timeout 1500 sby -f -j 1 --prefix $(FORMAL_OUT)/$* formal/$*.sby proof >> $(FORMAL_OUT)/$*.log 2>&1 || true
+	@grep "summary: engine_0 .* returned\|DONE\|ERROR" $(FORMAL_OUT)/$*.log
+	@grep -q "$*_proof\] DONE" $(FORMAL_OUT)/$*.log || echo "OPEN  formal $*: proof stopped after 25 minutes"
