@@ -129,7 +129,7 @@ reset-xcheck-selftest:
 
 # Every level is built to GDS and judged in two phases, so that sign-off runs
 # beside the flow where their inputs allow (make signoff runs its phases at
-# -j2 and -j3 itself):
+# -j3 itself):
 #   1. the partitions' flows side by side, each partition judged once routed,
 #      beside the other's flow and then the top's;
 #   2. Revision A's top judged, beside Revision B's ECO on it and then
@@ -203,7 +203,7 @@ signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/*.rc
 	@$(call stage_time,make signoff started)
-	$(MAKE) --no-print-directory -j2 signoff-phase1
+	$(MAKE) --no-print-directory -j3 signoff-phase1
 	$(MAKE) --no-print-directory -j3 signoff-phase2
 	@status=0; \
 	for level in $(SIGNOFF_CONFIGS); do \
