@@ -6,10 +6,14 @@ FORMAL_OUT     ?= $(CURDIR)/build/formal
 FORMAL_MUTANTS := $(FORMAL_OUT)/mutants
 FORMAL_RTL     := $(wildcard rtl/*.v rtl/slice/*.v rtl/decoder/*.v rtl/top/*.v)
 FORMAL_PROOFS  := solver_mask point_failed evaluator_start end_hints pass_protocol \
-                  give_up_protocol form_limit
+                  give_up_protocol form_limit context_count verdict_spacing
 FORMAL_OPEN    := context_seven
+FORMAL_SEARCH_RUNS ?= 40
+FORMAL_SEARCH_RTL  := rtl/top/bracken_arbiter.v rtl/slice/bracken_slice_request.v rtl/slice/bracken_rank.v \
+                      rtl/slice/bracken_popcount31.v rtl/slice/bracken_locator_former.v rtl/slice/bracken_counter3.v \
+                      rtl/bracken_gf_multiply.v $(wildcard rtl/decoder/*.v)
 
-.PHONY: formal formal-open formal-setup $(FORMAL_PROOFS:%=formal-%) $(FORMAL_OPEN:%=formal-open-%)
+.PHONY: formal formal-open formal-setup formal-search $(FORMAL_PROOFS:%=formal-%) $(FORMAL_OPEN:%=formal-open-%)
 
 formal: $(FORMAL_PROOFS:%=formal-%)
 
@@ -44,3 +48,17 @@ $(FORMAL_OPEN:%=formal-open-%): formal-open-%: formal-setup
 	  timeout 1500 sby -f -j 1 --prefix $(FORMAL_OUT)/$* formal/$*.sby proof >> $(FORMAL_OUT)/$*.log 2>&1 || true
 	@grep "summary: engine_0 .* returned\|DONE\|ERROR" $(FORMAL_OUT)/$*.log
 	@grep -q "$*_proof\] DONE" $(FORMAL_OUT)/$*.log || echo "OPEN  formal $*: proof stopped after 25 minutes"
+
+# Random search for context 7 with the cut nets driven from random values.
+# The control run watches context 6, which must be given out.
+formal-search:
+	mkdir -p $(FORMAL_OUT)/search
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Irtl --top-module context_search \
+	  --Mdir $(FORMAL_OUT)/search -o context_search formal/context_search.sv $(FORMAL_SEARCH_RTL) \
+	  > $(FORMAL_OUT)/search/build.log 2>&1
+	@$(FORMAL_OUT)/search/context_search +seed=1 +mode=1 +watch=6 | grep -q "^FAIL" \
+	  || { echo "FAIL  formal search: control never gave out context 6"; exit 1; }
+	@for run in $$(seq 1 $(FORMAL_SEARCH_RUNS)); do \
+	  $(FORMAL_OUT)/search/context_search +seed=$$run +mode=$$((run % 4)) | grep "^PASS\|^FAIL"; \
+	done | tee $(FORMAL_OUT)/search.log
+	@! grep -q "^FAIL" $(FORMAL_OUT)/search.log
