@@ -88,38 +88,58 @@ proc ::branch::remove_delay {gate buffer} {
   odb::dbNet_destroy $net
 }
 
-# Registers by the gate they sit behind, the free ones apart
-set groups    [dict create]
-set free_pins {}
+# Registers by the gate they sit behind, the free ones apart, each against
+# the free registers of its own clock: at the top the ring clock's gated
+# branches would otherwise be delayed to the core clock's mean.
+set groups      [dict create]
+set gate_clock  [dict create]
+set ::branch::free_pins [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [[sta::sta_to_db_pin $pin] getInst]
   if {[$inst findITerm CLK] eq "NULL"} {
     continue
   }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    continue
+  }
+  set clock [get_full_name $clocks]
   set gate [::branch::gate_of $inst]
   if {$gate eq "NULL"} {
-    lappend free_pins $pin
+    dict lappend ::branch::free_pins $clock $pin
   } else {
     dict lappend groups [$gate getName] $pin
+    dict set gate_clock [$gate getName] $clock
   }
 }
-if {[llength $free_pins] == 0 || [dict size $groups] == 0} {
-  error "clock_branch_balance: no free registers or no clock gate"
+dict for {name pins} $groups {
+  if {![dict exists $::branch::free_pins [dict get $gate_clock $name]]} {
+    puts $::branch::report "$name: clock [dict get $gate_clock $name] has no free registers, left"
+    dict unset groups $name
+  }
 }
-set target [::branch::group_mean $free_pins]
+if {[dict size $groups] == 0} {
+  error "clock_branch_balance: no clock gate on a clock with free registers"
+}
+
+proc ::branch::target {clock} {
+  variable free_pins
+  return [group_mean [dict get $free_pins $clock]]
+}
 
 # One delay stage, measured on the earliest branch
 set earliest ""
 dict for {name pins} $groups {
-  set offset [expr {[::branch::group_mean $pins] - $target}]
+  set offset [expr {[::branch::group_mean $pins] - [::branch::target [dict get $gate_clock $name]]}]
   if {$earliest eq "" || $offset < [lindex $earliest 1]} {
     set earliest [list $name $offset]
   }
 }
 set gate   [$::branch::block findInst [lindex $earliest 0]]
+set clock  [dict get $gate_clock [lindex $earliest 0]]
 set buffer [::branch::insert_delay $gate]
 estimate_parasitics -placement
-set step [expr {[::branch::group_mean [dict get $groups [lindex $earliest 0]]] - $target - [lindex $earliest 1]}]
+set step [expr {[::branch::group_mean [dict get $groups [lindex $earliest 0]]] - [::branch::target $clock] - [lindex $earliest 1]}]
 ::branch::remove_delay $gate $buffer
 estimate_parasitics -placement
 if {$step < 2.0} {
@@ -131,10 +151,9 @@ set tolerance [expr {0.5 * $step}]
 set first  [dict create]
 set chains [dict create]
 for {set round 0} {$round < 3} {incr round} {
-  set target  [::branch::group_mean $free_pins]
   set changed 0
   dict for {name pins} $groups {
-    set offset [expr {[::branch::group_mean $pins] - $target}]
+    set offset [expr {[::branch::group_mean $pins] - [::branch::target [dict get $gate_clock $name]]}]
     if {$round == 0} {
       dict set first $name $offset
       dict set chains $name {}
@@ -160,16 +179,18 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # Record
-set target [::branch::group_mean $free_pins]
-set added  0
-puts $::branch::report [format "free registers %d, mean %.1f ps, delay stage %.1f ps, tolerance %.1f ps" \
-  [llength $free_pins] $target $step $tolerance]
+set added 0
+dict for {clock pins} $::branch::free_pins {
+  puts $::branch::report [format "%s: free registers %d, mean %.1f ps, delay stage %.1f ps, tolerance %.1f ps" \
+    $clock [llength $pins] [::branch::target $clock] $step $tolerance]
+}
 dict for {name pins} $groups {
   set buffers [llength [dict get $chains $name]]
   incr added $buffers
   set net [[[$::branch::block findInst $name] findITerm CLK] getNet]
-  puts $::branch::report [format "%-40s %4d registers  %+6.1f -> %+6.1f ps  %d delay buffers  on %s" $name \
-    [llength $pins] [dict get $first $name] [expr {[::branch::group_mean $pins] - $target}] $buffers [$net getName]]
+  puts $::branch::report [format "%-40s %-8s %4d registers  %+6.1f -> %+6.1f ps  %d delay buffers  on %s" $name \
+    [dict get $gate_clock $name] [llength $pins] [dict get $first $name] \
+    [expr {[::branch::group_mean $pins] - [::branch::target [dict get $gate_clock $name]]}] $buffers [$net getName]]
 }
 puts $::branch::report "delay buffers added: $added"
 close $::branch::report
