@@ -50,7 +50,29 @@ if {$number >= 4} {
   set_propagated_clock [all_clocks]
 }
 
-write_timing_model -scene $view_corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+# A view is replaced only when its content changes: the top's synthesis
+# depends on these files by date, and would otherwise run again each time.
+proc bracken_keep_view {path} {
+  if {[file exists $path]} {
+    set old [open $path]
+    set new [open $path.new]
+    set same [expr {[read $old] eq [read $new]}]
+    close $old
+    close $new
+    if {$same} {
+      file delete $path.new
+      puts "write_abstract: [file tail $path] unchanged"
+      return
+    }
+  }
+  file rename -force $path.new $path
+}
+
+set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+write_timing_model -scene $view_corner $view.new
+bracken_keep_view $view
 if {$view_corner eq [lindex $::env(FLOW_CORNERS) 0]} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $view.new
+  bracken_keep_view $view
 }
