@@ -36,6 +36,9 @@ B1    bracken_top       548f4b2  GDS, ECO   +27.5     0.0        +12.8     0    
 R5    bracken_decoder   ca9371c  GDS, ECO   +4.2      0.0        +9.4      0         0     45,561 cells, 56.4%
 R4    bracken_slice     fe61e35  GDS, ECO   +14.0     0.0        +7.0      0         0     36,119 cells, 53.8%
 T4    bracken_top       fe61e35  GDS, ECO   +22.9     0.0        +5.4      0         0     14,196 cells, 627 x 314 um
+R7    bracken_decoder   e84129c  GDS, ECO   +4.2      0.0        +9.4      0         0     45,561 cells, 56.4%
+R6    bracken_slice     b3e307e  GDS, ECO   +15.3     0.0        +8.8      0         0     36,148 cells, 53.8%
+T5    bracken_top       4437098  routing    --        --         --        0         --    not finished
 ====  ================  =======  =========  ========  =========  ========  ========  ====  =========================
 
 R1, R2 and T1 are the first full passes, from placement through the clock
@@ -72,6 +75,12 @@ fails sign-off's clock-pin slew and T4 its port skew (signoff/pending); R5
 passes. Earlier runs were built at 4 threads unless their record says
 otherwise.
 
+R7, R6 and T5 are the fifth pass (record fifth_pass), built again at
+FLOW_CORES = 8 in an empty build folder after the machine was replaced. R7
+and R6 were judged in full with SIGNOFF PASS (SS setup, FF hold); R7 gave
+R5's figures. T5 was in detailed routing when the pass was landed, which
+ended its run.
+
 P3b reshaped the decoder to a 0.73 aspect ratio, which took the top's global
 route from 17,985 overflows to none; its setup paths lie in the top's ingest
 logic (README, open items). Hold figures at placement are before any hold repair and are not judged.
@@ -95,4 +104,5 @@ second_pass        slice rerun and sign-off; top on the 2:1 die; flat reference
 third_pass         top clock tree, tap ECO (T3); the top signed off (T3b)
 revision_b         Revision B: correction-out pins east, a hold cell removed (B1)
 fourth_pass        trees, hold margin, views at the cause: R4, R5, T4
+fifth_pass         slice clock strays, per-clock branch delay: R6, R7, T5
 =================  ==========================================================

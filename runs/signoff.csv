@@ -17,18 +17,18 @@ bracken_decoder,wire_length_um,209114
 bracken_slice,bench_eval_lanes,4
 bracken_slice,bench_ingest_cycles_per_sector,820
 bracken_slice,bench_interleave_cycles,136
-bracken_slice,cell_area_um2,4938.76
+bracken_slice,cell_area_um2,4940.72
 bracken_slice,core_area_um2,32941.6
 bracken_slice,die_area_um2,33813.1
 bracken_slice,excepted_endpoints,16
 bracken_slice,exceptions,4
-bracken_slice,hold_slack_ns,0.00704
+bracken_slice,hold_slack_ns,0.00877
 bracken_slice,period_ns,0.941
-bracken_slice,power_mw,62.6547
-bracken_slice,setup_slack_ns,0.013969
+bracken_slice,power_mw,62.6501
+bracken_slice,setup_slack_ns,0.015347
 bracken_slice,synth_cells,33106
 bracken_slice,timed_endpoints,18372
-bracken_slice,wire_length_um,327342
+bracken_slice,wire_length_um,327455
 bracken_top,bench_eval_lanes,4
 bracken_top,bench_ingest_cycles_per_sector,820
 bracken_top,bench_interleave_cycles,136

@@ -1,0 +1,174 @@
+.. ---------------------------------------------------------------------------
+.. closure_revision_a.rst  Closure of Revision A from the run records
+.. ---------------------------------------------------------------------------
+
+=========================================
+Closure record: Revision A
+=========================================
+
+1. Design
+=========
+
+Revision A is the track-level Reed-Solomon outer-code decoder at the base
+port budgets, 45% of the 941 ps period for the sector-in ports and 42% for the
+correction-out ports. It is built in ASAP7 as four slice partitions with ten
+SRAM macros each, one decoder partition and the top, which is routed to M7
+against the views and GDS of the partitions. Slice R3, decoder R2 and top T3b
+each gave SIGNOFF PASS in full in the third pass. In the fourth pass every
+level was rebuilt by `make` at FLOW_CORES = 8 as slice R4, decoder R5 and
+top T4. R5 passes, while R4 and T4 each miss one clock item (section 4).
+Release 1.0 has not been made.
+
+2. Violations met on the way to closure
+=======================================
+
+The classes of violation below were met from the first placement to the
+fourth pass, in the order found. Each row gives the cause that the records
+name, the fix, and the runs in which the violation was found and cleared.
+
+==================  ========================================  ====================================  ==========  ===========
+Class               Cause found                               Fix                                   Found       Fixed
+==================  ========================================  ====================================  ==========  ===========
+Setup, placement    cf_sector_len and cf_retry_max reached    both registered on entry to the       P2a         P2
+                    the decoder's sequencer without a flop    decoder
+Setup, placement    the top's ingest logic, from ss_valid,    pins registered and the status        P3b         T1
+                    the beat buffer and rh_ready (-497 ps)    queue's decisions planned a cycle
+                                                              ahead (3a9301a)
+Routing overflow    17,985 overflows in the top's global      decoder at a 0.73 aspect ratio, at    not named   P3b (0)
+                    route                                     least 40 um of each north slice's
+                                                              column edge open
+Hold, tree step     SRAMs on the tree builder's macro tree    SRAM clock pins off the clock net,    not named   R1, R2
+                    (slice at -120.9 ps, decoder out of hold  each SRAM on its own buffer at a
+                    buffers)                                  measured tap (c889fc4)
+Router DRC          Metal Spacing on M4 between two 256x64    a 1 um gap between stacked macros     R1          R3 (0)
+                    macros of the slice stacked with no gap
+Setup, routed       on the decoder, seven dd_t and            Vt-swap ECO on paths within 10 ps of  R2, T1, R3  R2, T1, R3
+                    dd_erasures inputs behind two HB4 hold    failing
+                    cells each (-30.1 ps)
+Port buffers        scan_in[4] of the slice met a flop        a buffer at every scan input          R1          R3
+                    directly
+Signal slew         16 pins of the top over 320 ps at SS      repair at 30% slew and 20%            T1          T2
+                                                              capacitance margins
+Crossings           unlisted crossings, and a synchronizer    crossings listed, the track-active    T1          T2
+                    fed by the OR of two clk registers        register added (4b39188)
+Port-register skew  u_syndrome.pending_valid of the slice     clock buffer of the late register     R3          R3
+                    47.7 ps after the mean (limit 47.05 ps)   swapped to a faster flavour
+                                                              (eco_port_skew.tcl)
+Port-register skew  that ECO found 157 of the slice's 529     every timed port's cone walked,       R3          R4
+                    port registers, and none on outputs       shorter leaves in the slice tree
+Hold, FF            rh_data[0] of the top clocked behind      tree settings of trial c3c and the    T2          T3
+                    gate _9014_ on a leaf net from x 41.9 to  leaf split of clock_leaf_fix.tcl
+                    179.3 um (-13.2 ps)
+Clock-pin slew      24 pins of the top over 60 ps at TT,      macro sinks in twos within 30 um, a   T2          T3
+                    from clock gates and partition pins       buffer every 60 um, far sink groups
+                    grouped within 487.6 um and leaf nets     on new buffers with repeaters
+                    far from their buffers
+Port-register skew  16 of the top's 172 port registers up to  buffer chains moved to other nets of  T2          T3
+                    101.6 ps late, behind a status-queue      the tree at the tree step and after
+                    leaf 200 um from its parent               routing (eco_clock_tap.tcl)
+Routing rules       7,840 Min_Area and 739 Corner_Spacing     database written before extraction    T3          T3b
+                    markers at the top, the patches dropped   in both routed ECO scripts
+                    by extraction ahead of the tap ECO's
+                    database write
+Hold margin, SS     slice hold of +0.09 ps after the Vt-swap  Vt swap leaves clock cells alone and  R3          R4
+                    ECO took the free tree's root buffers to  keeps hold above 10 ps
+                    SLVT
+Port budgets        SDC read before the clock wires were set  SDC read after the tree edits         R3          R4, R5
+                    to M5, the mean arrival about 40 ps late
+                    on the slice
+Hold, views         partition views kept the data inputs'     views written without                 fourth      T4
+                    driving cells, up to 32.5 ps of optimism  set_driving_cell                      pass
+                    (decoder, SS)
+SRAM clock tap      taps aimed 80 ps ahead of a mean that     mean without the SRAMs, aim 65 ps     R3          R4
+                    counted the SRAMs' clock pins
+Signal slew         a 93-load net of the slice at 330 ps      routed slew repair in                 R4          R4
+                    against 320 ps at FF                      flow-slice-final
+Flat hold           input registers of the top at -20.6 ps,   budgets counted from the top's        R1, R2, T1  eco1
+                    their budgets counted from a mean over    registers
+                    the registers of all levels
+Levels              the decoder's GDS written again after R2  the decoder's sign-off run again      T2          T2
+                                                              (PASS)
+==================  ========================================  ====================================  ==========  ===========
+
+The Vt-swap ECO cleared the routed setup misses in the same runs (decoder
+-30.1 to +10.0 ps, top -32.8 to +19.0 ps, slice R3 -23.5 to +11.3 ps). On
+the slice the port-register skew went from 47.7 to 46.9 ps (R3) and 41.8 ps
+(R4), and hold at SS from 0.09 to 13.9 ps.
+
+3. Final figures
+================
+
+The partitions' last full sign-off is that of the fifth pass, on databases
+built by `make` at FLOW_CORES = 8 (record fifth_pass). The top's last full
+sign-off with SIGNOFF PASS is T3b's, on R3 and R2 (record third_pass); T4
+missed port skew, and T5 was not judged. The figures below are sign-off's,
+at SS for setup and at FF for hold.
+
+======================  ==============  ==============  ==============  =========
+Figure                  Slice R6        Decoder R7      Top T3b         Limit
+======================  ==============  ==============  ==============  =========
+Verdict                 PASS            PASS            PASS            --
+Setup WNS               +15.3 ps        +4.2 ps         +29.4 ps        >= 0
+Hold WNS                +8.8 ps         +9.4 ps         +12.9 ps        >= 0
+Port-register skew, SS  34.5 ps         17.9 ps         25.5 ps         47.05 ps
+Clock-pin slew, TT      37.4 ps         20.4 ps         --              60 ps
+Static drop             0.45%           0.28%           --              1%
+Router violations       0               0               0               0
+======================  ==============  ==============  ==============  =========
+
+T3b's port skew is the figure of the fourth pass's table; the record
+third_pass gives 27.7 ps after the tap ECO.
+
+4. Open and not checked
+=======================
+
+The items that failed on the fourth-pass databases are listed below. The
+slew miss of R4 is closed by R6 (37.4 ps), whose tree step gives stray
+registers a buffer of their own. The fix of T4's port skew is in T5's tree
+step, which was not judged, so that row and the levels row stay open, though
+the pending list is empty while no top run fails. Flat timing is the
+project's own check and reports slack without judging it; it was not run on
+the fifth pass's databases.
+
+==================  ==========  ==========================  ========  ==============================================
+Item                Run         Figure                      Limit     Cause
+==================  ==========  ==========================  ========  ==============================================
+Clock-pin slew, TT  R4          91.3 ps on 2 of 3,734 pins  60 ps     u_syndrome.pending_data[14] hung alone on a
+                                                                      branch net of gate _30194_, 67 um from its
+                                                                      buffer. Closed in R6.
+Port-register skew  T4          49.1 ps at SS on 42 of 172  47.05 ps  correction-out registers behind gate _4646_
+                                registers                             arrive early. The top's tree step delays no
+                                                                      early gated branch, and the tap ECO found no
+                                                                      other net.
+Levels              T4          --                          --        T4 reads slice R4, which fails
+Flat setup, SS      R4, R5, T4  -5.4 ps on one endpoint     0 ps      u_arbiter.sd_ack[2] of the top to
+                                                                      u_request.ack of slice 2
+Flat hold, FF       R4, R5, T4  -0.0 ps on one endpoint     0 ps      not recorded
+==================  ==========  ==========================  ========  ==============================================
+
+The top's mutant check passes at 93.3% and 90.0% with four survivors.
+Survivors 10 and 109 are proved unobservable. Survivor 97 is unobservable
+only under an open assumption (no interleave is given up while the hints
+logic is busy), and survivor 20 (context 7 of the list-0 mask table) is
+neither reached nor proved unreachable. The proofs start from all zeros on a
+single clock and were not checked against the mutated netlists of sign-off.
+In T3b's equivalence check one of 6,056 compare points
+(u_ingest.head_kind[2]) rests on 20,000 random cycles rather than a proof.
+The antenna group was reported not applicable. A record without beats
+directly ahead of an end record is held until rst_n (Bracken-TLC interface,
+section 6.3).
+
+Four fifths of the hold cells still serve scan hops that would keep 0 to
+18 ps without them, and a lower margin on the SI pins alone was not tried.
+The decoder's setup margin is 4.2 ps, on the input dd_t[57] behind two HB4
+hold cells. The frame in which the SRAM taps are aimed reads the register
+mean 24 ps earlier than the clock report on the same database, and the cause
+was not found. The moves of clock_leaf_fix.tcl behind one gate can undo
+each other.
+
+The decoder was built at ca9371c and the slice and top at fe61e35, whose
+scripts differ only in the SRAM taps. T4 was placed against the slice's views
+from before its slew repair. The records do not keep the causes of the
+placement misses of P1a and P3a, nor how the pin-access failure of P3b's
+global-route step (DRT-0073 on five pins) was overcome before T1 was
+routed.

@@ -12,52 +12,58 @@ decoder partition and the top. Revision A ships at the base port budgets;
 Revision B, a pin and timing ECO on Revision A's routed top, meets the tighter
 sector-in and correction-out budgets with the correction-out pins 60 um east.
 
-The picture shows the routed die of run T4 (627.3 x 313.7 um): cell density
-per 2 um tile, the four slices with their SRAMs and the decoder drawn from
-their own databases (R4, R5), and the pins on the south and west edges. Each
-level's picture is in runs/pictures (`make pictures`).
+The picture shows the routed die of run T4 from the fourth pass (627.3 x
+313.7 um, built at fe61e35): cell density per 2 um tile, the four slices with
+their SRAMs and the decoder drawn from their own databases (R4, R5), and the
+pins on the south and west edges. The top of this commit (T5) was still in
+detailed routing when this commit was made, so no picture of it exists.
+Each level's picture is in runs/pictures (`make pictures`).
 
-## Fourth pass: what this commit holds
+## Fifth pass: what this commit holds
 
-Every level of Revision A was rebuilt by `make` from committed files at the
-pinned thread count (FLOW_CORES = 8): slice R4, decoder R5 and top T4
-(record runs/fourth_pass.rst). The causes found and fixed on the way:
+The machine of the fourth pass was replaced and its build folder lost, so
+every level was built again from committed files at the pinned thread count
+(FLOW_CORES = 8), in a clean checkout with build/ linked to an empty folder
+(record runs/fifth_pass.rst). The decoder (run R7) was built by
+`make flow-decoder-final` at e84129c and the slice (R6) by
+`make flow-slice-final` at b3e307e, side by side. `make signoff` then ran at
+4437098 in the same folder: it found both partitions up to date, judged them
+beside the top's flow (T5), and goes on to Revision B (B2) and the project's
+checks. The causes found and fixed on the way:
 
-- Clock trees: the slice's free registers spread over 108 ps because the
-  tree builder's H-tree detours round the SRAM columns, and gated branches
-  were balanced only at their gates. Shorter leaves and paired gates on the
-  slice, and delay in front of early gated branches on both partitions
-  (clock_branch_balance.tcl), took the slice's routed register spread at SS
-  from 152.9 ps (R3) to 122.4 ps and its mean insertion from 363.1 to
-  349.3 ps; the decoder's from 64.0 to 59.4 ps and 300.7 to 293.7 ps. Every
-  SRAM of R4 is clocked 70.7 to 94.1 ps ahead of the registers (R10: 60 to
-  100 ps; R3 had 65.2 to 122.8).
-- Hold repair: four fifths of the hold cells served bare scan hops, whose
-  natural slack (about 19.5 ps) lay just under the 20 ps margin. The margin
-  is now derived from sign-off against the repair step (18 ps,
-  scripts/hold_margin.py). Hold cells fell from 3,178 to 2,255 (slice) and
-  5,956 to 5,103 (decoder); cells in all from 37,125 to 36,113 and 46,414 to
-  45,561.
-- Constraints: the SDC was read before the clock wire model, so the mean
-  arrival that the port budgets count from was 40 ps late; the partition
-  views kept the data inputs' driving cells, which hid up to 32.5 ps of hold
-  at the top; the Vt-swap ECO swapped clock buffers and let hold fall to
-  0.1 ps.
-- Scripts: eco_port_skew.tcl and clock_leaf_fix.tcl now find the port
-  registers that sign-off finds (529 on the slice, was 157).
-- Revision B's port check had held its SDC to Revision A's budgets: its
-  configuration now includes signoff/bracken_top_revb.limits.toml, generated
-  from the locked top limits with the Revision B budgets in place.
+- Slice clock strays: R4 missed sign-off's clock-pin slew at TT (91.3 ps
+  against 60 ps) on a register that the tree builder hung alone on a branch
+  net 67 um from its buffer. The slice's tree step now gives every register
+  more than 40 um from its net's driver a buffer of its own
+  (clock_leaf_fix.tcl, registers only). R6's tree step found that net and
+  four more, and R6 passes the clock group at every corner.
+- Top gated branches: T4 missed port skew by 2.0 ps on the correction-out
+  registers behind one clock gate. The top's tree step now delays early
+  gated branches as the partitions' does (clock_branch_balance.tcl). The
+  first top of this pass showed that the script held every gated branch to
+  the core clock's mean, and delayed the ring clock's branches by 22 stages
+  (417 ps); it now holds each branch to the free registers of its own clock,
+  and that top was stopped and built again from its placement.
+- Flow: `make signoff` judges each partition beside the top's flow, and the
+  top beside Revision B's ECO, in place of one level after another; the
+  partitions' views are replaced only when their content changes, so that
+  writing them again does not send the top back to synthesis.
+- The slice's routed slew repair reran detailed routing over the whole slice
+  (69 minutes) to buffer one scan hop; its cause, global-route repair without
+  a slew margin in the partitions, is open.
+- Mutants: survivor 97 is now proved unobservable on the top (formal/
+  give_up_protocol, unbounded), and two lemmas narrow survivor 20, which
+  stays undecided.
 
 ## Targets and results
 
-Routed figures come from `signoff run` on the databases of R4 (slice), R5
-(decoder) and T4 (top), at the slow corner SS with extracted parasitics and
-OCV; hold is at FF unless named. R5 was built at commit ca9371c and R4 at
-fe61e35 (whose scripts differ from ca9371c only in the SRAM taps, which the
-decoder does not have); their sign-off configuration is that of this commit.
+Routed figures come from `signoff run` on the databases of R6 (slice) and R7
+(decoder), at the slow corner SS with extracted parasitics and OCV; hold is
+at FF unless named. The top's figures are T4's from the fourth pass, on
+partitions R4 and R5, since T5 had not been judged when this commit was made.
 Bench figures come from the top-level bench on commit 3a9301a (the top's again
-on 4b39188).
+on 4b39188); the partitions' sign-off runs of this pass gave the same bench
+figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -65,38 +71,38 @@ on 4b39188).
 | Ingest per full-length sector | <= 836 cycles | 820 | bench, workload |
 | Coverage, lines and branches, every level | >= 90% | 100% and 100% | coverage |
 | Mutants, every level | 85% and 70% | pass at every level | mutants |
-| Die area, slice / decoder / top | <= 33,814 / 12,609 / 196,816 um2 | 33,813 / 12,609 / 196,815 | R4, R5, T4 |
-| Slice setup / hold | >= 0 | +14.0 ps / +7.0 ps (FF), +13.9 ps (SS) | R4 |
-| Decoder setup / hold | >= 0 | +4.2 ps / +9.4 ps (FF), +23.3 ps (SS) | R5 |
+| Die area, slice / decoder / top | <= 33,814 / 12,609 / 196,816 um2 | 33,813 / 12,609 / 196,815 | R6, R7, T4 |
+| Slice setup / hold | >= 0 | +15.3 ps / +8.8 ps (FF), +14.5 ps (SS) | R6 |
+| Decoder setup / hold | >= 0 | +4.2 ps / +9.4 ps (FF), +23.3 ps (SS) | R7 |
 | Top setup / hold (partitions by their views) | >= 0 | +22.9 ps / +5.4 ps | T4 |
-| Clock-pin slew at TT | <= 60 ps | slice 91.3 ps (fails, 2 pins), decoder 20.4 ps | R4, R5 |
-| Port-register skew | <= 47.05 ps | slice 41.8, decoder 21.8, top 49.1 ps (fails) | R4, R5, T4 |
-| Register clock spread at SS, slice / decoder | -- | 122.4 / 59.4 ps (R3, R2: 152.9 / 64.0) | R4, R5 |
-| SRAM clock ahead of the registers (R10) | 60 to 100 ps | 70.7 to 94.1 ps at SS | R4 |
-| Hold cells, slice / decoder / top | -- | 2,255 / 5,103 / 1,977 (R3, R2, T3b: 3,178 / 5,956 / 2,089) | R4, R5, T4 |
-| Cells, decoder | <= 48,000 | 45,561 | R5 |
-| Static drop, slice / decoder | <= 1% | 0.45% / 0.28% | R4, R5 |
+| Clock-pin slew at TT | <= 60 ps | slice 37.4 ps (R4: 91.3), decoder 20.4 ps | R6, R7 |
+| Port-register skew | <= 47.05 ps | slice 34.5, decoder 17.9, top 49.1 ps (fails, T4) | R6, R7, T4 |
+| Flat setup / hold, func | >= 0 | -5.4 ps (SS, one path) / -0.0 ps (FF, one endpoint) | flow-flat on R4, R5, T4 |
+| Register clock spread at SS, slice / decoder | -- | 101.3 / 59.4 ps (R4, R5: 122.4 / 59.4) | R6, R7 |
+| SRAM clock ahead of the registers (R10) | 60 to 100 ps | 67.4 to 92.2 ps at SS | R6 |
+| Hold cells, slice / decoder / top | -- | 2,281 / 5,103 / 1,977 | R6, R7, T4 |
+| Cells, decoder | <= 48,000 | 45,561 | R7 |
+| Static drop, slice / decoder | <= 1% | 0.45% / 0.28% | R6, R7 |
 | Scan chains | <= 800 flops | slice 8 x 466 to 467, decoder 12 x 584 to 585 | scan-shift, placed (CI) |
-| Routing and DRC violations | 0 | slice 0, decoder 0 | R4, R5 |
+| Routing and DRC violations | 0 | slice 0, decoder 0 | R6, R7 |
 
-The last full sign-off of both revisions is that of the third pass: slice R3,
-decoder R2, top T3b and Revision B's B1, each SIGNOFF PASS in full and
-recorded then (records third_pass and revision_b). Their databases are kept
-under flow variants a3 (partitions), c3g (T3b) and b1 (B1) in the build
-folder, and their figures are in those records.
+R7's database gave the same figures as R5 in every row: the decoder's inputs
+did not change, and the flow repeats at a fixed thread count.
 
 ## Verdicts
 
-| Level | Run | Verdict | Open items (signoff/pending) |
-|---|---|---|---|
-| bracken_decoder | R5 | SIGNOFF PASS, both modes, recorded | none |
-| bracken_slice | R4 | SIGNOFF FAIL, recorded: clock-pin slew 91.3 ps at TT on 2 of 3,734 pins | the slew row |
-| bracken_top | T4 | @@TOPVERDICT@@ | port skew 49.1 ps; levels (slice R4) |
-| bracken_top, Revision B | -- | not rebuilt on T4 in this pass; B1 on T3b passed | -- |
+The verdicts below are those of this commit's databases, each from a full
+`signoff run` in both modes, recorded in runs/signoff.csv.
 
-The verdicts of this commit's databases are therefore not a sign-off of the
-design: R4 and T4 each miss one clock item, with their causes in
-signoff/pending and runs/fourth_pass.rst section 6.
+| Level | Run | Verdict | Open items |
+|---|---|---|---|
+| bracken_slice | R6 | SIGNOFF PASS, both modes, recorded | none |
+| bracken_decoder | R7 | SIGNOFF PASS, both modes, recorded | none |
+| bracken_top | T5 | not judged: in detailed routing when this commit was made | T4 missed port skew (49.1 ps); its fix is in T5 |
+| bracken_top, Revision B | -- | not rebuilt in this pass; B1 on T3b passed in the third pass | -- |
+
+The design is therefore not signed off at this commit. The top and
+Revision B have to be built and judged again by `make signoff`.
 
 ## Release 1.0
 
@@ -104,60 +110,76 @@ Release 1.0 has not been made. It needs one `make signoff` from a clean
 checkout with build/ linked to an empty folder, giving SIGNOFF PASS for
 bracken_slice, bracken_decoder, bracken_top and bracken_top_revb and passing
 flat timing of both revisions, scan shift, the reset X check and the layout
-targets, recorded in runs/. This commit's `make signoff` builds all of that,
-the hand-off views and the pictures; the levels of this pass were built by the
-same targets, stage by stage, and judged one at a time.
+targets, recorded in runs/.
+
+The run of this pass shows how long that takes at FLOW_CORES = 8 on this
+machine: the decoder's flow 2 hours 45 minutes (detailed routing 2 hours,
+beside the slice's), the slice's 3 hours 20 minutes (detailed routing 1 hour
+23 minutes, then 69 minutes more for the routed slew repair), each
+partition's sign-off 30 to 50 minutes, and the top's flow about 1 hour 30
+minutes from placement. With the top's and Revision B's sign-off after it,
+the chain is longer than a working session, so the release needs either the
+slice's slew repair at its cause (section 4 of the record fifth_pass) or a
+session that starts with it.
 
 ## Status
 
-Closed in this pass (issue "Closure at the cause"):
-- Clock trees of both partitions mended at the tree stage and rebuilt by
-  make (section 2 of runs/fourth_pass.rst), the SRAM taps inside R10.
-- Hold cells sorted by the paths they serve at every level, the repair
-  margin derived from measurement (18 ps), and the top's growth broken down
-  by kind (runs/fourth_pass.rst sections 3 and 5).
-- The slice's thin margins widened at their causes (hold at SS 0.09 to
-  13.9 ps, port-skew margin 0.2 to 5.3 ps).
-- eco_port_skew.tcl and clock_leaf_fix.tcl find sign-off's port registers.
-- Every level rebuilt by `make` at one pinned thread count; the decoder
-  signed off and recorded.
-- Revision B's budgets now bind in its configuration.
-- Hand-off views (`make views`), routed pictures with cells, macros and pins
-  (`make pictures`), the integration notes (doc/integration.rst) and the
-  specification's sections as built (on R3, R2, T3b and B1).
+Closed in this pass:
+- The slice's clock-pin slew at TT (R4: 91.3 ps on two pins), at its cause in
+  the tree step; R6 reads 37.4 ps and passes sign-off in full.
+- Both partitions signed off again in full on databases that `make` built
+  from committed files at FLOW_CORES = 8 (R6, R7), recorded.
+- The top's tree step balances gated branches for each clock on its own;
+  the ring clock's branches are no longer held to the core clock.
+- `make signoff` runs sign-off beside the flow, and writing the partitions'
+  views again no longer rebuilds the top.
+- Survivor 97 is proved unobservable (formal/give_up_protocol).
+
+Closed in the fourth pass (record fourth_pass): the partitions' clock trees
+at the tree stage, hold cells sorted by class with the repair margin derived
+from measurement (18 ps), the slice's thin hold and port-skew margins, the
+port-register queries of eco_port_skew.tcl and clock_leaf_fix.tcl, Revision
+B's budgets binding in its configuration, the hand-off views, the routed
+pictures, the integration notes and the specification as built.
 
 Open:
-- Slice R4: clock-pin slew at TT (signoff/pending). The fix is the tree
-  step's leaf split at the partitions; not run.
-- Top T4: port skew of the correction-out registers behind one clock gate,
-  early by 49 ps (signoff/pending). The fix is the partitions' branch delay
-  at the top's tree step; not run.
-- Flat timing on R4, R5 and T4 misses setup by 5.4 ps at SS on one path
+- The top (T5) is not judged: its flow was in detailed routing when this
+  commit was made, and the runs of a session end with it. T4's port-skew miss
+  (49.1 ps, the correction-out registers behind one clock gate) has its fix
+  in T5's tree step, where the nine correction-out gated branches
+  (u_correction_out store and skid registers) moved from 46.8 to 53.9 ps
+  early to within 7.7 ps of the free registers' mean, at placement estimates
+  (runs/reports/clock_branches_t5.txt); no routed figure exists yet. The pending list is empty, since the slice passes; the
+  top's rows go back in if its run misses.
+- Revision B was not rebuilt on a new Revision A top; its last sign-off is
+  B1 on T3b. Flat timing, scan shift, the reset X check and the views were
+  not run on this pass's databases. Release 1.0 is not made.
+- Flat timing on R4, R5 and T4 missed setup by 5.4 ps at SS on one path
   from the top's arbiter into slice 2 (u_arbiter.sd_ack[2] to
   u_request.ack) and hold by -0.0 ps at FF on one endpoint; T3b's flat
-  figures were +15.3 and +1.5 ps. Scan shift and the reset X check pass on
-  R4, R5 and T4; `make views` wrote Revision A's views from them.
-- Revision B was not rebuilt on T4, so its sign-off, flat timing and views of
-  this pass were not made. Release 1.0 is not made.
-- The decoder was built at ca9371c and the slice and top at fe61e35; the
-  scripts differ only in the SRAM taps. T4 was placed against the slice's
-  views from before its slew repair.
-- `make flow-top-revb` after a partition's sign-off re-merges that
-  partition's GDS and stamps a new time into it, so its sign-off no longer
-  names the file; `make signoff` builds everything before judging, so it is
-  not affected.
+  figures were +15.3 and +1.5 ps.
+- The slice's routed slew repair reroutes the whole slice to buffer one scan
+  hop driven by a hold delay cell (329.7 ps against 320 ps at SS). The cause
+  is global-route repair without a slew margin in the partitions. A margin of
+  20% was tried on a copy at four threads, which stopped in global routing on
+  one overflow, so the trial decided nothing; it is not in the flow.
 - Four fifths of the hold cells still serve scan hops that keep 0 to 18 ps
   without them (a lower margin on SI pins alone was not tried). The
-  decoder's setup margin fell to 4.2 ps on a port input behind two hold
-  cells.
+  decoder's setup margin is 4.2 ps on a port input behind two hold cells.
 - The frame in which post_cts.tcl aims the SRAM taps reads the registers'
   mean 24 ps earlier than report_clock_tree.tcl on the same database; the
   taps are aimed empirically (65 ps) and the cause was not found.
-- Top mutants: survivors 10 (solver mask, element 21) and 109 (lane 0's
-  point-failed load) are proved unobservable (formal/, `make formal`);
-  97 (end-of-hints select) only under one open assumption, and 20
-  (context 7 of the list-0 mask table) is neither reached nor proved
-  unreachable (runs/fourth_pass.rst section 7).
+- Top mutants: survivors 10, 109 and 97 are proved unobservable (formal/,
+  `make formal`). Survivor 20 (context 7 of the list-0 mask table) is
+  neither reached nor proved unreachable: two lemmas are proved (at most six
+  contexts busy when an interleave starts, verdicts at least 136 cycles
+  apart) and a random search of 40 million cycles never gave out context 7
+  (`make formal-search`), but the case of two waiting contexts on one slice
+  is open (formal/README.rst section 5).
+- The proofs assume a core reset of at least its minimum of 8 cycles. The
+  arbiter leaves reset two cycles ahead of the slices and the decoder, so a
+  shorter reset could pass a slice's stale response to the decoder; this was
+  found by reading the RTL and not simulated.
 - Known weaknesses carried over: a record without beats directly ahead of
   an end record holds it until rst_n (doc/interface.rst 6.3);
   clock_leaf_fix.tcl's moves behind one gate can undo each other.
@@ -176,7 +198,7 @@ signed off.
 | `make unit` | runs the unit benches |
 | `make flow-slice-place` | slice from RTL through placement (also decoder, top) |
 | `make bench-bracken_top` | sign-off function groups of one level |
-| `make -j2 signoff` | every level from a clean checkout to GDS at FLOW_CORES = 8, the partitions side by side, ECOs and Revision B included, then `signoff run` on each, the own checks, the views and the pictures, with each step's wall time in build/signoff/stage_times.txt (outside CI, hours) |
+| `make signoff` | every level from a clean checkout to GDS at FLOW_CORES = 8, ECOs and Revision B included, and `signoff run --record` on each, in two phases (phase 1: the partitions' flows, each partition judged beside the top's flow; phase 2: the top judged beside Revision B's ECO, then Revision B judged, with the project's checks, the views and the pictures alongside); each step's wall time goes to build/signoff/stage_times.txt and each run's output to build/signoff/LEVEL.log (outside CI, hours) |
 | `make flow-top-revb` | Revision B: the ECO on Revision A's routed top, its final report and GDS |
 | `make flow-flat` | flat timing of the routed hierarchy, both modes, SS and FF (`make flow-flat-revb` for Revision B) |
 | `make scan-shift`, `make reset-xcheck` | scan flush through every chain; four-state reset simulation |
@@ -186,9 +208,11 @@ signed off.
 | `make revb-limits` | writes Revision B's limits from the locked top limits (`make revb-limits-check` in CI) |
 
 `make ci` (.ci/run with an empty HOME) passed on a clean checkout of commit
-c429901 in 19 minutes, beside the top's flow and two sign-off runs; the
-commits after it change only records, reports, pictures, signoff/pending and
-the README. Before this pass it passed on 950e20f in 16 minutes.
+05cf462 in 57 minutes, run at low priority beside two partition flows at
+eight threads each; the commits after it change the sign-off targets of the
+Makefile, the tree and view scripts of the flow, formal/, records and the
+README, none of which CI runs. Before this pass it passed on 02cfec9 in 17
+minutes.
 
 ## Hand-off views
 
