@@ -27,9 +27,10 @@ every level was built again from committed files at the pinned thread count
 (record runs/fifth_pass.rst). The decoder (run R7) was built by
 `make flow-decoder-final` at e84129c and the slice (R6) by
 `make flow-slice-final` at b3e307e, side by side. `make signoff` then ran at
-4437098 in the same folder: it found both partitions up to date, judged them
-beside the top's flow (T5), and goes on to Revision B (B2) and the project's
-checks. The causes found and fixed on the way:
+4437098 in the same folder: it found both partitions up to date and judged
+them beside the top's flow (T5). The stop that lands this commit ends that
+run with the top in detailed routing, before the top's sign-off, Revision B
+and the project's checks. The causes found and fixed on the way:
 
 - Slice clock strays: R4 missed sign-off's clock-pin slew at TT (91.3 ps
   against 60 ps) on a register that the tree builder hung alone on a branch
@@ -43,7 +44,7 @@ checks. The causes found and fixed on the way:
   first top of this pass showed that the script held every gated branch to
   the core clock's mean, and delayed the ring clock's branches by 22 stages
   (417 ps); it now holds each branch to the free registers of its own clock,
-  and that top was stopped and built again from its placement.
+  and that top was stopped and built again from its tree stage.
 - Flow: `make signoff` judges each partition beside the top's flow, and the
   top beside Revision B's ECO, in place of one level after another; the
   partitions' views are replaced only when their content changes, so that
