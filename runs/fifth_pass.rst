@@ -29,8 +29,9 @@ It was stopped with the top in detailed routing, the script and the pending
 list were mended, and the top's results from the tree stage on were removed.
 The third wrote the partitions' views again with the same content and kept
 the old files (write_abstract.tcl now compares before it replaces), so the
-top went on from its placement. When this record was written the top was in
-detailed routing, and the stop that lands this record ends that run.
+top went on from its tree stage. When this record was written the top's
+detailed routing was in its fourth iteration, with 39 router violations left
+after the third, and the stop that lands this record ends that run.
 
 2. Slice clock strays
 =====================
