@@ -79,3 +79,9 @@ export CLOCK_BRANCH_BALANCE_TCL = $(BRACKEN_FLOW)/scripts/clock_branch_balance.t
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# The global-route repair runs with a slew margin, so that nets which routing
+# lengthens still meet the slew limit and the routed repair finds nothing
+# (grt_slew_margin.tcl). Placement is not affected.
+export PRE_GLOBAL_ROUTE_TCL = $(BRACKEN_FLOW)/scripts/grt_slew_margin.tcl
+export GRT_SLEW_MARGIN      = 20
