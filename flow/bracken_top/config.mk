@@ -14,7 +14,8 @@ export VERILOG_FILES = $(sort $(wildcard $(BRACKEN_ROOT)/rtl/top/*.v)) \
                        $(BRACKEN_ROOT)/rtl/bracken_sync.v \
                        $(BRACKEN_ROOT)/rtl/bracken_reset_sync.v
 export MODE_SDC      = $(BRACKEN_ROOT)/constraints/bracken_top_func.sdc
-export SDC_FILE      = $(BRACKEN_FLOW)/scripts/flow.sdc
+export SDC_FILE      = $(BRACKEN_FLOW)/scripts/top_flow.sdc
+export FLOW_BASE_SDC = $(BRACKEN_FLOW)/scripts/flow.sdc
 
 # Partitions, hardened: the abstract of each placed or routed level
 PARTITIONS        = bracken_slice bracken_decoder
