@@ -50,6 +50,7 @@ proc eco_limits {corner} {
   set text [sta::redirect_string_end]
   set slew 0
   set cap  0
+  set pins {}
   set section ""
   foreach line [split $text "\n"] {
     if {[string match "max slew*" $line]} {
@@ -58,9 +59,10 @@ proc eco_limits {corner} {
       set section cap
     } elseif {[string match "*(VIOLATED)*" $line]} {
       incr $section
+      lappend pins [lindex $line 0]
     }
   }
-  return [list $slew $cap $text]
+  return [list $slew $cap $text $pins]
 }
 
 proc eco_check {label} {
@@ -91,6 +93,90 @@ set eco_report [open $::env(REPORTS_DIR)/6_eco_repair_design.txt w]
 if {[eco_check before] == 0} {
   puts $eco_report "nothing to repair"
   close $eco_report
+  exit 0
+}
+
+# ---------------------------------------------------------------------------
+# Faster flavours
+# ---------------------------------------------------------------------------
+
+# A driver swapped to a faster Vt keeps its footprint and pins, so the routing
+# stands. One hold cell (HB4xp67, R) on a 51 um scan hop of the slice missed
+# the limit by 6 ps and passes as L. Buffering it instead took a 69-minute
+# route in R6 and stopped on DRT-1231 in R8. A swap stays only while hold
+# keeps its floor.
+proc eco_faster {master_name} {
+  foreach {slow fast} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$slow $master_name]} {
+      return [string range $master_name 0 end-[string length $slow]]$fast
+    }
+  }
+  return ""
+}
+
+proc eco_violating_drivers {} {
+  set drivers {}
+  foreach corner $::corners {
+    foreach name [lindex [eco_limits $corner] 3] {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 0} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 0} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [get_full_name [get_cells -of_objects $driver]]
+        if {$inst ni $drivers} {
+          lappend drivers $inst
+        }
+      }
+    }
+  }
+  return $drivers
+}
+
+set hold_floor [expr {min(10.0, [sta::worst_slack_cmd min] * 1e12)}]
+set swaps 0
+foreach name [eco_violating_drivers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set original [[$inst getMaster] getName]
+  set kept $original
+  for {set twin [eco_faster $original]} {$twin ne ""} {set twin [eco_faster $twin]} {
+    set master [[ord::get_db] findMaster $twin]
+    if {$master eq "NULL"} {
+      break
+    }
+    $inst swapMaster $master
+    if {[sta::worst_slack_cmd min] * 1e12 < $hold_floor} {
+      break
+    }
+    set kept $twin
+    if {[lsearch -exact [eco_violating_drivers] $name] < 0} {
+      break
+    }
+  }
+  if {$kept ne [[$inst getMaster] getName]} {
+    $inst swapMaster [[ord::get_db] findMaster $kept]
+  }
+  if {$kept ne $original} {
+    incr swaps
+    puts $eco_report [format "swap    %s %s -> %s" $name $original $kept]
+  }
+}
+
+# With every miss mended by swaps the wires stand, and the database is written
+# without routing.
+if {$swaps > 0 && [eco_check swapped] == 0} {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  puts $eco_report [format "repair  %d cells swapped to a faster flavour, no routing" $swaps]
+  puts $eco_report [format "elapsed %d s" [expr {[clock seconds] - $started}]]
+  close $eco_report
+  close [open $changed w]
   exit 0
 }
 
@@ -218,6 +304,21 @@ for {set attempt 1} {1} {incr attempt} {
     set net [$block findNet $word]
     if {$net ne "NULL"} {
       incr freed [eco_unroute $net]
+      continue
+    }
+
+    # The error may name a pin (instance/pin) instead
+    set slash [string last / $word]
+    if {$slash <= 0} {
+      continue
+    }
+    set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      incr freed [eco_unroute [$iterm getNet]]
     }
   }
   if {$freed == 0} {
