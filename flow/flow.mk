@@ -109,11 +109,20 @@ flow_eco_tap = test $(call flow_results,$(1))/6_eco_tap.stamp -nt $(call flow_re
 	  { test ! -e $(call flow_results,$(1))/6_eco_clock_tap.changed || $(call orfs,$(1)) do-6_report do-gds; } && \
 	  touch $(call flow_results,$(1))/6_eco_tap.stamp; }
 
+# Then hold misses left by routing get slower flavours on their paths
+# (eco_hold_swap.tcl), and the final report and GDS are made again only when a
+# cell was swapped.
+flow_eco_hold = test $(call flow_results,$(1))/6_eco_hold.stamp -nt $(call flow_results,$(1))/6_eco_tap.stamp || { \
+	  $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_swap.tcl run && \
+	  { test ! -e $(call flow_results,$(1))/6_eco_hold_swap.changed || $(call orfs,$(1)) do-6_report do-gds; } && \
+	  touch $(call flow_results,$(1))/6_eco_hold.stamp; }
+
 flow-top-final: flow-abstracts
 	$(call orfs,bracken_top) finish
 	$(call flow_eco_repair,bracken_top)
 	$(call flow_eco,bracken_top)
 	$(call flow_eco_tap,bracken_top)
+	$(call flow_eco_hold,bracken_top)
 
 # ---------------------------------------------------------------------------
 # Reports and checks
