@@ -19,7 +19,8 @@ B1 at commit 548f4b2. Its partitions are the databases of Revision A,
 unchanged, and the top reads the same views and GDS. Sign-off freezes the
 ports, logic, clock tree, pin order and outline against T3b and bounds the
 cells added or moved at 5% of the top's cells. B1 gave SIGNOFF PASS in full,
-and its flat timing with R3 and R2 met in both modes.
+and its flat timing with R3 and R2 met in both modes. The release run's
+ECO on T6 (B2) stopped on missed budgets and was not judged.
 
 2. Violations met on the way to closure
 =======================================
@@ -66,11 +67,21 @@ Revision B's last sign-off is B1's, on T3b with the partitions R3 and R2
 FF, 0% of the partitions' cells and one top cell changed. No Revision B was
 built on T4 or T5, so no newer figures exist.
 
+The release run of the sixth pass ran the ECO on T6 (record sixth_pass,
+section 8). It moved the pins and rerouted 78 nets without a router
+violation, then stopped on its own check, since port paths still missed the
+Revision B budgets: co_ready by 89.0 ps and the sector-in pins into the beat
+buffer by up to 32.7 ps at SS. That run, B2, was not judged.
+
 4. Open and not checked
 =======================
 
-Revision B was not rebuilt on T4, and its sign-off, flat timing and views on
-the fourth-pass databases were not made. B1 rests on T3b, R3 and R2 and
+Revision B was not rebuilt on T4. On T6 (B2) its ECO stopped on the missed
+budgets, so its sign-off, flat timing and views were not made. The cause on
+the sector-in side is T6's early leaf for the beat buffer's pin registers,
+the same that fails Revision A's port skew. A Revision B ECO has only data
+path cells to work with, since the tree is frozen, and eco_revision_b.tcl
+has no setup repair of that kind. B1 rests on T3b, R3 and R2 and
 carries none of the changes of the fourth pass. Its recorded run held its
 SDC to Revision A's budgets only. Under the corrected configuration the
 Revision B SDC passes the port check, but no full run of B1 under it is
@@ -94,6 +105,7 @@ netlist equal to B1's and a GDS that differs only in its date stamp.
 
 The RTL is that of Revision A, and its open items of function carry over.
 B1's mutant figures equal T3b's (93.3% and 90.0%). On that RTL the top
-mutant survivors 97 and 20 stay uncaught, and a record without beats
+mutant survivors 97 and 20 are argued unobservable by the proofs of formal/
+(survivor 20 only while the reset pipes are high), and a record without beats
 directly ahead of an end record is held until rst_n (Bracken-TLC interface,
 section 6.3).
