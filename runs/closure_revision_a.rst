@@ -16,8 +16,10 @@ SRAM macros each, one decoder partition and the top, which is routed to M7
 against the views and GDS of the partitions. Slice R3, decoder R2 and top T3b
 each gave SIGNOFF PASS in full in the third pass. In the fourth pass every
 level was rebuilt by `make` at FLOW_CORES = 8 as slice R4, decoder R5 and
-top T4. R5 passes, while R4 and T4 each miss one clock item (section 4).
-Release 1.0 has not been made.
+top T4. R5 passes, while R4 and T4 each miss one clock item. The fifth
+pass rebuilt the partitions (R6, R7, both SIGNOFF PASS). The release run of
+the sixth pass built every level by one `make signoff` (slice R8, decoder R9,
+top T6): R8 and R9 pass, and T6 misses port skew (section 4).
 
 2. Violations met on the way to closure
 =======================================
@@ -88,6 +90,17 @@ Flat hold           input registers of the top at -20.6 ps,   budgets counted fr
                     the registers of all levels
 Levels              the decoder's GDS written again after R2  the decoder's sign-off run again      T2          T2
                                                               (PASS)
+Signal slew,        a hold cell (HB4xp67, RVT) driving a      the routed repair swaps the driver    R6, R8      R8
+routed              51 um scan hop of the slice (326 ps)      to a faster Vt before it buffers
+Router error        DRT-1231 on a pin, in the routed          the retry frees the net of a named    R8          R8
+                    repair's route                            pin; R8 needed no route
+Flat setup, SS      169 ps edge into slice 2 from small top   every top net held to 100 ps in the   T4          T6
+                    repeaters; views hold one setup value     top's flow (top_flow.sdc)
+                    at an ideal edge
+Hold, routed        T6's beat-buffer store registers at       slower Vt on the failing paths        T6          T6 (+0.3)
+                    -15.1 ps at SS, their launch leaf moved   (eco_hold_swap.tcl)
+                    134 ps ahead at the tree step
+Port-register skew  the same leaf 53 ps early once routed     open: the routed tap ECO is off       T6          --
 ==================  ========================================  ====================================  ==========  ===========
 
 The Vt-swap ECO cleared the routed setup misses in the same runs (decoder
@@ -98,59 +111,48 @@ the slice the port-register skew went from 47.7 to 46.9 ps (R3) and 41.8 ps
 3. Final figures
 ================
 
-The partitions' last full sign-off is that of the fifth pass, on databases
-built by `make` at FLOW_CORES = 8 (record fifth_pass). The top's last full
-sign-off with SIGNOFF PASS is T3b's, on R3 and R2 (record third_pass); T4
-missed port skew, and T5 was not judged. The figures below are sign-off's,
-at SS for setup and at FF for hold.
+The figures below are sign-off's on the release run's databases, built by
+one `make signoff` at FLOW_CORES = 8 (record sixth_pass), at SS for setup and
+at FF for hold. T3b, the last top with SIGNOFF PASS (on R3 and R2), is given
+beside them.
 
-======================  ==============  ==============  ==============  =========
-Figure                  Slice R6        Decoder R7      Top T3b         Limit
-======================  ==============  ==============  ==============  =========
-Verdict                 PASS            PASS            PASS            --
-Setup WNS               +15.3 ps        +4.2 ps         +29.4 ps        >= 0
-Hold WNS                +8.8 ps         +9.4 ps         +12.9 ps        >= 0
-Port-register skew, SS  34.5 ps         17.9 ps         25.5 ps         47.05 ps
-Clock-pin slew, TT      37.4 ps         20.4 ps         --              60 ps
-Static drop             0.45%           0.28%           --              1%
-Router violations       0               0               0               0
-======================  ==============  ==============  ==============  =========
-
-T3b's port skew is the figure of the fourth pass's table; the record
-third_pass gives 27.7 ps after the tap ECO.
+======================  ==============  ==============  ==============  ==============  =========
+Figure                  Slice R8        Decoder R9      Top T6          Top T3b         Limit
+======================  ==============  ==============  ==============  ==============  =========
+Verdict                 PASS            PASS            FAIL            PASS            --
+Setup WNS               +16.9 ps        +4.2 ps         +16.8 ps        +29.4 ps        >= 0
+Hold WNS                +9.7 ps         +9.4 ps         +2.6 ps        +12.9 ps        >= 0
+Port-register skew, SS  42.5 ps         21.8 ps         53.3 ps        25.5 ps         47.05 ps
+Clock-pin slew, TT      38.1 ps         20.4 ps         25.0 ps        --              60 ps
+Static drop             0.45%           0.28%           0.48%           --              1% / 2%
+Router violations       0               0               0               0               0
+======================  ==============  ==============  ==============  ==============  =========
 
 4. Open and not checked
 =======================
 
-The items that failed on the fourth-pass databases are listed below. The
-slew miss of R4 is closed by R6 (37.4 ps), whose tree step gives stray
-registers a buffer of their own. The fix of T4's port skew is in T5's tree
-step, which was not judged, so that row and the levels row stay open, though
-the pending list is empty while no top run fails. Flat timing is the
-project's own check and reports slack without judging it; it was not run on
-the fifth pass's databases.
+T6 misses port skew, and its row stands in signoff/pending. The release run's
+sign-off of T6 was made without the row, so its recorded verdict is SIGNOFF
+FAIL; it was not run again with the row. Flat timing is the project's own
+check and reports slack without judging it. On R8, R9 and T6 it reads setup
++20.3 ps and hold +0.3 ps at SS, and hold +2.6 ps at FF, which closes T4's
+flat misses.
 
 ==================  ==========  ==========================  ========  ==============================================
 Item                Run         Figure                      Limit     Cause
 ==================  ==========  ==========================  ========  ==============================================
-Clock-pin slew, TT  R4          91.3 ps on 2 of 3,734 pins  60 ps     u_syndrome.pending_data[14] hung alone on a
-                                                                      branch net of gate _30194_, 67 um from its
-                                                                      buffer. Closed in R6.
-Port-register skew  T4          49.1 ps at SS on 42 of 172  47.05 ps  correction-out registers behind gate _4646_
-                                registers                             arrive early. The top's tree step delays no
-                                                                      early gated branch, and the tap ECO found no
-                                                                      other net.
-Levels              T4          --                          --        T4 reads slice R4, which fails
-Flat setup, SS      R4, R5, T4  -5.4 ps on one endpoint     0 ps      u_arbiter.sd_ack[2] of the top to
-                                                                      u_request.ack of slice 2
-Flat hold, FF       R4, R5, T4  -0.0 ps on one endpoint     0 ps      not recorded
+Port-register skew  T6          53.3 ps at SS on 35 of 172  47.05 ps  the leaf of the beat buffer's pin registers
+                                registers                             was moved to an earlier tap at the tree step
+                                                                      on placement estimates and is 53 ps early
+                                                                      once routed; the routed tap ECO is off
+Hold margin, SS     T6          +0.3 ps (flat and flow)     0 ps      the same early leaf; the hold ECO's remaining
+                                                                      cells are RVT already
 ==================  ==========  ==========================  ========  ==============================================
 
 The top's mutant check passes at 93.3% and 90.0% with four survivors.
-Survivors 10 and 109 are proved unobservable. Survivor 97 is unobservable
-only under an open assumption (no interleave is given up while the hints
-logic is busy), and survivor 20 (context 7 of the list-0 mask table) is
-neither reached nor proved unreachable. The proofs start from all zeros on a
+Survivors 10, 109 and 97 are proved unobservable (formal/), and survivor 20 (context 7 of the list-0 mask table) is
+proved unreachable only while the reset pipes are high
+(formal/wait_count). The proofs start from all zeros on a
 single clock and were not checked against the mutated netlists of sign-off.
 In T3b's equivalence check one of 6,056 compare points
 (u_ingest.head_kind[2]) rests on 20,000 random cycles rather than a proof.
@@ -166,9 +168,9 @@ mean 24 ps earlier than the clock report on the same database, and the cause
 was not found. The moves of clock_leaf_fix.tcl behind one gate can undo
 each other.
 
-The decoder was built at ca9371c and the slice and top at fe61e35, whose
-scripts differ only in the SRAM taps. T4 was placed against the slice's views
-from before its slew repair. The records do not keep the causes of the
+In the release run the decoder was built at afe9839, the slice's routed
+repair was run at 9aad1e7 and the top's hold ECO at a836a37; the commits
+between them change no step run before. The records do not keep the causes of the
 placement misses of P1a and P3a, nor how the pin-access failure of P3b's
 global-route step (DRT-0073 on five pins) was overcome before T1 was
 routed.

@@ -39,6 +39,10 @@ T4    bracken_top       fe61e35  GDS, ECO   +22.9     0.0        +5.4      0    
 R7    bracken_decoder   e84129c  GDS, ECO   +4.2      0.0        +9.4      0         0     45,561 cells, 56.4%
 R6    bracken_slice     b3e307e  GDS, ECO   +15.3     0.0        +8.8      0         0     36,148 cells, 53.8%
 T5    bracken_top       4437098  routing    --        --         --        0         --    not finished
+R9    bracken_decoder   afe9839  GDS, ECO   +4.2      0.0        +9.4      0         0     45,561 cells, 56.4%
+R8    bracken_slice     9aad1e7  GDS, ECO   +16.9     0.0        +9.7      0         0     36,154 cells, 53.8%
+T6    bracken_top       a836a37  GDS, ECO   +16.8     0.0        +2.6      0         0     15,473 cells, 627 x 314 um
+B2    bracken_top       a836a37  ECO        -89.0     -360.3     +0.1      --        0     stopped on Revision B budgets
 ====  ================  =======  =========  ========  =========  ========  ========  ====  =========================
 
 R1, R2 and T1 are the first full passes, from placement through the clock
@@ -81,6 +85,14 @@ and R6 were judged in full with SIGNOFF PASS (SS setup, FF hold); R7 gave
 R5's figures. T5 was in detailed routing when the pass was landed, which
 ended its run.
 
+R9, R8, T6 and B2 are the release run of the sixth pass (record sixth_pass),
+one `make signoff` at FLOW_CORES = 8 in an empty build folder. The commit
+named is the one whose scripts made the database's last step: the decoder's
+whole flow ran at afe9839, the slice's routed repair at 9aad1e7 and the
+top's hold ECO at a836a37, commits that change no earlier step. Figures are
+sign-off's (SS setup, FF hold), except B2's, which are its ECO report's
+worst setup and hold over both corners.
+
 P3b reshaped the decoder to a 0.73 aspect ratio, which took the top's global
 route from 17,985 overflows to none; its setup paths lie in the top's ingest
 logic (README, open items). Hold figures at placement are before any hold repair and are not judged.
@@ -105,4 +117,5 @@ third_pass         top clock tree, tap ECO (T3); the top signed off (T3b)
 revision_b         Revision B: correction-out pins east, a hold cell removed (B1)
 fourth_pass        trees, hold margin, views at the cause: R4, R5, T4
 fifth_pass         slice clock strays, per-clock branch delay: R6, R7, T5
+sixth_pass         release run: slew at its causes, routed hold: R8, R9, T6, B2
 =================  ==========================================================

@@ -17,35 +17,35 @@ bracken_decoder,wire_length_um,209114
 bracken_slice,bench_eval_lanes,4
 bracken_slice,bench_ingest_cycles_per_sector,820
 bracken_slice,bench_interleave_cycles,136
-bracken_slice,cell_area_um2,4940.72
+bracken_slice,cell_area_um2,4941.86
 bracken_slice,core_area_um2,32941.6
 bracken_slice,die_area_um2,33813.1
 bracken_slice,excepted_endpoints,16
 bracken_slice,exceptions,4
-bracken_slice,hold_slack_ns,0.00877
+bracken_slice,hold_slack_ns,0.00968
 bracken_slice,period_ns,0.941
-bracken_slice,power_mw,62.6501
-bracken_slice,setup_slack_ns,0.015347
+bracken_slice,power_mw,62.6518
+bracken_slice,setup_slack_ns,0.016852
 bracken_slice,synth_cells,33106
 bracken_slice,timed_endpoints,18372
-bracken_slice,wire_length_um,327455
+bracken_slice,wire_length_um,327459
 bracken_top,bench_eval_lanes,4
 bracken_top,bench_ingest_cycles_per_sector,820
 bracken_top,bench_interleave_cycles,136
-bracken_top,cell_area_um2,1570.05
+bracken_top,cell_area_um2,2053.94
 bracken_top,core_area_um2,194787
 bracken_top,die_area_um2,196815
 bracken_top,excepted_endpoints,196
 bracken_top,exceptions,18
-bracken_top,hold_slack_ns,0.012903
+bracken_top,hold_slack_ns,0.000251
 bracken_top,interleave_cycle_lanes,544
 bracken_top,max_delays_ns,18.941
 bracken_top,period_ns,0.941
-bracken_top,power_mw,265.834
-bracken_top,setup_slack_ns,0.029356
+bracken_top,power_mw,4.74305
+bracken_top,setup_slack_ns,0.016752
 bracken_top,synth_cells,6115
 bracken_top,timed_endpoints,8548
-bracken_top,wire_length_um,253725
+bracken_top,wire_length_um,254314
 bracken_top_revb,bench_eval_lanes,4
 bracken_top_revb,bench_ingest_cycles_per_sector,820
 bracken_top_revb,bench_interleave_cycles,136

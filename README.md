@@ -1,6 +1,6 @@
 # Bracken-TLC
 
-![Routed die of Revision A, run T4](runs/pictures/bracken_top_routed.png)
+![Routed die of Revision A, run T6](runs/pictures/bracken_top_routed.png)
 
 Bracken-TLC is the track-level Reed-Solomon outer-code decoder of a hard-disk
 drive SoC, built in ASAP7 at 1.0625 GHz (941 ps). It forms the GF(2^10)
@@ -12,175 +12,169 @@ decoder partition and the top. Revision A ships at the base port budgets;
 Revision B, a pin and timing ECO on Revision A's routed top, meets the tighter
 sector-in and correction-out budgets with the correction-out pins 60 um east.
 
-The picture shows the routed die of run T4 from the fourth pass (627.3 x
-313.7 um, built at fe61e35): cell density per 2 um tile, the four slices with
-their SRAMs and the decoder drawn from their own databases (R4, R5), and the
-pins on the south and west edges. The top of this commit (T5) was still in
-detailed routing when this commit was made, so no picture of it exists.
-Each level's picture is in runs/pictures (`make pictures`).
+The picture shows the routed die of Revision A, run T6 of the release run
+(627.3 x 313.7 um): cell density per 2 um tile, the four slices with their
+SRAMs and the decoder drawn from their own databases (R8, R9), and the pins
+on the south and west edges. Each level's picture is in runs/pictures
+(`make pictures`).
 
-## Fifth pass: what this commit holds
+## Sixth pass: the release run
 
-The machine of the fourth pass was replaced and its build folder lost, so
-every level was built again from committed files at the pinned thread count
-(FLOW_CORES = 8), in a clean checkout with build/ linked to an empty folder
-(record runs/fifth_pass.rst). The decoder (run R7) was built by
-`make flow-decoder-final` at e84129c and the slice (R6) by
-`make flow-slice-final` at b3e307e, side by side. `make signoff` then ran at
-4437098 in the same folder: it found both partitions up to date and judged
-them beside the top's flow (T5). The stop that lands this commit ends that
-run with the top in detailed routing, before the top's sign-off, Revision B
-and the project's checks. The causes found and fixed on the way:
+The machine was replaced again and its build folder lost, so every level was
+built again by `make signoff` at FLOW_CORES = 8 from a clean clone with
+build/ linked to an empty folder (record runs/sixth_pass.rst). The run was
+started at afe9839. It stopped once, in the slice's routed repair, and went
+on in the same folder from that step at 9aad1e7 and from the top's last ECO
+at a836a37; each of those commits changes only the step that was run again.
+The runs are slice R8, decoder R9, top T6 and Revision B B2. The causes found
+and fixed on the way:
 
-- Slice clock strays: R4 missed sign-off's clock-pin slew at TT (91.3 ps
-  against 60 ps) on a register that the tree builder hung alone on a branch
-  net 67 um from its buffer. The slice's tree step now gives every register
-  more than 40 um from its net's driver a buffer of its own
-  (clock_leaf_fix.tcl, registers only). R6's tree step found that net and
-  four more, and R6 passes the clock group at every corner.
-- Top gated branches: T4 missed port skew by 2.0 ps on the correction-out
-  registers behind one clock gate. The top's tree step now delays early
-  gated branches as the partitions' does (clock_branch_balance.tcl). The
-  first top of this pass showed that the script held every gated branch to
-  the core clock's mean, and delayed the ring clock's branches by 22 stages
-  (417 ps); it now holds each branch to the free registers of its own clock,
-  and that top was stopped and built again from its tree stage.
-- Flow: `make signoff` judges each partition beside the top's flow, and the
-  top beside Revision B's ECO, in place of one level after another; the
-  partitions' views are replaced only when their content changes, so that
-  writing them again does not send the top back to synthesis.
-- The slice's routed slew repair reran detailed routing over the whole slice
-  (69 minutes) to buffer one scan hop; its cause, global-route repair without
-  a slew margin in the partitions, is open.
-- Mutants: survivor 97 is now proved unobservable on the top (formal/
-  give_up_protocol, unbounded), and two lemmas narrow survivor 20, which
-  stays undecided.
+- Slice routed repair: R6's repair rerouted the whole slice for one scan hop
+  driven by a hold cell (326 ps against 320 ps at SS). A 20% slew margin at
+  global route did not catch that hop, and the repair's route then stopped
+  on DRT-1231. The repair now swaps such a driver to a faster Vt first, which
+  keeps every wire (35 s in place of a route of over an hour), and its
+  DRT-1231 retry also frees the net of a named pin.
+- Top slews into the partitions: the partitions' views give each input one
+  setup value at an ideal edge, and T4's flat timing missed by 5.4 ps behind
+  a 169 ps edge into slice 2. The top's flow now holds every top net to
+  100 ps, which added 2,708 buffers at placement.
+- Top routed hold: T6's route left hold at -15.1 ps at SS on the beat
+  buffer's store registers, 134 ps apart in clock from their launch. A new
+  last step of the top's flow swaps the cells of such paths to slower Vt
+  (10 cells, hold +0.3 ps in the flow's own timing, setup unchanged).
+- Top clock-tap ECO: its trials re-estimate the whole top for every candidate
+  net, and on T6 it had not finished after 16 minutes. It is now off unless
+  FLOW_TOP_TAP_ECO = 1, and the top's port registers rest on the tree step.
+- Mutants: formal/wait_count proves that context 7 is never given out while
+  the reset pipes are high, which decides survivor 20 there;
+  ``context_seven``, which also claims the two reset cycles, is still open.
 
 ## Targets and results
 
-Routed figures come from `signoff run` on the databases of R6 (slice) and R7
-(decoder), at the slow corner SS with extracted parasitics and OCV; hold is
-at FF unless named. The top's figures are T4's from the fourth pass, on
-partitions R4 and R5, since T5 had not been judged when this commit was made.
-Bench figures come from the top-level bench on commit 3a9301a (the top's again
-on 4b39188); the partitions' sign-off runs of this pass gave the same bench
-figures.
+Routed figures come from `signoff run --record` on the databases of the
+release run (runs/signoff.csv), at the slow corner SS with extracted
+parasitics and OCV; hold is at FF unless named. Bench figures are the same
+at every level.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Decoder cycles per interleave x lanes | <= 544 | 136 x 4 = 544 | bench, workload |
 | Ingest per full-length sector | <= 836 cycles | 820 | bench, workload |
 | Coverage, lines and branches, every level | >= 90% | 100% and 100% | coverage |
-| Mutants, every level | 85% and 70% | pass at every level | mutants |
-| Die area, slice / decoder / top | <= 33,814 / 12,609 / 196,816 um2 | 33,813 / 12,609 / 196,815 | R6, R7, T4 |
-| Slice setup / hold | >= 0 | +15.3 ps / +8.8 ps (FF), +14.5 ps (SS) | R6 |
-| Decoder setup / hold | >= 0 | +4.2 ps / +9.4 ps (FF), +23.3 ps (SS) | R7 |
-| Top setup / hold (partitions by their views) | >= 0 | +22.9 ps / +5.4 ps | T4 |
-| Clock-pin slew at TT | <= 60 ps | slice 37.4 ps (R4: 91.3), decoder 20.4 ps | R6, R7 |
-| Port-register skew | <= 47.05 ps | slice 34.5, decoder 17.9, top 49.1 ps (fails, T4) | R6, R7, T4 |
-| Flat setup / hold, func | >= 0 | -5.4 ps (SS, one path) / -0.0 ps (FF, one endpoint) | flow-flat on R4, R5, T4 |
-| Register clock spread at SS, slice / decoder | -- | 101.3 / 59.4 ps (R4, R5: 122.4 / 59.4) | R6, R7 |
-| SRAM clock ahead of the registers (R10) | 60 to 100 ps | 67.4 to 92.2 ps at SS | R6 |
-| Hold cells, slice / decoder / top | -- | 2,281 / 5,103 / 1,977 | R6, R7, T4 |
-| Cells, decoder | <= 48,000 | 45,561 | R7 |
-| Static drop, slice / decoder | <= 1% | 0.45% / 0.28% | R6, R7 |
-| Scan chains | <= 800 flops | slice 8 x 466 to 467, decoder 12 x 584 to 585 | scan-shift, placed (CI) |
-| Routing and DRC violations | 0 | slice 0, decoder 0 | R6, R7 |
+| Mutants, every level | 85% and 70% | slice 90% / 85%, decoder 100% / 100%, top 93.3% / 90.0% | mutants |
+| Die area, slice / decoder / top | <= 33,814 / 12,609 / 196,816 um2 | 33,813 / 12,609 / 196,815 | R8, R9, T6 |
+| Slice setup / hold | >= 0 | +16.9 ps / +9.7 ps (FF), +18.7 ps (SS) | R8 |
+| Decoder setup / hold | >= 0 | +4.2 ps / +9.4 ps (FF), +23.3 ps (SS) | R9 |
+| Top setup / hold (partitions by their views) | >= 0 | +16.8 ps / +2.6 ps (FF), +0.3 ps (SS) | T6 |
+| Revision B setup / hold | >= 0 | not judged: the ECO's own timing read -89.0 ps (co_ready) / +0.1 ps | B2 |
+| Clock-pin slew at TT | <= 60 ps | slice 38.1, decoder 20.4, top 25.0 ps | R8, R9, T6 |
+| Port-register skew | <= 47.05 ps | slice 42.5, decoder 21.8, top 53.3 (fails) ps | R8, R9, T6 |
+| Flat setup / hold, func, Revision A | >= 0 (reported, not judged) | +20.3 ps (SS) / +0.3 ps (SS), +2.6 ps (FF); T4: -5.4 / -0.0 | flow-flat on R8, R9, T6 |
+| Cells, decoder | <= 48,000 | 45,561 | R9 |
+| Static drop, slice / decoder / top | <= 1% / 1% / 2% | 0.45% / 0.28% / 0.48% | R8, R9, T6 |
+| Scan chains | <= 800 flops | slice 8 x 466 to 467, decoder 12 x 584 to 585, top 48 chains | flow-targets on the routed databases |
+| Routing and DRC violations | 0 | slice 0, decoder 0, top 0 | R8, R9, T6 |
 
-R7's database gave the same figures as R5 in every row: the decoder's inputs
-did not change, and the flow repeats at a fixed thread count.
+R9 repeats R5's and R7's figures: the decoder's inputs did not change, and the
+flow repeats at a fixed thread count. The slice's port-register skew rose
+from 34.5 ps (R6) to 42.5 ps with the ten buffers of its global-route margin
+and the L hold cell; the cause was not traced further.
 
 ## Verdicts
 
-The verdicts below are those of this commit's databases, each from a full
-`signoff run` in both modes, recorded in runs/signoff.csv.
+Each verdict is that of a full `signoff run` in both modes on the release
+run's databases, recorded in runs/signoff.csv.
 
 | Level | Run | Verdict | Open items |
 |---|---|---|---|
-| bracken_slice | R6 | SIGNOFF PASS, both modes, recorded | none |
-| bracken_decoder | R7 | SIGNOFF PASS, both modes, recorded | none |
-| bracken_top | T5 | not judged: in detailed routing when this commit was made | T4 missed port skew (49.1 ps); its fix is in T5 |
-| bracken_top, Revision B | -- | not rebuilt in this pass; B1 on T3b passed in the third pass | -- |
+| bracken_slice | R8 | SIGNOFF PASS, both modes, recorded | none |
+| bracken_decoder | R9 | SIGNOFF PASS, both modes, recorded | none |
+| bracken_top | T6 | SIGNOFF FAIL, both modes, recorded | port skew 53.3 ps (signoff/pending); levels, since the partitions' GDS files were merged again after their sign-off when the run was restarted |
+| bracken_top, Revision B | B2 | not judged: Revision B's ECO on T6 stopped on its own budget check | co_ready 89.0 ps and si_data up to 32.7 ps short of the Revision B budgets after the ECO; B1 on T3b is the last Revision B signed off |
 
-The design is therefore not signed off at this commit. The top and
-Revision B have to be built and judged again by `make signoff`.
+The design is therefore not signed off at this commit. The top's levels
+miss is an artefact of the run's restart: the second `make flow-top-final`
+merged the partitions' GDS files again from the same final DEF after they
+had been judged. The partitions were judged again on the new files
+afterwards (runs/sixth_pass.rst, section 9), but the top's run was not
+repeated. The last top with SIGNOFF PASS is T3b (third pass), and the last
+Revision B is B1 on T3b.
 
 ## Release 1.0
 
-Release 1.0 has not been made. It needs one `make signoff` from a clean
-checkout with build/ linked to an empty folder, giving SIGNOFF PASS for
-bracken_slice, bracken_decoder, bracken_top and bracken_top_revb and passing
-flat timing of both revisions, scan shift, the reset X check and the layout
-targets, recorded in runs/.
+Release 1.0 has not been made. One `make signoff` built every level from a
+clean clone at FLOW_CORES = 8 (runs/sixth_pass.rst gives each stage's wall
+time and its two restarts), and the partitions pass. The top T6 misses port
+skew (signoff/pending) and the levels check of the restart, Revision B's ECO stopped on missed budgets, and so
+Revision B's sign-off, its flat timing, the views of both revisions and
+the pictures of that run were not made. Both misses come from one cause: the
+tree step moved the leaf of the beat buffer's pin registers to an earlier
+tap on placement estimates, and routed it is 53 ps ahead of the mean. The
+routed clock-tap ECO, which mends such leaves, was off in this run because
+its trials did not finish.
 
-The run of this pass shows how long that takes at FLOW_CORES = 8 on this
-machine: the decoder's flow 2 hours 45 minutes (detailed routing 2 hours,
-beside the slice's), the slice's 3 hours 20 minutes (detailed routing 1 hour
-23 minutes, then 69 minutes more for the routed slew repair), each
-partition's sign-off 30 to 50 minutes, and the top's flow about 1 hour 30
-minutes from placement. With the top's and Revision B's sign-off after it,
-the chain is longer than a working session, so the release needs either the
-slice's slew repair at its cause (section 4 of the record fifth_pass) or a
-session that starts with it.
+The wall times of the run show that the chain now fits a session: both
+partitions to the end of routing in 1 hour 50 minutes, each partition's
+sign-off about 30 minutes beside the rest, the top's flow from synthesis to
+its final report 64 minutes, and the top's sign-off 56 minutes. Without the
+time lost to the two stops, the top's verdict comes about 4 hours 20 minutes
+after the start, with Revision B's ECO and sign-off beside the top's.
 
 ## Status
 
 Closed in this pass:
-- The slice's clock-pin slew at TT (R4: 91.3 ps on two pins), at its cause in
-  the tree step; R6 reads 37.4 ps and passes sign-off in full.
 - Both partitions signed off again in full on databases that `make` built
-  from committed files at FLOW_CORES = 8 (R6, R7), recorded.
-- The top's tree step balances gated branches for each clock on its own;
-  the ring clock's branches are no longer held to the core clock.
-- `make signoff` runs sign-off beside the flow, and writing the partitions'
-  views again no longer rebuilds the top.
-- Survivor 97 is proved unobservable (formal/give_up_protocol).
-
-Closed in the fourth pass (record fourth_pass): the partitions' clock trees
-at the tree stage, hold cells sorted by class with the repair margin derived
-from measurement (18 ps), the slice's thin hold and port-skew margins, the
-port-register queries of eco_port_skew.tcl and clock_leaf_fix.tcl, Revision
-B's budgets binding in its configuration, the hand-off views, the routed
-pictures, the integration notes and the specification as built.
+  from committed files at FLOW_CORES = 8 (R8, R9), recorded.
+- The slice's routed slew repair keeps the wires where a Vt swap serves,
+  which removes the hour-long route that made the release chain longer than
+  a session.
+- The top's nets into the partitions are held to 100 ps in the flow, at the
+  cause of T4's flat setup miss.
+- The top has a routed hold step (slower Vt on the failing paths).
+- Survivor 20 is decided while the reset pipes are high (formal/wait_count).
 
 Open:
-- The top (T5) is not judged: its flow was in detailed routing when this
-  commit was made, and the runs of a session end with it. T4's port-skew miss
-  (49.1 ps, the correction-out registers behind one clock gate) has its fix
-  in T5's tree step, where the nine correction-out gated branches
-  (u_correction_out store and skid registers) moved from 46.8 to 53.9 ps
-  early to within 7.7 ps of the free registers' mean, at placement estimates
-  (runs/reports/clock_branches_t5.txt); no routed figure exists yet. The pending list is empty, since the slice passes; the
-  top's rows go back in if its run misses.
-- Revision B was not rebuilt on a new Revision A top; its last sign-off is
-  B1 on T3b. Flat timing, scan shift, the reset X check and the views were
-  not run on this pass's databases. Release 1.0 is not made.
-- Flat timing on R4, R5 and T4 missed setup by 5.4 ps at SS on one path
-  from the top's arbiter into slice 2 (u_arbiter.sd_ack[2] to
-  u_request.ack) and hold by -0.0 ps at FF on one endpoint; T3b's flat
-  figures were +15.3 and +1.5 ps.
-- The slice's routed slew repair reroutes the whole slice to buffer one scan
-  hop driven by a hold delay cell (329.7 ps against 320 ps at SS). The cause
-  is global-route repair without a slew margin in the partitions. A margin of
-  20% was tried on a copy at four threads, which stopped in global routing on
-  one overflow, so the trial decided nothing; it is not in the flow.
-- Four fifths of the hold cells still serve scan hops that keep 0 to 18 ps
-  without them (a lower margin on SI pins alone was not tried). The
+- T6 misses port skew: 53.3 ps at SS against 47.05 ps on 35 of 172 port
+  registers, worst u_ingest.u_beat_buffer.pin_data[24] (signoff/pending).
+  Its leaf clkbuf_leaf_88_clk_regs was moved to an earlier tap by the tree
+  step's port-register moves, predicted 2.9 ps from the mean and routed
+  53 ps early. The routed clock-tap ECO (eco_clock_tap.tcl) is off
+  (FLOW_TOP_TAP_ECO), since it had not finished after 16 minutes on T6. Its
+  first queries took seconds on a copy, so the time is taken to lie in its
+  trials, which estimate the whole top again for every candidate net; this
+  was not traced further, and bounding the candidates as post_cts.tcl does
+  was not tried.
+- T6's sign-off also failed its levels check: the restart's second `make
+  flow-top-final` merged the partitions' GDS files again after they were
+  judged, since the routed ECOs leave each merged file older than its final
+  DEF. A single uninterrupted `make signoff` does not run the partitions'
+  flows twice; the target was not changed.
+- Revision B's ECO on T6 stopped: co_ready misses its budget by 89.0 ps and
+  the sector-in pins into the beat buffer by up to 32.7 ps. The sector-in
+  misses share the early leaf above. Revision B's sign-off, its flat timing
+  and the views of both revisions were not made on this pass's databases.
+- T6's hold at SS is +0.3 ps in flat timing and the flow, after the hold ECO
+  swapped 10 cells; the cells left on those paths are RVT already, so the
+  ECO did not reach its 5 ps target. The cause is the same early leaf.
+- Four fifths of the partitions' hold cells still serve scan hops that keep
+  0 to 18 ps without them (a lower margin on SI pins alone was not tried). The
   decoder's setup margin is 4.2 ps on a port input behind two hold cells.
 - The frame in which post_cts.tcl aims the SRAM taps reads the registers'
   mean 24 ps earlier than report_clock_tree.tcl on the same database; the
   taps are aimed empirically (65 ps) and the cause was not found.
 - Top mutants: survivors 10, 109 and 97 are proved unobservable (formal/,
-  `make formal`). Survivor 20 (context 7 of the list-0 mask table) is
-  neither reached nor proved unreachable: two lemmas are proved (at most six
-  contexts busy when an interleave starts, verdicts at least 136 cycles
-  apart) and a random search of 40 million cycles never gave out context 7
-  (`make formal-search`), but the case of two waiting contexts on one slice
-  is open (formal/README.rst section 5).
+  `make formal`). Survivor 20 is proved unreachable only while the reset
+  pipes are high; ``context_seven``, which also covers the two reset cycles
+  in which the decoder runs after the arbiter has entered reset, did not
+  finish and stays in `make formal-open`.
 - The proofs assume a core reset of at least its minimum of 8 cycles. The
   arbiter leaves reset two cycles ahead of the slices and the decoder, so a
   shorter reset could pass a slice's stale response to the decoder; this was
   found by reading the RTL and not simulated.
+- The integration notes (doc/integration.rst) and the specification's
+  as-built sections still give the figures of T3b, B1, R3 and R2, the last
+  set signed off before this pass; the pin order and outlines are unchanged.
 - Known weaknesses carried over: a record without beats directly ahead of
   an end record holds it until rst_n (doc/interface.rst 6.3);
   clock_leaf_fix.tcl's moves behind one gate can undo each other.
@@ -199,7 +193,7 @@ signed off.
 | `make unit` | runs the unit benches |
 | `make flow-slice-place` | slice from RTL through placement (also decoder, top) |
 | `make bench-bracken_top` | sign-off function groups of one level |
-| `make signoff` | every level from a clean checkout to GDS at FLOW_CORES = 8, ECOs and Revision B included, and `signoff run --record` on each, in two phases (phase 1: the partitions' flows, each partition judged beside the top's flow; phase 2: the top judged beside Revision B's ECO, then Revision B judged, with the project's checks, the views and the pictures alongside); each step's wall time goes to build/signoff/stage_times.txt and each run's output to build/signoff/LEVEL.log (outside CI, hours) |
+| `make signoff` | every level from a clean checkout to GDS at FLOW_CORES = 8, ECOs and Revision B included (the top's clock-tap ECO only with FLOW_TOP_TAP_ECO = 1), and `signoff run --record` on each, in two phases (phase 1: the partitions' flows, each partition judged beside the top's flow; phase 2: the top judged beside Revision B's ECO, then Revision B judged, with the project's checks, the views and the pictures alongside); each step's wall time goes to build/signoff/stage_times.txt and each run's output to build/signoff/LEVEL.log (outside CI, hours) |
 | `make flow-top-revb` | Revision B: the ECO on Revision A's routed top, its final report and GDS |
 | `make flow-flat` | flat timing of the routed hierarchy, both modes, SS and FF (`make flow-flat-revb` for Revision B) |
 | `make scan-shift`, `make reset-xcheck` | scan flush through every chain; four-state reset simulation |
@@ -209,11 +203,9 @@ signed off.
 | `make revb-limits` | writes Revision B's limits from the locked top limits (`make revb-limits-check` in CI) |
 
 `make ci` (.ci/run with an empty HOME) passed on a clean checkout of commit
-05cf462 in 57 minutes, run at low priority beside two partition flows at
-eight threads each; the commits after it change the sign-off targets of the
-Makefile, the tree and view scripts of the flow, formal/, records and the
-README, none of which CI runs. Before this pass it passed on 02cfec9 in 17
-minutes.
+9aad1e7 in 20 minutes, run at low priority beside the top's flow. The
+commits after it change the top's ECO steps, formal/, records and the README,
+none of which CI runs.
 
 ## Hand-off views
 
