@@ -157,6 +157,11 @@ Open:
 - T6's hold at SS is +0.3 ps in flat timing and the flow, after the hold ECO
   swapped 10 cells; the cells left on those paths are RVT already, so the
   ECO did not reach its 5 ps target. The cause is the same early leaf.
+- T6's power figure in sign-off is 4.74 mW against T3b's 265.8 mW; sign-off
+  notes that the partitions' power is only what Liberty and power.macro_mw
+  state. The cause of the difference was not traced.
+- The slice's 20% slew margin at global route stays in its flow, though it
+  did not catch the scan hop it was added for.
 - Four fifths of the partitions' hold cells still serve scan hops that keep
   0 to 18 ps without them (a lower margin on SI pins alone was not tried). The
   decoder's setup margin is 4.2 ps on a port input behind two hold cells.
@@ -166,8 +171,8 @@ Open:
 - Top mutants: survivors 10, 109 and 97 are proved unobservable (formal/,
   `make formal`). Survivor 20 is proved unreachable only while the reset
   pipes are high; ``context_seven``, which also covers the two reset cycles
-  in which the decoder runs after the arbiter has entered reset, did not
-  finish and stays in `make formal-open`.
+  in which the decoder runs after the arbiter has entered reset, was not run
+  again with the new helper claims and stays in `make formal-open`.
 - The proofs assume a core reset of at least its minimum of 8 cycles. The
   arbiter leaves reset two cycles ahead of the slices and the decoder, so a
   shorter reset could pass a slice's stale response to the decoder; this was
