@@ -299,5 +299,6 @@ Revision B that passed sign-off is B1, on T3b.
 - The global-route slew margin of section 2 stays in the slice's flow,
   though it did not catch the hop it was meant for.
 - The partitions were judged again on their re-merged GDS files after the
-  top's run, from 20:22; the outcome is in the README.
+  top's run, from 20:22 to 20:40, both with SIGNOFF PASS and the same
+  figures. The top's run was not repeated after them.
 - Release 1.0 was not made.

@@ -97,8 +97,8 @@ The design is therefore not signed off at this commit. The top's levels
 miss is an artefact of the run's restart: the second `make flow-top-final`
 merged the partitions' GDS files again from the same final DEF after they
 had been judged. The partitions were judged again on the new files
-afterwards (runs/sixth_pass.rst, section 9), but the top's run was not
-repeated. The last top with SIGNOFF PASS is T3b (third pass), and the last
+afterwards, both with SIGNOFF PASS and the same figures, but the top's run
+was not repeated. The last top with SIGNOFF PASS is T3b (third pass), and the last
 Revision B is B1 on T3b.
 
 ## Release 1.0
