@@ -26,6 +26,17 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
+flow_logs    = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/$(FLOW_VARIANT)
+
+# ORFS's finish: its merged GDS depends on a phony target (check-klayout), so
+# each call merges the GDS again, and a level whose GDS has been judged gets a
+# new one (run T6: the restarted make merged both partitions' GDS after their
+# sign-off, and the top's level check failed). Once a level has its GDS and
+# nothing up to its final report is out of date (make -q), finish is not run.
+orfs_finish = if test -e $(call flow_results,$(1))/6_final.gds && \
+	  $(call orfs,$(1)) -q $(call flow_logs,$(1))/6_report.log $(call flow_results,$(1))/6_final.sdc; then \
+	  echo "$(1): final report and GDS are up to date, ORFS finish not run again"; \
+	else $(call orfs,$(1)) finish; fi
 
 # ---------------------------------------------------------------------------
 # Partitions
@@ -70,13 +81,13 @@ flow_eco_skew = test $(call flow_results,$(1))/6_eco_skew.stamp -nt $(call flow_
 # sign-off: a 93-load net at 330 ps against 320), so it takes the routed
 # slew and load repair of the top first.
 flow-slice-final:
-	$(call orfs,bracken_slice) finish
+	$(call orfs_finish,bracken_slice)
 	$(call flow_eco_repair,bracken_slice)
 	$(call flow_eco,bracken_slice)
 	$(call flow_eco_skew,bracken_slice)
 
 flow-decoder-final:
-	$(call orfs,bracken_decoder) finish
+	$(call orfs_finish,bracken_decoder)
 	$(call flow_eco,bracken_decoder)
 	$(call flow_eco_skew,bracken_decoder)
 
@@ -123,7 +134,7 @@ flow_eco_hold = test $(call flow_results,$(1))/6_eco_hold.stamp -nt $(call flow_
 	  touch $(call flow_results,$(1))/6_eco_hold.stamp; }
 
 flow-top-final: flow-abstracts
-	$(call orfs,bracken_top) finish
+	$(call orfs_finish,bracken_top)
 	$(call flow_eco_repair,bracken_top)
 	$(call flow_eco,bracken_top)
 	$(call flow_eco_tap,bracken_top)

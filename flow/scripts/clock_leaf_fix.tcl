@@ -296,6 +296,21 @@ if {!$::leaf_fix::skew_fix} {
   return
 }
 
+# The gated branches are balanced first (clock_branch_balance.tcl, where it is
+# set), since their delay buffers move the clock's mean arrival that the moves
+# below aim at. In run T6 the moves came before it: they aimed at a mean of
+# 707.7 ps, the balance then took it to about 728 ps, and the moved leaves of
+# the beat buffer's pin registers, estimated at +2.9 ps, sat at -37.6 ps on
+# the final placement estimate and -57.3 ps once routed. post_cts.tcl then
+# leaves the balance out.
+if {[env_var_exists_and_non_empty CLOCK_BRANCH_BALANCE_TCL]} {
+  source $::env(CLOCK_BRANCH_BALANCE_TCL)
+  set ::leaf_fix::branch_balanced 1
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
 # Port registers
 source [file dirname [info script]]/port_registers.tcl
 set ::leaf_fix::port_cells [port_registers]

@@ -7,7 +7,9 @@
 if {[env_var_exists_and_non_empty CLOCK_LEAF_FIX_TCL]} {
   source $::env(CLOCK_LEAF_FIX_TCL)
 }
-if {[env_var_exists_and_non_empty CLOCK_BRANCH_BALANCE_TCL]} {
+# The leaf fix balances the gated branches itself ahead of its port-register
+# moves, where it runs them (the top).
+if {[env_var_exists_and_non_empty CLOCK_BRANCH_BALANCE_TCL] && ![info exists ::leaf_fix::branch_balanced]} {
   source $::env(CLOCK_BRANCH_BALANCE_TCL)
 }
 # The SDC counts port delays from the mean clock arrival, which exists only
