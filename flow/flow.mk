@@ -115,10 +115,8 @@ flow_eco_repair = test $(call flow_results,$(1))/6_eco_repair.stamp -nt $(call f
 # buffer chain moved to another net of the same tree, and the nets it touches
 # routed again (eco_clock_tap.tcl); the final report and GDS are made again
 # only when a chain moved.
-# The step is off unless FLOW_TOP_TAP_ECO = 1: its trials estimate the whole
-# top once for every candidate net, and on T6 it had not finished after 16
-# minutes. Port registers then rest on the tree step's own moves.
-FLOW_TOP_TAP_ECO ?= 0
+# FLOW_TOP_TAP_ECO = 0 leaves the step out.
+FLOW_TOP_TAP_ECO ?= 1
 flow_eco_tap = test $(FLOW_TOP_TAP_ECO) != 1 || test $(call flow_results,$(1))/6_eco_tap.stamp -nt $(call flow_results,$(1))/6_eco.stamp || { \
 	  $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock_tap.tcl run && \
 	  { test ! -e $(call flow_results,$(1))/6_eco_clock_tap.changed || \

@@ -239,6 +239,8 @@ puts $eco_report "port registers: [dict size $port_cells]"
 set period_ps [expr {[sta::time_ui_sta [get_property [get_clocks clk] period]] * 1e12}]
 set aim_ps    [expr {$share * $period_ps - $margin_ps}]
 set extracted [eco_offsets]
+set before_worst [eco_worst $extracted]
+set before_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 puts $eco_report [format "aim %.1f ps (%.0f%% of %.1f ps less %.1f); before: worst port-register offset %.1f ps, setup WNS %.1f ps, hold WNS %.1f ps" \
   $aim_ps [expr {$share * 100}] $period_ps $margin_ps [eco_worst $extracted] \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
@@ -283,22 +285,64 @@ proc eco_chain_pins {head clock} {
   return $pins
 }
 
+# Arrivals of a few clock pins, {pin {corner ps}}, on the present wiring
+proc eco_pin_arrivals {clock pins} {
+  sta::worst_slack_cmd max
+  set result {}
+  foreach pin $pins {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+    dict for {corner time} [dict get $found $clock] {
+      dict set result $pin $corner [expr {$time * 1e12}]
+    }
+  }
+  return $result
+}
+
 # Predicted worst offset of the pins: extracted, plus the change the estimate
-# gives between the present wiring and the trial
+# gives between the present wiring and the trial. A single chain moves the
+# mean of some 2,000 registers by a fraction of a picosecond, which is left out.
 proc eco_predict {clock pins base} {
-  set now [eco_offsets]
+  set now [eco_pin_arrivals $clock $pins]
   set worst 0.0
   foreach pin $pins {
     dict for {corner offset} [dict get $::extracted $clock $pin] {
-      set delta [expr {[dict get $now $clock $pin $corner] - [dict get $base $clock $pin $corner]}]
+      set delta [expr {[dict get $now $pin $corner] - [dict get $base $pin $corner]}]
       set worst [expr {max($worst, abs($offset + $delta))}]
     }
   }
   return $worst
 }
 
+# Candidate nets of the free tree for a chain: the nearest eight whose driver
+# arrives from 150 ps ahead of the chain's target to the target itself, the
+# window that the tree step's own moves use. T6's trials over every tree net
+# had not ended after 16 minutes. Only the tree's own buffers serve: the
+# delay buffers in front of clock gates are weak, and a leaf buffer on their
+# net arrived 80 to 100 ps late in T6's trials.
+set eco_tree_master BUFx12*
+proc eco_near_taps {clock head shift_ps} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set input [$head findITerm A]
+  lassign [$input getAvgXY] found x y
+  set target [expr {[sta::time_ui_sta [get_property [get_pins [eco_sta_name $head]/A] arrival_max_rise]] * 1e12 + $shift_ps}]
+  set keyed {}
+  foreach net [eco_taps $clock [eco_fanout $head]] {
+    set driver [eco_driver $net]
+    if {![string match $::eco_tree_master [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set arrival [expr {[sta::time_ui_sta [get_property [get_pins [eco_sta_name [$driver getInst]]/Y] arrival_max_rise]] * 1e12}]
+    if {$arrival > $target || $arrival < $target - 150.0} {
+      continue
+    }
+    lassign [$driver getAvgXY] found tx ty
+    lappend keyed [list [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu)}] $net]
+  }
+  return [lmap entry [lrange [lsort -real -index 0 $keyed] 0 7] {lindex $entry 1}]
+}
+
 estimate_parasitics -placement
-set base [eco_offsets]
 set chosen {}
 dict for {name entry} $moves {
   lassign $entry clock gated above
@@ -306,8 +350,16 @@ dict for {name entry} $moves {
   set input [$head findITerm A]
   set original [$input getNet]
   set pins [eco_chain_pins $head $clock]
+  set base [eco_pin_arrivals $clock $pins]
   set before [eco_predict $clock $pins $base]
-  set candidates [expr {$gated ? $above : [eco_taps $clock [eco_fanout $head]]}]
+  set signed 0.0
+  foreach pin $pins {
+    set offset [eco_signed [dict get $extracted $clock $pin]]
+    if {abs($offset) > abs($signed)} {
+      set signed $offset
+    }
+  }
+  set candidates [expr {$gated ? $above : [eco_near_taps $clock $head [expr {-$signed}]]}]
   set best [list $original $before]
   foreach net $candidates {
     if {$net eq $original} {
@@ -421,8 +473,11 @@ if {![design_is_routed -verbose]} {
 global_connect
 # Written before extraction, which drops the router's patches from the wires
 # (run T3 lost its minimum-area patches so, and failed sign-off's routing).
-# The marker that makes the flow use it follows only after the check.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# It becomes 6_1_fill.odb, with the marker that makes the flow use it, only
+# when the extracted offsets are better and setup holds, so that placement
+# estimates that misjudge a routed wire leave 6_final as it was.
+set trial_db $::env(OBJECTS_DIR)/6_eco_clock_tap.odb
+orfs_write_db $trial_db
 
 # ---------------------------------------------------------------------------
 # Result
@@ -435,9 +490,16 @@ write_spef $spef
 file delete $::env(DESIGN_NAME).totCap
 eco_read_parasitics $spef
 set after [eco_offsets]
+set after_worst [eco_worst $after]
+set after_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 puts $eco_report [format "after: worst port-register offset %.1f ps, setup WNS %.1f ps, hold WNS %.1f ps" \
-  [eco_worst $after] [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  $after_worst $after_setup [expr {[sta::worst_slack_cmd min] * 1e12}]]
+set keep [expr {$after_worst < $before_worst && $after_setup >= min(0.0, $before_setup)}]
+puts $eco_report [expr {$keep ? "kept: written as 6_1_fill.odb" : "discarded: 6_final stands"}]
 puts $eco_report [format "elapsed %d s" [expr {[clock seconds] - $started}]]
 close $eco_report
 
-close [open $changed w]
+if {$keep} {
+  file copy -force $trial_db $::env(RESULTS_DIR)/6_1_fill.odb
+  close [open $changed w]
+}
