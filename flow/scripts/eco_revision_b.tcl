@@ -6,10 +6,12 @@
 # database (revision_a.odb) and its extracted parasitics (revision_a.spef).
 # The correction-out pins move 60 um east in their order. Paths of the
 # sector-in and correction-out ports that miss the Revision B budgets lose
-# hold delay cells where the hold slack through the cell allows it. The clock
-# tree and every other cell stay as they are. Only the nets whose pins moved or
-# merged are routed again. The result is written as 6_1_fill.odb and
-# 6_1_fill.sdc, for the final report and GDS.
+# hold delay cells where the hold slack through the cell allows it, and then
+# get faster cells: a faster threshold voltage first, then a larger drive.
+# The clock tree, the partitions and every other cell stay as they are. Only
+# the nets whose pins moved, merged or changed shape are routed again. The
+# result is written as 6_1_fill.odb and 6_1_fill.sdc, for the final report and
+# GDS.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -27,6 +29,9 @@ if {![env_var_exists_and_non_empty RCX_RULES] || ![file readable $::env(RCX_RULE
 }
 if {![env_var_exists_and_non_empty FLOW_SDC] || ![string match *revision_b* $::env(MODE_SDC)]} {
   error "eco_revision_b: the Revision B constraints are not set (FLOW_SDC, MODE_SDC)"
+}
+if {![env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  error "eco_revision_b: no DONT_USE_CELLS, the setup repair cannot tell the barred cells"
 }
 
 set block       [ord::get_db_block]
@@ -266,9 +271,365 @@ if {[info exists removals]} {
   foreach cell [dict keys $removals] {
     lappend merged [eco_remove_cell $cell]
   }
-  filler_placement $::env(FILL_CELLS)
 }
 puts $eco_report [format "hold    %d delay cells removed" [expr {[info exists removals] ? [dict size $removals] : 0}]]
+
+# ---------------------------------------------------------------------------
+# Setup repair on port paths
+# ---------------------------------------------------------------------------
+
+# Port path ends still under the setup target get faster cells on their data
+# paths: a faster threshold voltage first (R, L, SL), which keeps footprint and
+# wires, then a larger drive, legalized alone. Registers, clock cells and
+# partitions keep their masters, since the tree and the partitions are frozen.
+# A change stays only while hold through the cell keeps the hold margin at
+# every corner and the design's hold WNS and setup TNS do not fall.
+
+# Changed nets
+# Revision A's extraction holds the old wires of the nets whose pins moved or
+# merged, and those no longer reach the pins (T6: co_ready read -60.7 ps on
+# them and -89.0 ps once routed). Their placement estimate, in the
+# extraction's units, takes their place in a copy that the repair is timed on.
+proc eco_spef_units {path} {
+  set scales {FF 1e-15 PF 1e-12 OHM 1.0 KOHM 1e3}
+  set units [dict create]
+  set file [open $path]
+  while {[dict size $units] < 2 && [gets $file line] >= 0} {
+    if {[regexp {^\*([CR])_UNIT\s+(\S+)\s+(\S+)} $line -> kind value unit]} {
+      if {![dict exists $scales $unit]} {
+        close $file
+        error "eco_revision_b: $path gives its unit $kind in $unit"
+      }
+      dict set units $kind [expr {$value * [dict get $scales $unit]}]
+    }
+  }
+  close $file
+  if {[dict size $units] < 2} {
+    error "eco_revision_b: $path names no capacitance or resistance unit"
+  }
+  return [list [dict get $units C] [dict get $units R]]
+}
+
+# SPEF lines are split by pattern, not as Tcl lists, which would drop the
+# escapes in names.
+proc eco_splice_parasitics {extraction estimate nets path} {
+  lassign [eco_spef_units $extraction] capacitance_unit resistance_unit
+  lassign [eco_spef_units $estimate] capacitance_from resistance_from
+  set scale [dict create CAP [expr {$capacitance_from / $capacitance_unit}] \
+               RES [expr {$resistance_from / $resistance_unit}]]
+
+  # Estimated sections, scaled
+  set sections ""
+  set found [dict create]
+  set part ""
+  set file [open $estimate]
+  while {[gets $file line] >= 0} {
+    set line [string trimright $line]
+    if {[regexp {^\*D_NET\s+(\S+)\s+(\S+)$} $line -> name total]} {
+      set part ""
+      if {[dict exists $nets [string map {\\ {}} $name]]} {
+        set part CONN
+        dict set found [string map {\\ {}} $name] 1
+        set line "*D_NET $name [expr {$total * [dict get $scale CAP]}]"
+      }
+    } elseif {$part ne "" && [dict exists $scale [string range $line 1 end]]} {
+      set part [string range $line 1 end]
+    } elseif {[dict exists $scale $part] && [regexp {^(.*\s)(\S+)$} $line -> head value]} {
+      set line $head[expr {$value * [dict get $scale $part]}]
+    }
+    if {$part ne ""} {
+      append sections $line\n
+    }
+    if {$line eq "*END"} {
+      set part ""
+    }
+  }
+  close $file
+  foreach name [dict keys $nets] {
+    if {![dict exists $found $name]} {
+      error "eco_revision_b: $estimate has no estimate of net $name"
+    }
+  }
+
+  # Extraction less those nets
+  set mapped [dict create]
+  set skip 0
+  set in  [open $extraction]
+  set out [open $path w]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^(\*\d+)\s+(\S+)\s*$} $line -> index name]} {
+      if {[dict exists $nets [string map {\\ {}} $name]]} {
+        dict set mapped $index 1
+      }
+    } elseif {[regexp {^\*D_NET\s+(\S+)} $line -> name]} {
+      set skip [expr {[dict exists $mapped $name] || [dict exists $nets [string map {\\ {}} $name]]}]
+    }
+    if {!$skip} {
+      puts $out $line
+    } elseif {[string trim $line] eq "*END"} {
+      set skip 0
+    }
+  }
+  puts -nonewline $out $sections
+  close $in
+  close $out
+}
+
+set changed_nets [dict create]
+foreach net [concat [lmap pin $moved {lindex $pin 4}] $merged] {
+  dict set changed_nets [string map {\\ {}} [$net getName]] 1
+}
+# The extraction's couplings to the removed cells' nets draw STA-1648 and
+# STA-1650 on reading, which is expected.
+set estimate $::env(OBJECTS_DIR)/6_eco_revision_b_estimate
+estimate_parasitics -placement -spef_file $estimate.spef
+foreach corner $eco_corners {
+  set spliced $::env(OBJECTS_DIR)/6_eco_revision_b_predicted_$corner.spef
+  eco_splice_parasitics $::env(RESULTS_DIR)/revision_a.spef ${estimate}_$corner.spef $changed_nets $spliced
+  read_spef -corner $corner $spliced
+}
+
+# Paths and cells
+# The worst port path to an end, as {slack_ps cells}: its data cells, each
+# {sta_cell db_inst}, with no register, clock cell or partition. A search
+# gives a path for each path group, so the paths are sorted by slack.
+proc eco_end_path {end} {
+  if {[llength [get_ports -quiet $end]]} {
+    set options [list -to [get_ports $end]]
+  } else {
+    set options [list -from $::eco_inputs -to [get_pins $end]]
+  }
+  set path_end [lindex [find_timing_paths {*}$options -path_delay max -group_path_count 1 \
+                          -endpoint_path_count 1 -sort_by_slack] 0]
+  if {$path_end eq ""} {
+    error "eco_revision_b: no port path to $end"
+  }
+  set cells {}
+  set seen {}
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst getName] in $seen} {
+      continue
+    }
+    lappend seen [$inst getName]
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {!$clocked} {
+      lappend cells [list $cell $inst]
+    }
+  }
+  return [list [eco_ps [$path_end slack]] $cells]
+}
+
+# Worst hold slack through a cell's outputs, in ps, at each corner
+proc eco_cell_hold {cell} {
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set slacks {}
+  foreach corner $::eco_corners {
+    set paths [find_timing_paths -through $outputs -path_delay min -scenes $corner \
+                 -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    lappend slacks [expr {[llength $paths] ? [eco_ps [[lindex $paths 0] slack]] : 1e3}]
+  }
+  return $slacks
+}
+
+# Faster flavour of a master, as in eco_repair_design.tcl
+proc eco_faster {master_name} {
+  foreach {slow fast} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$slow $master_name]} {
+      return [list [string range $master_name 0 end-[string length $slow]]$fast]
+    }
+  }
+  return {}
+}
+
+# The next two larger drives of a master's function in its flavour, none that
+# the flow bars (DONT_USE_CELLS)
+set drive_pattern {^(.+?)x(p?)(\d+)f?(_ASAP7_75t_(?:R|L|SL))$}
+set eco_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    lappend eco_masters [$master getName]
+  }
+}
+proc eco_larger {master_name} {
+  if {![regexp $::drive_pattern $master_name -> base point digits flavour]} {
+    return {}
+  }
+  set drive [expr {$point eq "p" ? "0.$digits" : $digits}]
+  set sizes {}
+  foreach name $::eco_masters {
+    if {![regexp $::drive_pattern $name -> other_base other_point other_digits other_flavour] ||
+        $other_base ne $base || $other_flavour ne $flavour} {
+      continue
+    }
+    set other [expr {$other_point eq "p" ? "0.$other_digits" : $other_digits}]
+    set barred 0
+    foreach pattern [env_var_or_empty DONT_USE_CELLS] {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {$other > $drive && !$barred} {
+      lappend sizes [list $other $name]
+    }
+  }
+  return [lmap size [lrange [lsort -real -index 0 $sizes] 0 1] {lindex $size 1}]
+}
+
+# Each round tries every candidate master on the end's worst path and keeps
+# the one that gains most; the end stops at the setup target or when nothing
+# gains.
+proc eco_repair {step end candidates} {
+  while {1} {
+    lassign [eco_end_path $end] slack cells
+    if {$slack >= $::setup_ps} {
+      break
+    }
+    set best {}
+    set total_negative [eco_ps [sta::total_negative_slack_cmd max]]
+    foreach entry $cells {
+      lassign $entry cell inst
+      set original [$inst getMaster]
+      foreach name [$candidates [$original getName]] {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL" || ![$inst swapMaster $master]} {
+          continue
+        }
+        set gain [expr {[lindex [eco_end_path $end] 0] - $slack}]
+        if {$gain > 0.1 && (![llength $best] || $gain > [lindex $best 0])} {
+          set hold [eco_cell_hold $cell]
+          if {[tcl::mathfunc::min {*}$hold] >= $::hold_ps &&
+              [eco_ps [sta::worst_slack_cmd min]] >= $::hold_floor - 0.01 &&
+              [eco_ps [sta::total_negative_slack_cmd max]] >= $total_negative - 0.01} {
+            set best [list $gain $inst $original $master $hold]
+          }
+        }
+        $inst swapMaster $original
+      }
+    }
+    if {![llength $best]} {
+      break
+    }
+    lassign $best gain inst original master hold
+    $inst swapMaster $master
+    dict set ::repair_changes $step [$inst getName] $inst
+    puts $::eco_report [format "%-7s %-16s %s -> %s, %s %.1f -> %.1f ps, hold %s ps" $step \
+      [$inst getName] [$original getName] [$master getName] $end $slack [expr {$slack + $gain}] \
+      [join [lmap corner $::eco_corners slack $hold {format "%s %.1f" $corner $slack}] ", "]]
+    flush $::eco_report
+  }
+}
+
+# Predicted slack of every end, added to its entry, worst first
+proc eco_repair_table {step} {
+  set rows {}
+  dict for {end entry} $::repair_ends {
+    set slack [lindex [eco_end_path $end] 0]
+    dict lappend ::repair_ends $end $slack
+    lappend rows [list $end [lindex $entry 1] $slack]
+  }
+  foreach row [lsort -real -index 2 $rows] {
+    lassign $row end before slack
+    puts $::eco_report [format "%-7s %-50s %8.1f -> %8.1f ps, predicted" $step $end $before $slack]
+  }
+  flush $::eco_report
+  return [expr {[llength $rows] ? [lindex [lsort -real -index 2 $rows] 0 2] : 1e3}]
+}
+
+# Ends under the target: {start before_ps stage_ps...} each
+set repair_ends [dict create]
+foreach entry [eco_port_ends $setup_ps] {
+  lassign $entry end slack start
+  dict set repair_ends $end [list $start $slack]
+}
+set repair_changes [dict create vt {} size {}]
+set hold_floor [expr {min($hold_ps, [eco_ps [sta::worst_slack_cmd min]])}]
+puts $eco_report [format "setup   %d port path ends under %.1f ps, %d moved or merged nets estimated" \
+  [dict size $repair_ends] $setup_ps [dict size $changed_nets]]
+puts $eco_report [format "setup   hold kept at %.1f ps through each changed cell, design hold WNS at %.1f ps" \
+  $hold_ps $hold_floor]
+dict for {end entry} $repair_ends {
+  puts $eco_report [format "setup   %-50s %8.1f ps from %s, predicted" $end [lindex $entry 1] [lindex $entry 0]]
+}
+
+# Faster flavours, then larger drives
+set worst [expr {[dict size $repair_ends] ? -1e3 : 1e3}]
+foreach step {vt size} candidates {eco_faster eco_larger} {
+  if {$worst >= $setup_ps} {
+    puts $eco_report [format "%-7s no end under %.1f ps, nothing changed" $step $setup_ps]
+    continue
+  }
+  set ends [lsort -real -index 1 [lmap {end entry} $repair_ends {list $end [lindex $entry end]}]]
+  foreach row $ends {
+    eco_repair $step [lindex $row 0] $candidates
+  }
+  puts $eco_report [format "%-7s %d cells changed" $step [dict size [dict get $repair_changes $step]]]
+  set worst [eco_repair_table $step]
+}
+
+# Legalization
+# Every other placed cell is locked, so that only the resized cells move.
+set resized [dict values [dict get $repair_changes size]]
+set sized_nets {}
+if {[llength $resized]} {
+  remove_fillers
+  set_placement_padding -global \
+    -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set places [lmap inst $resized {$inst getLocation}]
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set shifted 0
+  foreach inst $resized place $places {
+    if {[$inst getLocation] ne $place} {
+      incr shifted
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $sized_nets} {
+        lappend sized_nets $net
+      }
+    }
+  }
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE BLOCK}} {
+      incr placed
+    }
+  }
+  puts $eco_report [format "size    %d cells resized, %d moved by legalization, of %d placed cells" \
+    [llength $resized] $shifted $placed]
+  if {$shifted > 0.05 * $placed} {
+    error "eco_revision_b: legalization moved $shifted cells, over 5% of the top's cells"
+  }
+  eco_repair_table "placed"
+}
+if {[info exists removals] || [llength $resized]} {
+  filler_placement $::env(FILL_CELLS)
+}
+puts $eco_report [format "setup   %d cells swapped faster, %d resized" \
+  [dict size [dict get $repair_changes vt]] [llength $resized]]
+eco_summary "repair:"
 
 # ---------------------------------------------------------------------------
 # Route
@@ -288,7 +649,7 @@ foreach pin $moved {
   set net [[$block findBTerm [lindex $pin 0]] getNet]
   dict set touched [$net getName] $net
 }
-foreach net $merged {
+foreach net [concat $merged $sized_nets] {
   dict set touched [$net getName] $net
 }
 
@@ -373,6 +734,11 @@ file delete $::env(DESIGN_NAME).totCap
 eco_read_parasitics $spef
 eco_summary "after:"
 set after_ports [eco_port_table "after"]
+puts $eco_report "setup   ends of the setup repair: predicted before and after it, extracted"
+dict for {end entry} $repair_ends {
+  puts $eco_report [format "setup   %-50s %8.1f %8.1f %8.1f ps" $end \
+    [lindex $entry 1] [lindex $entry end] [lindex [eco_end_path $end] 0]]
+}
 puts $eco_report [format "elapsed %d s" [expr {[clock seconds] - $started}]]
 close $eco_report
 
