@@ -19,7 +19,9 @@ level was rebuilt by `make` at FLOW_CORES = 8 as slice R4, decoder R5 and
 top T4. R5 passes, while R4 and T4 each miss one clock item. The fifth
 pass rebuilt the partitions (R6, R7, both SIGNOFF PASS). The release run of
 the sixth pass built every level by one `make signoff` (slice R8, decoder R9,
-top T6): R8 and R9 pass, and T6 misses port skew (section 4).
+top T6): R8 and R9 pass, and T6 missed port skew. In the seventh pass the
+top was built again by `make` from its tree step on R8 and R9 as T7, which
+gave SIGNOFF PASS in full (record seventh_pass).
 
 2. Violations met on the way to closure
 =======================================
@@ -100,7 +102,11 @@ Flat setup, SS      169 ps edge into slice 2 from small top   every top net held
 Hold, routed        T6's beat-buffer store registers at       slower Vt on the failing paths        T6          T6 (+0.3)
                     -15.1 ps at SS, their launch leaf moved   (eco_hold_swap.tcl)
                     134 ps ahead at the tree step
-Port-register skew  the same leaf 53 ps early once routed     open: the routed tap ECO is off       T6          --
+Port-register skew  the same leaf 53 ps early once routed;    the branch balance runs ahead of the  T6          T7 (28.0)
+                    the tree step aimed its moves at the      moves; bounded routed tap ECO on
+                    mean before the balance moved it 20 ps
+Levels              a restarted make merged the partitions'   ORFS finish not called on a level     T6          T7
+                    GDS again after their sign-off            whose final report and GDS stand
 ==================  ========================================  ====================================  ==========  ===========
 
 The Vt-swap ECO cleared the routed setup misses in the same runs (decoder
@@ -111,48 +117,44 @@ the slice the port-register skew went from 47.7 to 46.9 ps (R3) and 41.8 ps
 3. Final figures
 ================
 
-The figures below are sign-off's on the release run's databases, built by
-one `make signoff` at FLOW_CORES = 8 (record sixth_pass), at SS for setup and
-at FF for hold. T3b, the last top with SIGNOFF PASS (on R3 and R2), is given
-beside them.
+The figures below are sign-off's at SS for setup and at FF for hold. R8
+and R9 were built by one `make signoff` at FLOW_CORES = 8 (record
+sixth_pass), and T7 by `make` from its tree step on them at the same count
+(record seventh_pass). T6 is given beside them.
 
 ======================  ==============  ==============  ==============  ==============  =========
-Figure                  Slice R8        Decoder R9      Top T6          Top T3b         Limit
+Figure                  Slice R8        Decoder R9      Top T7          Top T6          Limit
 ======================  ==============  ==============  ==============  ==============  =========
-Verdict                 PASS            PASS            FAIL            PASS            --
-Setup WNS               +16.9 ps        +4.2 ps         +16.8 ps        +29.4 ps        >= 0
-Hold WNS                +9.7 ps         +9.4 ps         +2.6 ps        +12.9 ps        >= 0
-Port-register skew, SS  42.5 ps         21.8 ps         53.3 ps        25.5 ps         47.05 ps
-Clock-pin slew, TT      38.1 ps         20.4 ps         25.0 ps        --              60 ps
-Static drop             0.45%           0.28%           0.48%           --              1% / 2%
+Verdict                 PASS            PASS            PASS            FAIL            --
+Setup WNS               +16.9 ps        +4.2 ps         +17.4 ps        +16.8 ps        >= 0
+Hold WNS                +9.7 ps         +9.4 ps         +2.0 ps         +2.6 ps         >= 0
+Port-register skew, SS  42.5 ps         21.8 ps         28.0 ps         53.3 ps         47.05 ps
+Clock-pin slew, TT      38.1 ps         20.4 ps         24.3 ps         25.0 ps         60 ps
+Static drop             0.45%           0.28%           1.67%           0.48%           1% / 2%
 Router violations       0               0               0               0               0
 ======================  ==============  ==============  ==============  ==============  =========
 
 4. Open and not checked
 =======================
 
-T6 misses port skew, and its row stands in signoff/pending. The release run's
-sign-off of T6 was made without the row, so its recorded verdict is SIGNOFF
-FAIL; it was not run again with the row. Flat timing is the project's own
-check and reports slack without judging it. On R8, R9 and T6 it reads setup
-+20.3 ps and hold +0.3 ps at SS, and hold +2.6 ps at FF, which closes T4's
-flat misses.
+Every level of Revision A has SIGNOFF PASS in full, and signoff/pending is
+empty. Flat timing is the project's own check. On R8, R9 and T7 it reads
+setup +17.4 ps and hold +15.6 ps at SS, and hold +2.0 ps at FF. The thinnest
+margins are these.
 
 ==================  ==========  ==========================  ========  ==============================================
 Item                Run         Figure                      Limit     Cause
 ==================  ==========  ==========================  ========  ==============================================
-Port-register skew  T6          53.3 ps at SS on 35 of 172  47.05 ps  the leaf of the beat buffer's pin registers
-                                registers                             was moved to an earlier tap at the tree step
-                                                                      on placement estimates and is 53 ps early
-                                                                      once routed; the routed tap ECO is off
-Hold margin, SS     T6          +0.3 ps (flat and flow)     0 ps      the same early leaf; the hold ECO's remaining
-                                                                      cells are RVT already
+Hold margin, FF     T7          +2.0 ps                     0 ps      u_correction_out.in_data[13] on a free leaf
+                                                                      to store_data[1][13] behind clock gate
+                                                                      _8996_, clocked 52 ps later
+Decoder setup       R9          +4.2 ps                     0 ps      the input dd_t[57] behind two HB4 hold cells
 ==================  ==========  ==========================  ========  ==============================================
 
 The top's mutant check passes at 93.3% and 90.0% with four survivors.
 Survivors 10, 109 and 97 are proved unobservable (formal/), and survivor 20 (context 7 of the list-0 mask table) is
-proved unreachable only while the reset pipes are high
-(formal/wait_count). The proofs start from all zeros on a
+proved unreachable in every cycle, the reset cycles included
+(formal/context_seven). The proofs start from all zeros on a
 single clock and were not checked against the mutated netlists of sign-off.
 In T3b's equivalence check one of 6,056 compare points
 (u_ingest.head_kind[2]) rests on 20,000 random cycles rather than a proof.
@@ -162,8 +164,7 @@ section 6.3).
 
 Four fifths of the hold cells still serve scan hops that would keep 0 to
 18 ps without them, and a lower margin on the SI pins alone was not tried.
-The decoder's setup margin is 4.2 ps, on the input dd_t[57] behind two HB4
-hold cells. The frame in which the SRAM taps are aimed reads the register
+The frame in which the SRAM taps are aimed reads the register
 mean 24 ps earlier than the clock report on the same database, and the cause
 was not found. The moves of clock_leaf_fix.tcl behind one gate can undo
 each other.

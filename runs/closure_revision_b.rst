@@ -14,13 +14,15 @@ along the south edge, in the same order, and with tighter port budgets: 55%
 of the 941 ps period (517 ps) for the sector-in ports and 52% (489 ps) for
 the correction-out ports, against 45% and 42% in Revision A. The RTL is
 unchanged and the clock tree is frozen. The revision is a pin and timing ECO
-(eco_revision_b.tcl) on the routed top of Revision A, run T3b, built as run
-B1 at commit 548f4b2. Its partitions are the databases of Revision A,
-unchanged, and the top reads the same views and GDS. Sign-off freezes the
-ports, logic, clock tree, pin order and outline against T3b and bounds the
-cells added or moved at 5% of the top's cells. B1 gave SIGNOFF PASS in full,
-and its flat timing with R3 and R2 met in both modes. The release run's
-ECO on T6 (B2) stopped on missed budgets and was not judged.
+(eco_revision_b.tcl) on the routed top of Revision A. Its last build is run
+B3, made by `make signoff-revb-flow` at aa1ed22 on Revision A's top T7
+(record seventh_pass). Its partitions are the databases of Revision A, slice
+R8 and decoder R9, unchanged, and the top reads the same views and GDS.
+Sign-off freezes the ports, logic, clock tree, pin order and outline against
+T7 and bounds the cells added or moved at 5% of the top's cells. B3 gave
+SIGNOFF PASS in full, and its flat timing with R8 and R9 met in both modes.
+Earlier builds were B1 on T3b (SIGNOFF PASS) and B2 on T6, whose ECO
+stopped on missed budgets.
 
 2. Violations met on the way to closure
 =======================================
@@ -46,6 +48,11 @@ Port budgets      sign-off binds the first port entry that    locked top limits 
 Levels            make flow-top-revb re-merged the            the decoder's sign-off run again on     R5          R5
                   partitions' GDS, which stamps the time      that GDS
                   into it, after their sign-off
+Setup, ports      co_ready -89.0 ps and si_data -32.7 ps at   Revision A's port leaves set after the  B2          B3
+                  SS after the ECO on T6: an early capture    branch balance (T7); the ECO times the
+                  leaf, the moved pins' longer nets hidden    moved nets on their estimate and
+                  by Revision A's extraction, and no data     swaps port-path cells to faster Vt or
+                  path repair                                 larger drives
 ================  ==========================================  ======================================  ==========  ========
 
 Design review finding S4 asked for 94 ps of setup slack on every sector-in
@@ -62,37 +69,48 @@ longer route to the moved pins (co_data[11], 261.7 to 211.6 ps).
 3. Final figures
 ================
 
-Revision B's last sign-off is B1's, on T3b with the partitions R3 and R2
-(record revision_b): SIGNOFF PASS, setup +27.5 ps at SS, hold +12.8 ps at
-FF, 0% of the partitions' cells and one top cell changed. No Revision B was
-built on T4 or T5, so no newer figures exist.
+B3's sign-off, in full in both modes and recorded (record seventh_pass,
+section 8), gave the figures below, with T7's for Revision A beside them.
 
-The release run of the sixth pass ran the ECO on T6 (record sixth_pass,
-section 8). It moved the pins and rerouted 78 nets without a router
-violation, then stopped on its own check, since port paths still missed the
-Revision B budgets: co_ready by 89.0 ps and the sector-in pins into the beat
-buffer by up to 32.7 ps at SS. That run, B2, was not judged.
+======================  ==============  ==============  ==============
+Figure                  B3              T7              Limit
+======================  ==============  ==============  ==============
+Verdict                 PASS            PASS            --
+Setup WNS, SS           +18.7 ps        +17.4 ps        >= 0
+Hold WNS, FF            +2.5 ps         +2.0 ps         >= 0
+Hold WNS, SS            +15.7 ps        +15.6 ps        >= 0
+Port-register skew      28.3 ps         28.0 ps         47.05 ps
+Clock-pin slew, TT      24.3 ps         24.3 ps         60 ps
+Static drop             1.67%           1.67%           2%
+Placed cells            15,288          15,299          --
+Router violations       0               0               0
+======================  ==============  ==============  ==============
+
+The frozen check counted 0 cells added and 0 moved, 11 removed (hold cells
+on port paths) and 13 resized (Vt swaps), with 236 nets rerouted, and no
+change to the ports, logic, clock tree, pin order or outline. The ECO's
+extracted worst port path is si_data[6] at +20.7 ps. Flat timing with the
+Revision B constraints reads setup +18.7 ps and hold +15.7 ps at SS, and
+hold +2.5 ps at FF.
 
 4. Open and not checked
 =======================
 
-Revision B was not rebuilt on T4. On T6 (B2) its ECO stopped on the missed
-budgets, so its sign-off, flat timing and views were not made. The cause on
-the sector-in side is T6's early leaf for the beat buffer's pin registers,
-the same that fails Revision A's port skew. A Revision B ECO has only data
-path cells to work with, since the tree is frozen, and eco_revision_b.tcl
-has no setup repair of that kind. B1 rests on T3b, R3 and R2 and
-carries none of the changes of the fourth pass. Its recorded run held its
-SDC to Revision A's budgets only. Under the corrected configuration the
-Revision B SDC passes the port check, but no full run of B1 under it is
-recorded. Release 1.0, which needs among the rest SIGNOFF PASS of
-bracken_top_revb and flat timing of both revisions from one `make signoff`
-on a clean checkout, has not been made.
+B3 was built in the release run's folder from T7, not by one `make signoff`
+from a clean checkout, so release 1.0 has not been made. The ECO's Vt swaps
+on hold cells take HB4xp67 flavours, which the flow's dont-use pattern bars
+for new cells; they are twins of cells already placed, as in the routed
+repair of Revision A. In the flow's final report 153 pins of B3 exceed the
+flow's own slew target of 100 ps, against 52 of T7; the added ones lie on
+the longer nets to the moved correction-out pins, and the worst in both are
+scan_out ports at up to 485 ps. Sign-off's electrical check, at the
+library's limits and the SDC's loads, passed on both.
 
 The partitions have no separate Revision B sign-off. A configuration whose
 frozen start is Revision A's database is refused by sign-off (ERROR frozen:
 frozen.start is the final layout itself). Their verdict is therefore that of
-R3 and R2, which B1's levels check found on the same GDS. In the decoder's
+R8 and R9, which B3's levels check found on the same GDS, and 0% of their
+cells changed. In the decoder's
 trial of that configuration every other group passed again, and the slice's
 trial was stopped during mutants.
 
@@ -104,8 +122,8 @@ different, equally checked route. `make flow-top-revb` on T3b gave a DEF and
 netlist equal to B1's and a GDS that differs only in its date stamp.
 
 The RTL is that of Revision A, and its open items of function carry over.
-B1's mutant figures equal T3b's (93.3% and 90.0%). On that RTL the top
-mutant survivors 97 and 20 are argued unobservable by the proofs of formal/
-(survivor 20 only while the reset pipes are high), and a record without beats
+The mutant figures equal Revision A's (93.3% and 90.0%). On that RTL the
+four top survivors are proved unobservable or unreachable by the proofs of
+formal/, and a record without beats
 directly ahead of an end record is held until rst_n (Bracken-TLC interface,
 section 6.3).

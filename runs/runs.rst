@@ -43,6 +43,8 @@ R9    bracken_decoder   afe9839  GDS, ECO   +4.2      0.0        +9.4      0    
 R8    bracken_slice     9aad1e7  GDS, ECO   +16.9     0.0        +9.7      0         0     36,154 cells, 53.8%
 T6    bracken_top       a836a37  GDS, ECO   +16.8     0.0        +2.6      0         0     15,473 cells, 627 x 314 um
 B2    bracken_top       a836a37  ECO        -89.0     -360.3     +0.1      --        0     stopped on Revision B budgets
+T7    bracken_top       64c10f8  GDS, ECO   +17.4     0.0        +2.0      0         0     15,299 cells, 627 x 314 um
+B3    bracken_top       aa1ed22  ECO        +18.7     0.0        +2.5      --        0     15,288 cells, Revision B
 ====  ================  =======  =========  ========  =========  ========  ========  ====  =========================
 
 R1, R2 and T1 are the first full passes, from placement through the clock
@@ -93,6 +95,12 @@ top's hold ECO at a836a37, commits that change no earlier step. Figures are
 sign-off's (SS setup, FF hold), except B2's, which are its ECO report's
 worst setup and hold over both corners.
 
+T7 and B3 are the seventh pass (record seventh_pass): the top built again
+by `make` from its tree step at FLOW_CORES = 8 in the release run's folder,
+on R8 and R9, and Revision B's ECO on T7. T7's tree step ran at f0e76bd and
+its routed ECOs at 64c10f8, commits that change no earlier step. Figures
+are sign-off's (SS setup, FF hold).
+
 P3b reshaped the decoder to a 0.73 aspect ratio, which took the top's global
 route from 17,985 overflows to none; its setup paths lie in the top's ingest
 logic (README, open items). Hold figures at placement are before any hold repair and are not judged.
@@ -118,4 +126,5 @@ revision_b         Revision B: correction-out pins east, a hold cell removed (B1
 fourth_pass        trees, hold margin, views at the cause: R4, R5, T4
 fifth_pass         slice clock strays, per-clock branch delay: R6, R7, T5
 sixth_pass         release run: slew at its causes, routed hold: R8, R9, T6, B2
+seventh_pass       top tree order, bounded tap ECO, Revision B setup repair: T7, B3
 =================  ==========================================================

@@ -32,35 +32,35 @@ bracken_slice,wire_length_um,327459
 bracken_top,bench_eval_lanes,4
 bracken_top,bench_ingest_cycles_per_sector,820
 bracken_top,bench_interleave_cycles,136
-bracken_top,cell_area_um2,2053.94
+bracken_top,cell_area_um2,2036.78
 bracken_top,core_area_um2,194787
 bracken_top,die_area_um2,196815
 bracken_top,excepted_endpoints,196
 bracken_top,exceptions,18
-bracken_top,hold_slack_ns,0.000251
+bracken_top,hold_slack_ns,0.001987
 bracken_top,interleave_cycle_lanes,544
 bracken_top,max_delays_ns,18.941
 bracken_top,period_ns,0.941
-bracken_top,power_mw,4.74305
-bracken_top,setup_slack_ns,0.016752
+bracken_top,power_mw,265.801
+bracken_top,setup_slack_ns,0.017413
 bracken_top,synth_cells,6115
 bracken_top,timed_endpoints,8548
-bracken_top,wire_length_um,254314
+bracken_top,wire_length_um,253882
 bracken_top_revb,bench_eval_lanes,4
 bracken_top_revb,bench_ingest_cycles_per_sector,820
 bracken_top_revb,bench_interleave_cycles,136
-bracken_top_revb,cell_area_um2,1569.95
+bracken_top_revb,cell_area_um2,2035.66
 bracken_top_revb,core_area_um2,194787
 bracken_top_revb,die_area_um2,196815
 bracken_top_revb,eco_changed_cells_pct,0
 bracken_top_revb,excepted_endpoints,196
 bracken_top_revb,exceptions,18
-bracken_top_revb,hold_slack_ns,0.012838
+bracken_top_revb,hold_slack_ns,0.002534
 bracken_top_revb,interleave_cycle_lanes,544
 bracken_top_revb,max_delays_ns,18.941
 bracken_top_revb,period_ns,0.941
-bracken_top_revb,power_mw,265.836
-bracken_top_revb,setup_slack_ns,0.027534
+bracken_top_revb,power_mw,265.803
+bracken_top_revb,setup_slack_ns,0.018669
 bracken_top_revb,synth_cells,6115
 bracken_top_revb,timed_endpoints,8548
-bracken_top_revb,wire_length_um,257485
+bracken_top_revb,wire_length_um,257784

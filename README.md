@@ -1,6 +1,6 @@
 # Bracken-TLC
 
-![Routed die of Revision A, run T6](runs/pictures/bracken_top_routed.png)
+![Routed die of Revision A, run T7](runs/pictures/bracken_top_routed.png)
 
 Bracken-TLC is the track-level Reed-Solomon outer-code decoder of a hard-disk
 drive SoC, built in ASAP7 at 1.0625 GHz (941 ps). It forms the GF(2^10)
@@ -12,50 +12,46 @@ decoder partition and the top. Revision A ships at the base port budgets;
 Revision B, a pin and timing ECO on Revision A's routed top, meets the tighter
 sector-in and correction-out budgets with the correction-out pins 60 um east.
 
-The picture shows the routed die of Revision A, run T6 of the release run
-(627.3 x 313.7 um): cell density per 2 um tile, the four slices with their
-SRAMs and the decoder drawn from their own databases (R8, R9), and the pins
-on the south and west edges. Each level's picture is in runs/pictures
-(`make pictures`).
+The picture shows the routed die of Revision A, run T7 (627.3 x 313.7 um):
+cell density per 2 um tile, the four slices with their SRAMs and the decoder
+drawn from their own databases (R8, R9), and the pins on the south and west
+edges. Each level's picture is in runs/pictures (`make pictures`), Revision
+B's as bracken_top_revb_routed_b3.png.
 
-## Sixth pass: the release run
+## Seventh pass: the top's port skew at its cause, Revision B
 
-The machine was replaced again and its build folder lost, so every level was
-built again by `make signoff` at FLOW_CORES = 8 from a clean clone with
-build/ linked to an empty folder (record runs/sixth_pass.rst). The run was
-started at afe9839. It stopped once, in the slice's routed repair, and went
-on in the same folder from that step at 9aad1e7 and from the top's last ECO
-at a836a37; each of those commits changes only the step that was run again.
-The runs are slice R8, decoder R9, top T6 and Revision B B2. The causes found
-and fixed on the way:
+The release run's build folder of the sixth pass survived, with slice R8 and
+decoder R9 signed off. The top was built again by `make` from its tree step
+at FLOW_CORES = 8 on those partitions (run T7), and Revision B's ECO ran on
+it (run B3). Record runs/seventh_pass.rst. The causes found and fixed:
 
-- Slice routed repair: R6's repair rerouted the whole slice for one scan hop
-  driven by a hold cell (326 ps against 320 ps at SS). A 20% slew margin at
-  global route did not catch that hop, and the repair's route then stopped
-  on DRT-1231. The repair now swaps such a driver to a faster Vt first, which
-  keeps every wire (35 s in place of a route of over an hour), and its
-  DRT-1231 retry also frees the net of a named pin.
-- Top slews into the partitions: the partitions' views give each input one
-  setup value at an ideal edge, and T4's flat timing missed by 5.4 ps behind
-  a 169 ps edge into slice 2. The top's flow now holds every top net to
-  100 ps, which added 2,708 buffers at placement.
-- Top routed hold: T6's route left hold at -15.1 ps at SS on the beat
-  buffer's store registers, 134 ps apart in clock from their launch. A new
-  last step of the top's flow swaps the cells of such paths to slower Vt
-  (10 cells, hold +0.3 ps in the flow's own timing, setup unchanged).
-- Top clock-tap ECO: its trials re-estimate the whole top for every candidate
-  net, and on T6 it had not finished after 16 minutes. It is now off unless
-  FLOW_TOP_TAP_ECO = 1, and the top's port registers rest on the tree step.
-- Mutants: formal/wait_count proves that context 7 is never given out while
-  the reset pipes are high, which decides survivor 20 there;
-  ``context_seven``, which also claims the two reset cycles, is still open.
+- Top port skew: the tree step moved port-register leaves towards the
+  clock's mean before the gated branches were balanced, and the balance then
+  moved the mean by about 20 ps, so T6's beat-buffer leaf, predicted at
+  +2.9 ps, routed at -53 ps. The balance now runs first. T7's port skew is
+  28.0 ps against 47.05 ps.
+- Partition GDS merged again: ORFS's finish merges the GDS on every call,
+  since the merged file depends on a phony target. flow.mk now calls finish
+  only on a level whose final report or GDS is missing or out of date,
+  which kept the partitions' judged GDS files in this pass.
+- Clock-tap ECO: its trials are bounded to the eight nearest nets of the
+  free tree driven by the tree's own buffers (3 minutes on a copy of T6,
+  where the full search had not ended in 16), and it is on again; on T7
+  nothing was over its aim.
+- Revision B: the ECO now times its choices with the moved pins' nets
+  estimated, where Revision A's extraction had hidden their longer wires,
+  and it repairs port paths under its target with faster Vt and larger
+  drives, kept only while hold through each cell stays at 15 ps.
+- Mutants: formal/context_seven is proved, so survivor 20 (context 7 of the
+  list-0 mask table) is unreachable in every cycle, the reset cycles
+  included.
 
 ## Targets and results
 
-Routed figures come from `signoff run --record` on the databases of the
-release run (runs/signoff.csv), at the slow corner SS with extracted
-parasitics and OCV; hold is at FF unless named. Bench figures are the same
-at every level.
+Routed figures come from `signoff run --record` (runs/signoff.csv) on slice
+R8 and decoder R9 of the sixth pass and top T7 and Revision B B3 of the
+seventh, at the slow corner SS with extracted parasitics and OCV; hold is at
+FF unless named. Bench figures are the same at every level.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,125 +59,115 @@ at every level.
 | Ingest per full-length sector | <= 836 cycles | 820 | bench, workload |
 | Coverage, lines and branches, every level | >= 90% | 100% and 100% | coverage |
 | Mutants, every level | 85% and 70% | slice 90% / 85%, decoder 100% / 100%, top 93.3% / 90.0% | mutants |
-| Die area, slice / decoder / top | <= 33,814 / 12,609 / 196,816 um2 | 33,813 / 12,609 / 196,815 | R8, R9, T6 |
+| Die area, slice / decoder / top | <= 33,814 / 12,609 / 196,816 um2 | 33,813 / 12,609 / 196,815 | R8, R9, T7 |
 | Slice setup / hold | >= 0 | +16.9 ps / +9.7 ps (FF), +18.7 ps (SS) | R8 |
 | Decoder setup / hold | >= 0 | +4.2 ps / +9.4 ps (FF), +23.3 ps (SS) | R9 |
-| Top setup / hold (partitions by their views) | >= 0 | +16.8 ps / +2.6 ps (FF), +0.3 ps (SS) | T6 |
-| Revision B setup / hold | >= 0 | not judged: the ECO's own timing read -89.0 ps (co_ready) / +0.1 ps | B2 |
-| Clock-pin slew at TT | <= 60 ps | slice 38.1, decoder 20.4, top 25.0 ps | R8, R9, T6 |
-| Port-register skew | <= 47.05 ps | slice 42.5, decoder 21.8, top 53.3 (fails) ps | R8, R9, T6 |
-| Flat setup / hold, func, Revision A | >= 0 (reported, not judged) | +20.3 ps (SS) / +0.3 ps (SS), +2.6 ps (FF); T4: -5.4 / -0.0 | flow-flat on R8, R9, T6 |
+| Top setup / hold (partitions by their views) | >= 0 | +17.4 ps / +2.0 ps (FF), +15.6 ps (SS) | T7 |
+| Revision B setup / hold | >= 0 | +18.7 ps / +2.5 ps (FF), +15.7 ps (SS) | B3 |
+| Clock-pin slew at TT | <= 60 ps | slice 38.1, decoder 20.4, top 24.3 ps | R8, R9, T7 |
+| Port-register skew | <= 47.05 ps | slice 42.5, decoder 21.8, top 28.0 ps | R8, R9, T7 |
+| Flat setup / hold, func, Revision A | >= 0 (reported, not judged) | +17.4 ps (SS) / +15.6 ps (SS), +2.0 ps (FF) | flow-flat on R8, R9, T7 |
+| Flat setup / hold, func, Revision B | >= 0 (reported, not judged) | +18.7 ps (SS) / +15.7 ps (SS), +2.5 ps (FF) | flow-flat-revb on R8, R9, B3 |
 | Cells, decoder | <= 48,000 | 45,561 | R9 |
-| Static drop, slice / decoder / top | <= 1% / 1% / 2% | 0.45% / 0.28% / 0.48% | R8, R9, T6 |
+| Static drop, slice / decoder / top | <= 1% / 1% / 2% | 0.45% / 0.28% / 1.67% | R8, R9, T7 |
 | Scan chains | <= 800 flops | slice 8 x 466 to 467, decoder 12 x 584 to 585, top 48 chains | flow-targets on the routed databases |
-| Routing and DRC violations | 0 | slice 0, decoder 0, top 0 | R8, R9, T6 |
+| Routing and DRC violations | 0 | slice 0, decoder 0, top 0, Revision B 0 | R8, R9, T7, B3 |
 
 R9 repeats R5's and R7's figures: the decoder's inputs did not change, and the
-flow repeats at a fixed thread count. The slice's port-register skew rose
+flow repeats at a fixed thread count. T7's static drop is at the block's full
+power (265.8 mW at TT, 261.1 mW of it in the partitions); T6's 0.48% was read
+at 4.74 mW, without the partitions, whose own runs had not judged the GDS
+files that T6 read. The slice's port-register skew rose
 from 34.5 ps (R6) to 42.5 ps with the ten buffers of its global-route margin
 and the L hold cell; the cause was not traced further.
 
 ## Verdicts
 
-Each verdict is that of a full `signoff run` in both modes on the release
-run's databases, recorded in runs/signoff.csv.
+Each verdict is that of a full `signoff run` in both modes, recorded in
+runs/signoff.csv. R8 and R9 were built by the release run of the sixth pass
+(one `make signoff` from a clean clone at afe9839 to 9aad1e7, FLOW_CORES = 8).
+T7 was built by `make` from the top's tree step at f0e76bd (routed ECOs at
+64c10f8) and judged at 9f35f84, and B3 by `make signoff-revb-flow` at
+aa1ed22, both in that run's build folder at FLOW_CORES = 8.
 
 | Level | Run | Verdict | Open items |
 |---|---|---|---|
 | bracken_slice | R8 | SIGNOFF PASS, both modes, recorded | none |
 | bracken_decoder | R9 | SIGNOFF PASS, both modes, recorded | none |
-| bracken_top | T6 | SIGNOFF FAIL, both modes, recorded | port skew 53.3 ps (signoff/pending); levels, since the partitions' GDS files were merged again after their sign-off when the run was restarted |
-| bracken_top, Revision B | B2 | not judged: Revision B's ECO on T6 stopped on its own budget check | co_ready 89.0 ps and si_data up to 32.7 ps short of the Revision B budgets after the ECO; B1 on T3b is the last Revision B signed off |
+| bracken_top | T7 | SIGNOFF PASS, both modes, recorded | none |
+| bracken_top, Revision B | B3 | SIGNOFF PASS, both modes, recorded | none |
 
-The design is therefore not signed off at this commit. The top's levels
-miss is an artefact of the run's restart: the second `make flow-top-final`
-merged the partitions' GDS files again from the same final DEF after they
-had been judged. The partitions were judged again on the new files
-afterwards, both with SIGNOFF PASS and the same figures, but the top's run
-was not repeated. The last top with SIGNOFF PASS is T3b (third pass), and the last
-Revision B is B1 on T3b.
+signoff/pending is empty. The lock check read N/A in the runs of R8, R9 and
+T7, because the run's checkout had no lock beside it; the project's limits
+files were compared with the lock by hand at the start of the seventh pass
+and are the same, and B3's run and CI compare them. The project's own checks
+passed on these databases: the layout targets, the scan shift of every chain,
+the reset X check, and flat timing of both revisions.
+
+Every level of both revisions therefore has SIGNOFF PASS in full at these
+commits, and the figures above come from those runs. Revision B's frozen
+check counted 0 cells added or moved, 11 hold cells removed and 13 cells
+changed in Vt, of 15,288 placed cells, with the ports, logic, clock tree,
+pin order and outline unchanged; its partitions are R8 and R9, whose cells
+it did not change (0%), and its levels check found their judged GDS files.
+The design is not released: see the next section.
 
 ## Release 1.0
 
-Release 1.0 has not been made. One `make signoff` built every level from a
-clean clone at FLOW_CORES = 8 (runs/sixth_pass.rst gives each stage's wall
-time and its two restarts), and the partitions pass. The top T6 misses port
-skew (signoff/pending) and the levels check of the restart, Revision B's ECO stopped on missed budgets, and so
-Revision B's sign-off, its flat timing, the views of both revisions and
-the pictures of that run were not made. Both misses come from one cause: the
-tree step moved the leaf of the beat buffer's pin registers to an earlier
-tap on placement estimates, and routed it is 53 ps ahead of the mean. The
-routed clock-tap ECO, which mends such leaves, was off in this run because
-its trials did not finish.
-
-The wall times of the run show that the chain now fits a session: both
-partitions to the end of routing in 1 hour 50 minutes, each partition's
-sign-off about 30 minutes beside the rest, the top's flow from synthesis to
-its final report 64 minutes, and the top's sign-off 56 minutes. Without the
-time lost to the two stops, the top's verdict comes about 4 hours 20 minutes
-after the start, with Revision B's ECO and sign-off beside the top's.
+Release 1.0 has not been made. Every level now has SIGNOFF PASS on a
+database that `make` built from committed files at FLOW_CORES = 8, but not
+from one clean checkout in one run: the partitions come from the sixth
+pass's `make signoff` and the top from `make` restarted at its tree step in
+that run's folder, after the fixes of the seventh pass. Each of those commits
+changes no step that had already run for the levels it did not rebuild. The
+release needs one `make signoff` from a clean checkout with build/ linked to
+an empty folder, which takes about 4 hours 20 minutes to the top's verdict
+and was not started in this pass. `make views` built the hand-off views of
+both revisions on these databases (199 s).
 
 ## Status
 
 Closed in this pass:
-- Both partitions signed off again in full on databases that `make` built
-  from committed files at FLOW_CORES = 8 (R8, R9), recorded.
-- The slice's routed slew repair keeps the wires where a Vt swap serves,
-  which removes the hour-long route that made the release chain longer than
-  a session.
-- The top's nets into the partitions are held to 100 ps in the flow, at the
-  cause of T4's flat setup miss.
-- The top has a routed hold step (slower Vt on the failing paths).
-- Survivor 20 is decided while the reset pipes are high (formal/wait_count).
+- The top's port skew at its cause (tree-step order), and the top signed
+  off again in full (T7).
+- The partitions' judged GDS files are no longer merged again by a later
+  `make` (finish guard in flow.mk).
+- The routed clock-tap ECO runs in minutes and is on by default.
+- Revision B's ECO repairs port paths with faster and larger cells, timed
+  with the moved pins' nets estimated (B3).
+- Survivor 20 is proved unreachable in every cycle (formal/context_seven,
+  now in `make formal`).
+- T6's power figure, which left out the partitions: T7's includes them
+  (265.8 mW at TT).
 
 Open:
-- T6 misses port skew: 53.3 ps at SS against 47.05 ps on 35 of 172 port
-  registers, worst u_ingest.u_beat_buffer.pin_data[24] (signoff/pending).
-  Its leaf clkbuf_leaf_88_clk_regs was moved to an earlier tap by the tree
-  step's port-register moves, predicted 2.9 ps from the mean and routed
-  53 ps early. The routed clock-tap ECO (eco_clock_tap.tcl) is off
-  (FLOW_TOP_TAP_ECO), since it had not finished after 16 minutes on T6. Its
-  first queries took seconds on a copy, so the time is taken to lie in its
-  trials, which estimate the whole top again for every candidate net; this
-  was not traced further, and bounding the candidates as post_cts.tcl does
-  was not tried.
-- T6's sign-off also failed its levels check: the restart's second `make
-  flow-top-final` merged the partitions' GDS files again after they were
-  judged, since the routed ECOs leave each merged file older than its final
-  DEF. A single uninterrupted `make signoff` does not run the partitions'
-  flows twice; the target was not changed.
-- Revision B's ECO on T6 stopped: co_ready misses its budget by 89.0 ps and
-  the sector-in pins into the beat buffer by up to 32.7 ps. The sector-in
-  misses share the early leaf above. Revision B's sign-off, its flat timing
-  and the views of both revisions were not made on this pass's databases.
-- T6's hold at SS is +0.3 ps in flat timing and the flow, after the hold ECO
-  swapped 10 cells; the cells left on those paths are RVT already, so the
-  ECO did not reach its 5 ps target. The cause is the same early leaf.
-- T6's power figure in sign-off is 4.74 mW against T3b's 265.8 mW; sign-off
-  notes that the partitions' power is only what Liberty and power.macro_mw
-  state. The cause of the difference was not traced.
+- Release 1.0: one `make signoff` from a clean checkout (section above).
+- T7's hold at FF is +2.0 ps, on u_correction_out.in_data[13] to
+  store_data[1][13], whose capture register behind clock gate _8996_ is
+  clocked 52 ps after the launch.
+- The bounded trials of the clock-tap ECO were run on a copy of T6 but not
+  routed there, and on T7 nothing was over the ECO's aim, so its routed
+  result has not been seen.
+- The top has 1,774 hold cells (T6: 1,942), 749 of them on scan hops and
+  494 on paths into the partitions (runs/reports/hold_cells_t7.txt); neither
+  class was worked on at the top in this pass.
+- report_clock_tree.tcl stops on the top's database ("invalid command name
+  NULL"), so the top's insertion-delay table was not made in this pass.
 - The slice's 20% slew margin at global route stays in its flow, though it
-  did not catch the scan hop it was added for.
+  did not catch the scan hop it was added for, and its port skew rose from
+  34.5 ps (R6) to 42.5 ps (R8) for a cause that was not traced.
 - Four fifths of the partitions' hold cells still serve scan hops that keep
-  0 to 18 ps without them (a lower margin on SI pins alone was not tried). The
-  decoder's setup margin is 4.2 ps on a port input behind two hold cells.
+  0 to 18 ps without them (a lower margin on SI pins alone was not tried).
+  The decoder's setup margin is 4.2 ps on a port input behind two hold cells.
 - The frame in which post_cts.tcl aims the SRAM taps reads the registers'
   mean 24 ps earlier than report_clock_tree.tcl on the same database; the
   taps are aimed empirically (65 ps) and the cause was not found.
-- Top mutants: survivors 10, 109 and 97 are proved unobservable (formal/,
-  `make formal`). Survivor 20 is proved unreachable only while the reset
-  pipes are high; ``context_seven``, which also covers the two reset cycles
-  in which the decoder runs after the arbiter has entered reset, was not run
-  again with the new helper claims and stays in `make formal-open`.
 - The proofs assume a core reset of at least its minimum of 8 cycles. The
   arbiter leaves reset two cycles ahead of the slices and the decoder, so a
   shorter reset could pass a slice's stale response to the decoder; this was
   found by reading the RTL and not simulated.
-- The integration notes (doc/integration.rst) and the specification's
-  as-built sections still give the figures of T3b, B1, R3 and R2, the last
-  set signed off before this pass; the pin order and outlines are unchanged.
 - Known weaknesses carried over: a record without beats directly ahead of
-  an end record holds it until rst_n (doc/interface.rst 6.3);
+  an end record holds it until rst_n (Bracken-TLC interface, section 6.3);
   clock_leaf_fix.tcl's moves behind one gate can undo each other.
 
 ## Use
@@ -198,7 +184,7 @@ signed off.
 | `make unit` | runs the unit benches |
 | `make flow-slice-place` | slice from RTL through placement (also decoder, top) |
 | `make bench-bracken_top` | sign-off function groups of one level |
-| `make signoff` | every level from a clean checkout to GDS at FLOW_CORES = 8, ECOs and Revision B included (the top's clock-tap ECO only with FLOW_TOP_TAP_ECO = 1), and `signoff run --record` on each, in two phases (phase 1: the partitions' flows, each partition judged beside the top's flow; phase 2: the top judged beside Revision B's ECO, then Revision B judged, with the project's checks, the views and the pictures alongside); each step's wall time goes to build/signoff/stage_times.txt and each run's output to build/signoff/LEVEL.log (outside CI, hours) |
+| `make signoff` | every level from a clean checkout to GDS at FLOW_CORES = 8, ECOs and Revision B included, and `signoff run --record` on each, in two phases (phase 1: the partitions' flows, each partition judged beside the top's flow; phase 2: the top judged beside Revision B's ECO, then Revision B judged, with the project's checks, the views and the pictures alongside); each step's wall time goes to build/signoff/stage_times.txt and each run's output to build/signoff/LEVEL.log (outside CI, hours) |
 | `make flow-top-revb` | Revision B: the ECO on Revision A's routed top, its final report and GDS |
 | `make flow-flat` | flat timing of the routed hierarchy, both modes, SS and FF (`make flow-flat-revb` for Revision B) |
 | `make scan-shift`, `make reset-xcheck` | scan flush through every chain; four-state reset simulation |
@@ -236,8 +222,8 @@ Each Liberty view is read back, and every clock-to-output arc must be fastest
 at FF and slowest at SS (`make views-selftest` shows the check failing on a
 fast view copied from the slow one). The mode SDCs source the sign-off's
 arrival helper (/opt/signoff/sdc.tcl), which an integration flow must provide.
-On R3, R2, T3b and B1, `make views` took 4.5 minutes at two threads; it has not
-been run on the databases of this pass.
+On R8, R9, T7 and B3, `make views` took 199 s, run by `make
+signoff-checks-b` in the seventh pass.
 
 ## Layout of the repository
 
