@@ -16,15 +16,16 @@ and M9 mesh under a bump grid. The block holds four slice partitions and one
 decoder partition, each a routed macro.
 
 Two revisions are delivered. Both are signed off, with the partitions of slice
-run R3 and decoder run R2 inside.
+run R8 and decoder run R9 inside.
 
 ==========  ====  ======================================================
 Revision    Run   Difference
 ==========  ====  ======================================================
-A           T3b   base port budgets
-B           B1    sector-in and correction-out budgets raised, the 66
+A           T7    base port budgets
+B           B3    sector-in and correction-out budgets raised, the 66
                   correction-out pins moved 60 um east in their order,
-                  one hold delay cell removed at ``co_ready``
+                  11 hold delay cells removed and 13 cells changed to a
+                  faster Vt on port paths
 ==========  ====  ======================================================
 
 Port functions, records and protocols are given in the interface document.
@@ -47,12 +48,13 @@ layer. Bits are listed in placement order, and the first bit named lies at the
 first coordinate, which is the west end on the south edge and the south end on
 the west edge. The tables and the per-pin list ``bracken_top_pins.csv`` in
 this folder, one row per pin and revision, are generated from the routed
-databases by ``scripts/pin_map.tcl``.
+databases by ``scripts/pin_map.tcl``. They give the pins of T7 and B3, read
+from their routed databases and checked against their DEF files.
 
 2.1 South edge, Revision A
 --------------------------
 
-The south edge of run T3b carries 133 pins, listed below. Sector-in is placed
+The south edge of run T7 carries 133 pins, listed below. Sector-in is placed
 lane by lane from lane 3 to lane 0, each lane's symbol followed by its
 reliability.
 
@@ -79,7 +81,7 @@ co_data   63 to 0   64     M5     315.084    345.324   0.48
 2.2 South edge, Revision B
 --------------------------
 
-The south edge of run B1 is listed below. Only the correction-out pins differ
+The south edge of run B3 is listed below. Only the correction-out pins differ
 from Revision A, each 60.000 um further east, in the same order and on the
 same layer.
 
@@ -106,8 +108,8 @@ co_data   63 to 0   64     M5     375.084    405.324   0.48
 2.3 West edge, both revisions
 -----------------------------
 
-The west edge carries 156 pins, listed below, and is the same in runs T3b and
-B1. The M4 pins were placed in the port order of the database, which sorts
+The west edge carries 156 pins, listed below, and is the same in runs T7 and
+B3. The M4 pins were placed in the port order of the database, which sorts
 bus bits as text, so ``ss_data`` and ``rh_data`` run 0, 10 to 16, then 1 to 9.
 The 45 M6 pins lie on M6 tracks within the height of the M4 pins.
 
@@ -171,12 +173,22 @@ no setup check in the functional mode, only hold. The inputs are assumed to be
 driven by a BUFx4_ASAP7_75t_L and the outputs to drive 5 fF, and each port has
 a buffer inside the block.
 
-Both revisions meet their budgets at SS for setup and FF for hold. The
-closest port paths of Revision A (T3b) are ``ss_data[7]`` with 29.4 ps of setup
-slack and ``si_data[15]`` with 14.4 ps of hold slack. In Revision B (B1) the
-raised budgets bring ``si_data[50]`` to 27.5 ps of setup slack, ``co_ready`` to
-49.8 ps and the correction-out outputs to 211.6 ps. These figures come from
-the sign-off timing reports of the two runs.
+Both revisions meet their budgets at SS for setup and FF for hold, the
+corners where the closest port paths have their least slack. The closest port paths of
+each revision, read from the sign-off timing of T7 and B3, are listed below.
+
+==============  ==========================  ==========================
+Port path       Revision A, T7              Revision B, B3
+==============  ==========================  ==========================
+Setup, input    ``co_ready``, 46.8 ps       ``si_data[6]``, 18.9 ps
+Setup, output   ``rh_valid``, 17.4 ps       ``rh_valid``, 18.7 ps
+Hold, input     ``ss_data[5]``, 16.3 ps     ``si_data[29]``, 15.8 ps
+Hold, output    ``co_data[28]``, 47.6 ps    ``scan_out[46]``, 52.4 ps
+==============  ==========================  ==========================
+
+In Revision B the raised budgets leave ``co_ready`` with 36.5 ps of setup
+slack and the correction-out outputs with 177.7 ps or more, against 46.8 ps
+and 316.5 ps in Revision A.
 
 4. Clocks and resets
 ====================
@@ -198,18 +210,22 @@ ring_clk   west   8 ns        10 ns         103, the control ring
 
 Both clocks carry 28 ps of setup and 8 ps of hold uncertainty. The clock
 trees inside the block are built and frozen. Their mean insertion delay, from
-the clock pin to the top's registers, is given below for both revisions.
+the clock pin to the top's registers, is given below for both revisions, as
+measured by sign-off with each register's arrival taken midway between its
+early and late arrival.
 
 =========  ========  ========  ========  ========  ========  ========
-Clock      T3b, SS   T3b, TT   T3b, FF   B1, SS    B1, TT    B1, FF
+Clock      T7, SS    T7, TT    T7, FF    B3, SS    B3, TT    B3, FF
 =========  ========  ========  ========  ========  ========  ========
-clk        622.7 ps  471.7 ps  387.0 ps  622.4 ps  471.4 ps  386.7 ps
-ring_clk   225.5 ps  174.2 ps  145.6 ps  224.9 ps  173.8 ps  145.3 ps
+clk        622.4 ps  468.9 ps  382.6 ps  622.5 ps  469.1 ps  382.8 ps
+ring_clk   249.2 ps  187.6 ps  152.9 ps  249.8 ps  188.2 ps  153.5 ps
 =========  ========  ========  ========  ========  ========  ========
 
-The slew at a register clock pin is at most 49.0 ps at TT in T3b and 49.1 ps
-in B1, against a limit of 60 ps. The port registers of ``clk`` lie within
-25.5 ps (T3b) and 25.8 ps (B1) of the mean arrival, against a limit of 47.05 ps.
+The slew at a register clock pin is at most 24.3 ps at TT in both T7 and B3,
+against the specification's limit of 60 ps. The port registers of ``clk`` lie
+within 28.0 ps (T7) and 28.3 ps (B3) of the mean arrival, against the
+specification's limit of 47.05 ps. Those of ``ring_clk`` lie within 9.1 ps
+(T7) and 9.2 ps (B3), against 400 ps.
 
 4.2 Resets
 ----------
@@ -260,7 +276,8 @@ The block has 48 scan chains, shifted from ``scan_in`` to ``scan_out`` while
 the shift mode both clocks run at 10 ns, and chain 47 shifts on ``ring_clk``,
 so ``ring_clk`` must be pulsed with ``clk``. Clock gates take ``scan_en`` as
 their test enable, and gated registers shift like the others. The chains, as
-traced on the databases of T3b, R3 and R2, are listed below.
+traced on the routed databases of T7, R8 and R9, are listed below. Those of
+B3 were not traced.
 
 ===========  ================  ========  ===============
 Bits         Chains of         Clock     Flops per chain
@@ -321,17 +338,17 @@ estimates, since the slices' currents rest on the SRAMs' typical-only models.
 ===============  ======  ======  ======  ===========================
 Level            Run     VDD     VSS     Limit
 ===============  ======  ======  ======  ===========================
-bracken_top      T3b     1.670%  1.619%  2%
-bracken_top      B1      1.670%  1.619%  2%
-bracken_slice    R3      0.633%  0.666%  1%
-bracken_decoder  R2      0.250%  0.242%  1%
+bracken_top      T7      1.669%  1.617%  2%
+bracken_top      B3      1.669%  1.617%  2%
+bracken_slice    R8      0.453%  0.448%  1%
+bracken_decoder  R9      0.277%  0.223%  1%
 ===============  ======  ======  ======  ===========================
 
 The worst points of the top lie in u_slice1 (VDD, 11.7 mV) and u_slice2 (VSS,
-11.3 mV). Added to the drop inside a slice, a rail loses at most 2.30% (VDD) and
-2.29% (VSS) between the bumps and a cell. The block draws 265.8 mW at TT in
-the workload of the top-level bench (T3b, an estimate), about 0.38 A, which is
-7.8 mA for each bump of a rail.
+11.3 mV) in both runs. Added to the drop inside a slice in R8, a rail loses at
+most 2.12% (VDD) and 2.06% (VSS) between the bumps and a cell. The block draws
+265.8 mW at TT in the workload of the top-level bench in both T7 and B3 (an
+estimate), about 0.38 A, which is 7.7 mA for each bump of a rail.
 
 7. Views and corners
 ====================
@@ -375,7 +392,7 @@ estimates.
 =============
 
 Revision B is a pin and timing ECO on Revision A's routed top. Its sign-off
-configuration freezes the items below against the database of T3b, and B1
+configuration freezes the items below against the database of T7, and B3
 passed that check with no change to any of them.
 
 ===========  ============================================================
@@ -388,11 +405,26 @@ pin_order    order of the pins along each edge
 outline      die outline
 ===========  ============================================================
 
-At most 5% of the top's cells may be added or moved. B1 added and moved none,
-resized none and removed one, the hold delay cell ``hold3600`` at
-``co_ready``, out of 9,891 placed cells, and 173 nets were routed differently.
-The partitions of Revision B are Revision A's databases and GDS, unchanged,
-signed off by R3 and R2.
+At most 5% of the top's cells may be added or moved. The cell changes of B3
+against T7 are listed below. B3 has 15,288 placed cells.
+
+=====================  =====  ==================================================
+Change                 Count  Cells
+=====================  =====  ==================================================
+Added or moved         0      --
+Removed                11     hold delay cells on sector-in and correction-out
+                              port paths
+Changed to faster Vt   13     12 hold delay cells, HB4xp67 from R to L, and the
+                              input buffer of ``co_ready``, BUFx2 from L to SL
+Changed in drive       0      --
+=====================  =====  ==================================================
+
+A Vt change keeps the cell's footprint and pins, and the frozen check counts
+the 13 changed cells as resized. The ECO moved the 66 correction-out pins
+60 um east and routed again the 76 nets that it touched, and the frozen check
+finds 236 nets routed differently from T7. No clock cell was changed. The
+partitions of Revision B are Revision A's databases and GDS, unchanged, signed
+off by R8 and R9.
 
 9. Known limitations
 ====================
@@ -403,12 +435,30 @@ The limitations below are known at delivery.
   holds that end record, since no later first beat drops it. Only ``rst_n``
   clears this state (section 6.3 of the interface document). The outside must
   send the beats of each accepted record.
-* Four mutants of the top-level bench survive. Three of them, in the solver's
-  mask of element 21, the end-of-hints select and a point-failed load,
-  were argued to be unobservable at the ports. The fourth, context 7 of the
-  list-0 mask table, was reached by no run and is not proved unreachable.
+* Four mutants of the top-level bench survive in T7's sign-off. Three of
+  them, in the solver's mask of element 21, the end-of-hints select and a
+  point-failed load, were argued to be unobservable at the ports. The fourth,
+  context 7 of the list-0 mask table, is reached by no run, and a formal proof
+  shows that context 7 is never given out (section 1 of the proofs of the
+  top's surviving mutants).
 * The SRAM macros have a typical-only view, and the figures that rest on
   them are estimates: the slice's timing through the SRAMs and its Liberty
   views at SS and FF, the SRAM clock offsets, the block's power and the static
   drop of the slice and the top.
-* Slice run R3 meets hold at SS by 0.09 ps, the thinnest margin in the block.
+* The thinnest margins in the block, all of them met, are listed below.
+
+  ==================  =====  =========  ==========================================
+  Check               Run    Margin     Path or register
+  ==================  =====  =========  ==========================================
+  Top hold, FF        T7     2.0 ps     ``u_correction_out.in_data[13]`` to
+                                        ``store_data[1][13]``
+  Top hold, FF        B3     2.5 ps     the same path
+  Decoder setup, SS   R9     4.2 ps     input ``dd_t[57]`` to
+                                        ``u_input.response_t[57]``
+  Slice port offset   R8     4.5 ps     ``u_request.u_locator_former.t[147]`` at
+                                        FF, 42.5 ps from the mean against the
+                                        specification's 47.05 ps
+  ==================  =====  =========  ==========================================
+
+  The top's hold path runs from a register on a free leaf to one behind a clock
+  gate, whose clock arrives 52 ps later at FF in T7.

@@ -262,35 +262,53 @@ and 10% on the macros. In mode shift scan_en is 1 and every chain shifts at
 ---------------
 
 Each level has its own tree, built from BUFx12 buffers. The trees as signed
-off are listed below. The mean arrival is taken over the level's own
-registers, and the spread is that between its earliest and latest register
-clock pin. The slew is the worst at a register clock pin at TT (limit 60 ps).
+off are listed below. Sign-off takes each register's arrival midway between
+its early and late arrival, and the mean arrival is taken over the level's own
+registers. The spread is that between its earliest and latest register clock
+pin at SS. The slew is the worst at a register clock pin at TT (limit 60 ps).
 The port offset is the worst distance of a port register from the mean in mode
-func (limit 5% of the period, 47.05 ps for clk).
+func over the three corners (limit 5% of the period, 47.05 ps for clk).
 
 ===============  ====  ===========  =====================  ========  ========  ===========
 Level            Run   Clock pins   Mean arrival, SS / TT  Spread    Slew      Port offset
                                     / FF, ps
 ===============  ====  ===========  =====================  ========  ========  ===========
-bracken_slice    R3    3,744        339.6 / 258.2 / 213.2  142.2 ps  55.4 ps   43.0 ps
-bracken_decoder  R2    7,010        280.4 / 209.3 / 169.2  61.2 ps   28.0 ps   22.1 ps
-bracken_top      T3b   1,747        622.7 / 471.7 / 387.0  151.4 ps  49.0 ps   25.5 ps
-bracken_top      B1    1,747        622.4 / 471.4 / 386.7  151.2 ps  49.1 ps   25.8 ps
+bracken_slice    R8    3,744        323.6 / 242.9 / 198.3  89.3 ps   38.1 ps   42.5 ps
+bracken_decoder  R9    7,010        273.8 / 204.7 / 165.6  56.9 ps   20.4 ps   17.9 ps
+bracken_top      T7    1,747        622.4 / 468.9 / 382.6  80.9 ps   24.3 ps   28.0 ps
+bracken_top      B3    1,747        622.5 / 469.1 / 382.8  81.3 ps   24.3 ps   28.3 ps
 ===============  ====  ===========  =====================  ========  ========  ===========
 
 The slice's clock pins include its ten SRAMs, and the top's the clock pins of
-the five partitions. The top's mean arrival and port offset are those of clk.
-Its ring_clk tree reaches the mean at 225.5 ps at SS (T3b), with its port
-registers within 27.7 ps of it. B1 keeps T3b's tree, as its frozen check
-confirms.
+the five partitions. The slice's port offset is that at FF, and the others'
+that at SS. The top's mean arrival and port offset are those of clk. Its
+ring_clk tree reaches the mean at 249.2 ps at SS (T7), with its port registers
+within 9.1 ps of it. B3 keeps T7's tree, as its frozen check confirms.
+
+The flow's clock report reads the final databases of R8, R9 and T7 with the
+flow's own constraints. It takes late arrivals at SS and early ones at FF,
+each with its 5% derate, so its means lie above sign-off's at SS and below
+them at FF. The clk registers behind clock gates, as the report gives them at
+SS, are listed below.
+
+===============  ====  ========  ========  ========  ================  ========
+Level            Run   Mean,     Mean,     Gated     Branch means, ps  Widest
+                       all       ungated   branches                    branch
+===============  ====  ========  ========  ========  ================  ========
+bracken_slice    R8    346.5 ps  346.8 ps  91        320.1 to 372.0    80.8 ps
+bracken_decoder  R9    293.7 ps  291.1 ps  132       282.6 to 331.1    36.8 ps
+bracken_top      T7    663.1 ps  661.0 ps  21        655.3 to 718.2    4.4 ps
+===============  ====  ========  ========  ========  ================  ========
 
 In the slice each SRAM hangs on a buffer of its own, tapped so that the SRAM
-is clocked 60 to 100 ps ahead of the registers. At the tree stage of R3 the
-SRAMs came 53.9 to 84.2 ps ahead at SS, two of them (u_reliability1 and 2) at
-54 ps, under that window. These offsets rest on the SRAMs' typical-only view
-and are estimates. The record of the partition clock trees traces the slice's
-spread to the branches behind clock gates, which the tree builder balances
-only at their roots.
+is clocked 60 to 100 ps ahead of the registers. At the tree stage of R8 the
+SRAMs came 42.2 to 66.6 ps ahead at SS, four of them under that window
+(u_reliability1 at 42.2 ps and u_syndrome_bank0_hi, bank0_lo and bank1_hi at
+53.3 to 58.5 ps). On the final database of R8 the flow's clock report puts
+all ten 68.7 to 93.6 ps ahead at SS, within the window. These offsets rest on
+the SRAMs' typical-only view and are estimates. The record of the partition
+clock trees traces the slice's spread to the branches behind clock gates,
+which the tree builder balances only at their roots.
 
 7.2 Resets
 ----------
@@ -314,8 +332,8 @@ corner faces the die centre. The decoder sits at the north end of the column
 with its pins on its south edge. The top's centre region fills the column below
 it, and its I/O registers lie at the column's south end.
 
-The placement of the partitions in T3b is given below, in um from the die's
-lower-left corner. B1 places them identically.
+The placement of the partitions in T7 is given below, in um from the die's
+lower-left corner. B3 places them identically.
 
 =========  ===============  ===========  ============  =================  ==================
 Instance   Master           Quadrant     Orientation   Interface corner   Lower-left corner
@@ -349,12 +367,12 @@ each lies under its goal.
 ================  ====  ======================  =============  ===========
 Level             Run   Outline, um             Area, um2      Goal, um2
 ================  ====  ======================  =============  ===========
-bracken_slice     R3    243.805 x 138.689       33,813.1       33,814
-bracken_decoder   R2    131.026 x 96.232        12,608.9       12,609
-bracken_top       T3b   627.318 x 313.740       196,814.7      196,816
+bracken_slice     R8    243.805 x 138.689       33,813.1       33,814
+bracken_decoder   R9    131.026 x 96.232        12,608.9       12,609
+bracken_top       T7    627.318 x 313.740       196,814.7      196,816
 ================  ====  ======================  =============  ===========
 
-B1 has T3b's outline. The cells of each level are counted below. Placed cells
+B3 has T7's outline. The cells of each level are counted below. Placed cells
 exclude taps and fill and include the cells added by repair, hold cells among
 them. Utilization counts cells, taps and macros over the core.
 
@@ -362,25 +380,27 @@ them. Utilization counts cells, taps and macros over the core.
 Level             Run   Synthesized  Placed cells  Registers  Macros    Utilization, placed /
                                                                         final
 ================  ====  ===========  ============  =========  ========  =========================
-bracken_slice     R3    33,106       37,125        3,734      10 SRAMs  52.2% / 54.1%
-bracken_decoder   R2    40,411       46,414        7,010      --        49.2% / 57.1%
-bracken_top       T3b   6,115        9,892         1,742      5 blocks  -- / 76.8%
-bracken_top       B1    6,115        9,891         1,742      5 blocks  -- / 76.8%
+bracken_slice     R8    33,106       36,154        3,734      10 SRAMs  52.6% / 53.8%
+bracken_decoder   R9    40,411       45,561        7,010      --        49.6% / 56.4%
+bracken_top       T7    6,115        15,299        1,742      5 blocks  76.9% / 77.0%
+bracken_top       B3    6,115        15,288        1,742      5 blocks  -- / 77.0%
 ================  ====  ===========  ============  =========  ========  =========================
 
-The chip holds 164,500 logic cells over all its levels, buffers and ties aside.
-The decoder's final utilization is well above its placed one because the
+The chip holds 164,500 logic cells over all its levels in T7, buffers and
+ties aside. The top's placed utilization is that of T6's placed database, from
+which T7 was built again at the tree step, and B3, an ECO, has no placement
+step of its own. The decoder's final utilization is well above its placed one because the
 clock tree and hold repair added cells after placement.
 
 The outlines follow from the floorplan settings, as derived below.
 
 * Slice. A slice's ten SRAMs take 8 x 16.72 x 84 + 2 x 16.72 x 42 =
-  12,640 um2. With 4,515 um2 of synthesized cells, the floorplan of R3 held
+  12,640 um2. With 4,515 um2 of synthesized cells, the floorplan of R8 held
   17,156 um2, which at 52% utilization and an aspect ratio of 0.565 gave a
   core of 241.596 x 136.350 um (32,942 um2 after rounding to whole rows and
   sites). A margin of at least 1.08 um on each side gives the outline.
 * Decoder. Its 6,061 um2 of cells at 50% and an aspect ratio of 0.73 gave a
-  core of 128.844 x 93.960 um (12,106 um2) in R2. The aspect ratio keeps at
+  core of 128.844 x 93.960 um (12,106 um2) in R9. The aspect ratio keeps at
   least 40 um of each north slice's column edge open below the decoder.
 * Column. The decoder's width plus 4.32 um sets the column, and the placer
   moved each slice by less than a routing pitch to put its mirrored pins on
@@ -402,7 +422,7 @@ decoder) lie within the limit of 12 um.
 The ten SRAMs of a slice stand upright in one row along its north edge, from
 y = 52.4 to 137.4 um, with the two 256x64 of the syndrome banks stacked
 1 um apart in one column. They form back-to-back pairs whose pin edges face
-channels of 15 um, so that each pin edge faces logic. The columns of R3 are
+channels of 15 um, so that each pin edge faces logic. The columns of R8 are
 listed below in the slice's own frame, from west to east.
 
 =========================  ===============  ============  ===========
@@ -426,7 +446,7 @@ edge, whose south-east interface corner holds no macro.
 8.3 Partition pins
 ------------------
 
-The partitions' signal pins are listed below by edge, as placed in R3 and R2,
+The partitions' signal pins are listed below by edge, as placed in R8 and R9,
 in each partition's own frame.
 
 ================  =======================================  =====  =====  ====================
@@ -472,10 +492,12 @@ First bump       column 0, row 0 (VDD) at x0 = (W - 585) / 2 and
 Present die      W = 627.3 um and H = 313.7 um, so x0 = 21.2 um, y0 = 21.9 um
 ===============  ==========================================================
 
-In the workload of the top-level bench the block draws 265.8 mW at TT (T3b),
-of which 261.4 mW in the partitions. That is 0.38 A at 0.7 V, or 7.8 mA for
-each bump of a rail. The figure rests on the SRAMs' typical-only view and is an
-estimate.
+In the workload of the top-level bench the block draws 265.8 mW at TT (T7),
+of which 261.1 mW in the partitions, each counted with the power of its own
+run (62.65 mW for a slice in R8 and 10.52 mW for the decoder in R9). That is
+0.38 A at 0.7 V, or 7.7 mA for each bump of a rail. B3 draws the same
+265.8 mW. The figure rests on the SRAMs' typical-only view and on the
+partitions' own power figures, and is an estimate.
 
 9.2 Grid
 --------
@@ -499,7 +521,7 @@ M9     vertical    1.5        5.0        mesh, under the bumps
 M8 and M9 carry no signal, so their straps are spaced at the wide-metal rule of
 1.0 um and cover 60% of each layer. The M9 straps are phased so that every bump
 column lies midway between a VDD and a VSS strap, and three straps of each net
-then pass wholly under every pad. In T3b this gives 125 VDD straps at
+then pass wholly under every pad. In T7 this gives 125 VDD straps at
 x = 4.95 + 5 k um and 124 VSS straps at x = 7.45 + 5 k um, which are the
 block's supply pins. The sign-off configuration feeds each strap under a pad at
 three points 6 um apart, 441 points a rail. Vias between M6 and M7 have a
@@ -525,15 +547,16 @@ estimates.
 ================  ====  =================  =================  =====
 Level             Run   VDD                VSS                Limit
 ================  ====  =================  =================  =====
-bracken_slice     R3    0.633%, 4.43 mV    0.666%, 4.66 mV    1%
-bracken_decoder   R2    0.250%, 1.75 mV    0.242%, 1.69 mV    1%
-bracken_top       T3b   1.670%, 11.7 mV    1.619%, 11.3 mV    2%
-bracken_top       B1    1.670%, 11.7 mV    1.619%, 11.3 mV    2%
+bracken_slice     R8    0.453%, 3.17 mV    0.448%, 3.14 mV    1%
+bracken_decoder   R9    0.277%, 1.94 mV    0.223%, 1.56 mV    1%
+bracken_top       T7    1.669%, 11.7 mV    1.617%, 11.3 mV    2%
+bracken_top       B3    1.669%, 11.7 mV    1.617%, 11.3 mV    2%
 ================  ====  =================  =================  =====
 
-The top's worst points lie inside u_slice1 (VDD) and u_slice2 (VSS), half way
-up those slices. Adding a slice's worst drop to the top's gives at most 2.30%
-on VDD and 2.29% on VSS from bump to cell, within the 3% of a rail.
+The top's worst points in T7 and B3 lie inside u_slice1 (VDD) and u_slice2
+(VSS), half way up those slices. Adding the worst drop of an R8 slice to the top's
+gives at most 2.12% on VDD and 2.06% on VSS from bump to cell, within the 3%
+of a rail.
 
 10. Revision B
 ==============
@@ -551,11 +574,17 @@ the delay of 60 um of route on every correction-out path, and the port registers
 must lie within the clocks check's window of the mean arrival. This is checked on
 Revision A's database before the tree is frozen.
 
-Revision A's routed top kept that margin on every sector-in path and on the
-correction-out outputs, but not from co_ready, whose path carried two hold
-delay cells. The ECO therefore moves the pins and removes a hold delay cell
-from a failing port path where the hold slack through it allows, and routes
-only the touched nets. Its constraints are eco/revision_b/bracken_top_func.sdc,
+Revision A's routed top (T7) did not keep that margin on every path. Timed
+against the Revision B budgets before the ECO, co_ready fell 46.8 ps short and
+si_data[12] 35.0 ps short. The ECO therefore moves the pins and removes hold
+delay cells from port paths where the hold slack through them allows. Each
+cell on a port path still under 20 ps of setup slack is then tried one Vt
+faster and, if the path still misses, one or two drives larger. A change
+stays only while the hold slack through the cell keeps 15 ps at both corners.
+Registers, clock cells and the partitions are never changed, and the ECO
+routes only the touched nets. In B3 it removed 11 hold delay cells, changed 13
+cells to a faster Vt and resized none, as given in section 8 of the
+integration notes. Its constraints are eco/revision_b/bracken_top_func.sdc,
 its script flow/scripts/eco_revision_b.tcl and its sign-off configuration
 signoff/bracken_top_revb.toml, which freezes ports, logic, clock tree, pin order
 and outline against Revision A and holds the cells added or moved to 5% of the

@@ -128,7 +128,7 @@ Figure                  Slice R8        Decoder R9      Top T7          Top T6  
 Verdict                 PASS            PASS            PASS            FAIL            --
 Setup WNS               +16.9 ps        +4.2 ps         +17.4 ps        +16.8 ps        >= 0
 Hold WNS                +9.7 ps         +9.4 ps         +2.0 ps         +2.6 ps         >= 0
-Port-register skew, SS  42.5 ps         21.8 ps         28.0 ps         53.3 ps         47.05 ps
+Port-register skew      42.5 ps         21.8 ps         28.0 ps         53.3 ps         47.05 ps
 Clock-pin slew, TT      38.1 ps         20.4 ps         24.3 ps         25.0 ps         60 ps
 Static drop             0.45%           0.28%           1.67%           0.48%           1% / 2%
 Router violations       0               0               0               0               0
@@ -138,7 +138,8 @@ Router violations       0               0               0               0       
 =======================
 
 Every level of Revision A has SIGNOFF PASS in full, and signoff/pending is
-empty. Flat timing is the project's own check. On R8, R9 and T7 it reads
+empty. The port-register skew above is sign-off's worst over both modes and
+every corner (R8's 42.5 ps is at FF, 39.9 ps at SS). Flat timing is the project's own check. On R8, R9 and T7 it reads
 setup +17.4 ps and hold +15.6 ps at SS, and hold +2.0 ps at FF. The thinnest
 margins are these.
 

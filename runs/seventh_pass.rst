@@ -163,7 +163,7 @@ Setup WNS, func, SS               +16.8 ps        +17.4 ps
 Setup WNS, func, FF               --              +217.6 ps
 Hold WNS, FF                      +2.6 ps         +2.0 ps
 Hold WNS, SS                      +0.3 ps         +15.6 ps
-Port-register skew                53.3 ps         28.0 ps
+Port-register skew, worst         53.3 ps         28.0 ps
 Clock skew                        --              80.9 ps
 Clock-pin slew, TT                25.0 ps         24.3 ps
 Static drop                       0.48%           1.67%
@@ -269,9 +269,11 @@ lock beside it.
 9. Not run or open
 ==================
 
-- report_clock_tree.tcl stops on the top's database ("invalid command name
-  NULL"), so the top's insertion-delay and spread table was not made; the
-  figures above are sign-off's.
+- report_clock_tree.tcl stopped on the top's database ("invalid command
+  name NULL"), since it looked for a CLK pin on the partitions' clock pins.
+  It now leaves every block out of the register mean, as it did the SRAMs,
+  and ran on R8, R9 and T7 for the specification's clock table; it was not
+  run on B3.
 - The bounded trials of the clock-tap ECO have not been routed on any
   database: on T7 nothing was over its aim.
 - T7's hold at FF rests on 2.0 ps, on a path between a free leaf and a gated

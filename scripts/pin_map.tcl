@@ -10,8 +10,9 @@ set root  [pwd]
 set build [expr {[info exists ::env(PIN_MAP_BUILD)] ? $::env(PIN_MAP_BUILD) : "$root/build/flow"}]
 set csv   [expr {[info exists ::env(PIN_MAP_CSV)] ? $::env(PIN_MAP_CSV) : "$root/doc/bracken_top_pins.csv"}]
 
-# Revision A is run T3b (variant c3g), Revision B run B1 (variant revb)
-set revisions {A c3g B revb}
+set variant_a [expr {[info exists ::env(PIN_MAP_VARIANT_A)] ? $::env(PIN_MAP_VARIANT_A) : "base"}]
+set variant_b [expr {[info exists ::env(PIN_MAP_VARIANT_B)] ? $::env(PIN_MAP_VARIANT_B) : "revb"}]
+set revisions [list A $variant_a B $variant_b]
 
 proc fail {message} {
   puts "pin_map: $message"

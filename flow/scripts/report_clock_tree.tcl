@@ -73,7 +73,7 @@ foreach {label property} {slow arrival_max_rise fast arrival_min_rise} {
       if {$iterm eq "NULL"} {
         error "report_clock_tree: no instance behind [get_full_name $pin]"
       }
-      if {[string match fakeram_* [[[$iterm getInst] getMaster] getName]]} {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
         continue
       }
       lappend registers $arrival

@@ -65,7 +65,7 @@ FF unless named. Bench figures are the same at every level.
 | Top setup / hold (partitions by their views) | >= 0 | +17.4 ps / +2.0 ps (FF), +15.6 ps (SS) | T7 |
 | Revision B setup / hold | >= 0 | +18.7 ps / +2.5 ps (FF), +15.7 ps (SS) | B3 |
 | Clock-pin slew at TT | <= 60 ps | slice 38.1, decoder 20.4, top 24.3 ps | R8, R9, T7 |
-| Port-register skew | <= 47.05 ps | slice 42.5, decoder 21.8, top 28.0 ps | R8, R9, T7 |
+| Port-register skew, worst mode and corner | <= 47.05 ps | slice 42.5, decoder 21.8, top 28.0 ps | R8, R9, T7 |
 | Flat setup / hold, func, Revision A | >= 0 (reported, not judged) | +17.4 ps (SS) / +15.6 ps (SS), +2.0 ps (FF) | flow-flat on R8, R9, T7 |
 | Flat setup / hold, func, Revision B | >= 0 (reported, not judged) | +18.7 ps (SS) / +15.7 ps (SS), +2.5 ps (FF) | flow-flat-revb on R8, R9, B3 |
 | Cells, decoder | <= 48,000 | 45,561 | R9 |
@@ -139,6 +139,9 @@ Closed in this pass:
   now in `make formal`).
 - T6's power figure, which left out the partitions: T7's includes them
   (265.8 mW at TT).
+- report_clock_tree.tcl runs on the top again (it had stopped on the
+  partitions' clock pins), and the integration notes and the specification's
+  as-built sections give the figures of R8, R9, T7 and B3.
 
 Open:
 - Release 1.0: one `make signoff` from a clean checkout (section above).
@@ -151,8 +154,6 @@ Open:
 - The top has 1,774 hold cells (T6: 1,942), 749 of them on scan hops and
   494 on paths into the partitions (runs/reports/hold_cells_t7.txt); neither
   class was worked on at the top in this pass.
-- report_clock_tree.tcl stops on the top's database ("invalid command name
-  NULL"), so the top's insertion-delay table was not made in this pass.
 - The slice's 20% slew margin at global route stays in its flow, though it
   did not catch the scan hop it was added for, and its port skew rose from
   34.5 ps (R6) to 42.5 ps (R8) for a cause that was not traced.
