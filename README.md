@@ -99,10 +99,11 @@ aa1ed22, both in that run's build folder at FLOW_CORES = 8.
 
 signoff/pending is empty. The lock check read N/A in the runs of R8, R9 and
 T7, because the run's checkout had no lock beside it; the project's limits
-files were compared with the lock by hand at the start of the seventh pass
-and are the same, and B3's run and CI compare them. The project's own checks
-passed on these databases: the layout targets, the scan shift of every chain,
-the reset X check, and flat timing of both revisions.
+files were compared with the lock by `rsync -n` at the start of the seventh
+pass and are the same, and B3's run and CI compare them. The project's own
+checks passed on these databases: the layout targets, the scan shift of every
+chain of Revision A (Revision B's were not traced), the reset X check, and
+flat timing of both revisions.
 
 Every level of both revisions therefore has SIGNOFF PASS in full at these
 commits, and the figures above come from those runs. Revision B's frozen
@@ -118,11 +119,13 @@ Release 1.0 has not been made. Every level now has SIGNOFF PASS on a
 database that `make` built from committed files at FLOW_CORES = 8, but not
 from one clean checkout in one run: the partitions come from the sixth
 pass's `make signoff` and the top from `make` restarted at its tree step in
-that run's folder, after the fixes of the seventh pass. Each of those commits
-changes no step that had already run for the levels it did not rebuild. The
-release needs one `make signoff` from a clean checkout with build/ linked to
-an empty folder, which takes about 4 hours 20 minutes to the top's verdict
-and was not started in this pass. `make views` built the hand-off views of
+that run's folder, after the fixes of the seventh pass. None of those
+commits changes what the partitions' flows do: the tree-step change acts only
+where the port-register moves run, which is the top. The release needs one
+`make signoff` from a clean checkout with build/ linked to an empty folder,
+and with the lock beside the checkout so that each run compares it. Its wall
+time is estimated from the runs at about 4 hours 45 minutes to Revision B's
+verdict. It was not started in this pass. `make views` built the hand-off views of
 both revisions on these databases (199 s).
 
 ## Status
@@ -195,9 +198,9 @@ signed off.
 | `make revb-limits` | writes Revision B's limits from the locked top limits (`make revb-limits-check` in CI) |
 
 `make ci` (.ci/run with an empty HOME) passed on a clean checkout of commit
-9aad1e7 in 20 minutes, run at low priority beside the top's flow. The
-commits after it change the top's ECO steps, formal/, records and the README,
-none of which CI runs.
+b0bbd45 in 22 minutes, run at low priority beside Revision B's sign-off. The
+commits after it change the records, the documents, report_clock_tree.tcl and
+pin_map.tcl, none of which CI runs.
 
 ## Hand-off views
 
