@@ -101,7 +101,7 @@ SCAN_BUILD ?= build/scan
 
 scan_odb = $(call flow_results,$(1))/$(SCAN_STAGE).odb
 
-.PHONY: scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest
+.PHONY: scan-shift scan-shift-revb scan-shift-selftest reset-xcheck reset-xcheck-selftest
 
 scan-shift: scan-shift-bracken_slice scan-shift-bracken_decoder scan-shift-bracken_top
 
@@ -111,6 +111,10 @@ scan-shift-bracken_slice scan-shift-bracken_decoder: scan-shift-%:
 scan-shift-bracken_top:
 	$(PYTHON) scripts/scan_shift.py --out $(SCAN_BUILD)/bracken_top $(call scan_odb,bracken_top) \
 	  $(call scan_odb,bracken_slice) $(call scan_odb,bracken_decoder)
+
+# Revision B's top, whose chains the ECO's cell changes cross
+scan-shift-revb:
+	$(MAKE) --no-print-directory scan-shift-bracken_top FLOW_VARIANT=$(REVISION_B_VARIANT) SCAN_BUILD=$(SCAN_BUILD)_revb
 
 # One SI moved in a copy of the slice's netlist: its chain must fail
 scan-shift-selftest:
@@ -143,7 +147,7 @@ reset-xcheck-selftest:
 # build/signoff/stage_times.txt.
 SIGNOFF_CONFIGS  := $(LEVELS) bracken_top_revb
 SIGNOFF_CHECKS_A := flow-targets scan-shift reset-xcheck flow-flat
-SIGNOFF_CHECKS_B := flow-flat-revb views pictures
+SIGNOFF_CHECKS_B := flow-flat-revb scan-shift-revb views pictures
 STAGE_TIMES      := build/signoff/stage_times.txt
 
 .PHONY: signoff-phase1 signoff-phase2 signoff-checks-a signoff-checks-b signoff-revb-flow
