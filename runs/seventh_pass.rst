@@ -262,7 +262,9 @@ The frozen check found no change to the ports, logic, clock tree, pin order
 or outline, and 0 cells moved. The partitions are R8 and R9, unchanged, and
 the levels check found their judged GDS files. Flat timing with the Revision
 B constraints (flow-flat-revb) read setup +18.7 ps and hold +15.7 ps at SS,
-and hold +2.5 ps at FF. B3's lock check passed, since the Revision B
+and hold +2.5 ps at FF. The scan flush of Revision B's top, added to `make
+signoff`'s Revision B checks afterwards as `make scan-shift-revb` (e4074b9),
+shifted all 48 chains of B3 (1,787 cycles). B3's lock check passed, since the Revision B
 configuration includes no locked limits file and the checkout then had the
 lock beside it.
 

@@ -102,8 +102,9 @@ T7, because the run's checkout had no lock beside it; the project's limits
 files were compared with the lock by `rsync -n` at the start of the seventh
 pass and are the same, and B3's run and CI compare them. The project's own
 checks passed on these databases: the layout targets, the scan shift of every
-chain of Revision A (Revision B's were not traced), the reset X check, and
-flat timing of both revisions.
+chain of both revisions (Revision B's by `make scan-shift-revb`, added after
+B3's run and run on B3 at e4074b9), the reset X check, and flat timing of both
+revisions.
 
 Every level of both revisions therefore has SIGNOFF PASS in full at these
 commits, and the figures above come from those runs. Revision B's frozen
