@@ -241,6 +241,7 @@ set aim_ps    [expr {$share * $period_ps - $margin_ps}]
 set extracted [eco_offsets]
 set before_worst [eco_worst $extracted]
 set before_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set before_hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts $eco_report [format "aim %.1f ps (%.0f%% of %.1f ps less %.1f); before: worst port-register offset %.1f ps, setup WNS %.1f ps, hold WNS %.1f ps" \
   $aim_ps [expr {$share * 100}] $period_ps $margin_ps [eco_worst $extracted] \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
@@ -474,8 +475,9 @@ global_connect
 # Written before extraction, which drops the router's patches from the wires
 # (run T3 lost its minimum-area patches so, and failed sign-off's routing).
 # It becomes 6_1_fill.odb, with the marker that makes the flow use it, only
-# when the extracted offsets are better and setup holds, so that placement
-# estimates that misjudge a routed wire leave 6_final as it was.
+# when the extracted offsets improve and neither setup nor hold falls below
+# zero or its value before, so that placement estimates that misjudge a
+# routed wire leave 6_final as it was.
 set trial_db $::env(OBJECTS_DIR)/6_eco_clock_tap.odb
 orfs_write_db $trial_db
 
@@ -492,9 +494,13 @@ eco_read_parasitics $spef
 set after [eco_offsets]
 set after_worst [eco_worst $after]
 set after_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set after_hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts $eco_report [format "after: worst port-register offset %.1f ps, setup WNS %.1f ps, hold WNS %.1f ps" \
-  $after_worst $after_setup [expr {[sta::worst_slack_cmd min] * 1e12}]]
-set keep [expr {$after_worst < $before_worst && $after_setup >= min(0.0, $before_setup)}]
+  $after_worst $after_setup $after_hold]
+# Hold counts too: on a copy of T6 the routed moves took the offset from 53.3
+# to 51.9 ps and hold from +0.3 to -15.5 ps.
+set keep [expr {$after_worst < $before_worst && $after_setup >= min(0.0, $before_setup) \
+  && $after_hold >= min(0.0, $before_hold)}]
 puts $eco_report [expr {$keep ? "kept: written as 6_1_fill.odb" : "discarded: 6_final stands"}]
 puts $eco_report [format "elapsed %d s" [expr {[clock seconds] - $started}]]
 close $eco_report
