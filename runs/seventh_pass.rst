@@ -106,10 +106,28 @@ driven by the tree's own buffers, since a leaf on a clock gate's delay net
 came out 80 to 100 ps late in the trials. Arrivals are read at the chain's
 own pins. On a copy of T6 the trials took 3 minutes and chose moves for four
 of the five early leaves, with predicted worst offsets of 7.6 to 13.6 ps.
-That copy's routing was stopped to free memory, so a routed result of the
-bounded trials has not been seen. The ECO now writes its routed database
-aside and replaces 6_final only when the extracted offsets improve and setup
-holds.
+The ECO now writes its routed database aside and replaces 6_final only when
+the extracted offsets improve and neither setup nor hold falls below zero or
+its value before. Routed on the copy of T6 after the pass's runs (25 minutes
+at 8 threads), the four moves gave:
+
+::
+
+  before: worst port-register offset 53.3 ps, setup WNS 20.5 ps, hold WNS 0.3 ps
+  route   0 DRC violations after detailed route
+  after: worst port-register offset 51.9 ps, setup WNS 23.6 ps, hold WNS -15.5 ps
+  kept: written as 6_1_fill.odb
+
+The report gives only the worst offset over all port registers, and the one
+early chain that found no net (clkbuf_leaf_94_clk_regs) had stood at
+51.2 ps, so how far the moved chains came is not known. The rule of that
+run looked at setup alone and kept a result with a hold miss; hold is now
+part of it (47096f1). The same run again at that commit gave the same
+figures and ended with:
+
+::
+
+  discarded: 6_final stands
 
 On T7 the routed ECOs gave (runs/reports/routed_ecos_t7.txt):
 
@@ -276,8 +294,9 @@ lock beside it.
   It now leaves every block out of the register mean, as it did the SRAMs,
   and ran on R8, R9 and T7 for the specification's clock table; it was not
   run on B3.
-- The bounded trials of the clock-tap ECO have not been routed on any
-  database: on T7 nothing was over its aim.
+- The clock-tap ECO's placement-estimate predictions are not borne out once
+  routed (section 4); its moves are now discarded unless the routed result
+  improves without a setup or hold loss. On T7 nothing was over its aim.
 - T7's hold at FF rests on 2.0 ps, on a path between a free leaf and a gated
   branch.
 - The scan-shift hold cells (749) were not worked on.

@@ -152,9 +152,10 @@ Open:
 - T7's hold at FF is +2.0 ps, on u_correction_out.in_data[13] to
   store_data[1][13], whose capture register behind clock gate _8996_ is
   clocked 52 ps after the launch.
-- The bounded trials of the clock-tap ECO were run on a copy of T6 but not
-  routed there, and on T7 nothing was over the ECO's aim, so its routed
-  result has not been seen.
+- The clock-tap ECO's predictions are not borne out once routed: on a copy
+  of T6 its four moves, predicted within 13.6 ps, left the worst port
+  offset at 51.9 ps (from 53.3) and hold at -15.5 ps. It now discards such a
+  result. On T7 nothing was over its aim, so no release result rests on it.
 - The top has 1,774 hold cells (T6: 1,942), 749 of them on scan hops and
   494 on paths into the partitions (runs/reports/hold_cells_t7.txt); neither
   class was worked on at the top in this pass.
