@@ -200,9 +200,9 @@ signed off.
 | `make revb-limits` | writes Revision B's limits from the locked top limits (`make revb-limits-check` in CI) |
 
 `make ci` (.ci/run with an empty HOME) passed on a clean checkout of commit
-b0bbd45 in 22 minutes, run at low priority beside Revision B's sign-off. The
-commits after it change the records, the documents, report_clock_tree.tcl and
-pin_map.tcl, none of which CI runs.
+4285b3b in 22 minutes, run at low priority beside a routing run. The commits
+after it change eco_clock_tap.tcl, the records and the README, none of which
+CI runs.
 
 ## Hand-off views
 
