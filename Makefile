@@ -156,11 +156,13 @@ stage_time = echo "$(1) $$(date -u +%FT%TZ)" >> $(STAGE_TIMES)
 
 # $(call signoff_level,CONFIG): one sign-off run, recorded into
 # runs/signoff.csv, whose record check compares each run with that file. Only
-# SIGNOFF PASS counts: an open verdict also exits 0.
+# SIGNOFF PASS counts: an open verdict also exits 0. The release bars fail any
+# open item, so a run with rows in signoff/pending fails here too.
 SIGNOFF_RECORD   ?= --record
+SIGNOFF_RELEASE  ?= --release
 SIGNOFF_TOP_JOBS ?= 7
 signoff_level = start=$$(date +%s); \
-	signoff run signoff/$(1).toml -j $(or $(2),$(JOBS)) $(SIGNOFF_RECORD) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+	signoff run signoff/$(1).toml -j $(or $(2),$(JOBS)) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
 	rc=$$?; tail -1 build/signoff/$(1).log | grep -q '^SIGNOFF PASS' || rc=1; echo $$rc > build/signoff/$(1).rc; \
 	echo "signoff run $(1) $$(( $$(date +%s) - start )) s, exit $$rc, ended $$(date -u +%FT%TZ)" >> $(STAGE_TIMES); \
 	tail -1 build/signoff/$(1).log
