@@ -16,7 +16,9 @@ and M9 mesh under a bump grid. The block holds four slice partitions and one
 decoder partition, each a routed macro.
 
 Two revisions are delivered. Both are signed off, with the partitions of slice
-run R8 and decoder run R9 inside.
+run R8 and decoder run R9 inside. Release 1.0 built both again from a clean
+checkout (runs R10, R11, T8 and B4), with the same netlists and parasitics,
+so every figure in these notes holds for it.
 
 ==========  ====  ======================================================
 Revision    Run   Difference

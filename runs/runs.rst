@@ -45,6 +45,10 @@ T6    bracken_top       a836a37  GDS, ECO   +16.8     0.0        +2.6      0    
 B2    bracken_top       a836a37  ECO        -89.0     -360.3     +0.1      --        0     stopped on Revision B budgets
 T7    bracken_top       64c10f8  GDS, ECO   +17.4     0.0        +2.0      0         0     15,299 cells, 627 x 314 um
 B3    bracken_top       aa1ed22  ECO        +18.7     0.0        +2.5      --        0     15,288 cells, Revision B
+R11   bracken_decoder   48b84fb  GDS, ECO   +4.2      0.0        +9.4      0         0     45,561 cells, 56.4%
+R10   bracken_slice     48b84fb  GDS, ECO   +16.9     0.0        +9.7      0         0     36,154 cells, 53.8%
+T8    bracken_top       48b84fb  GDS, ECO   +17.4     0.0        +2.0      0         0     15,299 cells, 627 x 314 um
+B4    bracken_top       48b84fb  ECO        +18.7     0.0        +2.5      --        0     15,288 cells, Revision B
 ====  ================  =======  =========  ========  =========  ========  ========  ====  =========================
 
 R1, R2 and T1 are the first full passes, from placement through the clock
@@ -101,6 +105,12 @@ on R8 and R9, and Revision B's ECO on T7. T7's tree step ran at f0e76bd and
 its routed ECOs at 64c10f8, commits that change no earlier step. Figures
 are sign-off's (SS setup, FF hold).
 
+R11, R10, T8 and B4 are release 1.0 (record release_1_0): one `make
+signoff` at FLOW_CORES = 8 from a clean clone of 48b84fb with an empty build
+folder, with nothing restarted. They repeat R9, R8, T7 and B3 figure for
+figure, with the same routed netlists. Figures are sign-off's (SS setup, FF
+hold).
+
 P3b reshaped the decoder to a 0.73 aspect ratio, which took the top's global
 route from 17,985 overflows to none; its setup paths lie in the top's ingest
 logic (README, open items). Hold figures at placement are before any hold repair and are not judged.
@@ -127,4 +137,5 @@ fourth_pass        trees, hold margin, views at the cause: R4, R5, T4
 fifth_pass         slice clock strays, per-clock branch delay: R6, R7, T5
 sixth_pass         release run: slew at its causes, routed hold: R8, R9, T6, B2
 seventh_pass       top tree order, bounded tap ECO, Revision B setup repair: T7, B3
+release_1_0        release 1.0, one clean `make signoff`: R10, R11, T8, B4
 =================  ==========================================================

@@ -12,46 +12,37 @@ decoder partition and the top. Revision A ships at the base port budgets;
 Revision B, a pin and timing ECO on Revision A's routed top, meets the tighter
 sector-in and correction-out budgets with the correction-out pins 60 um east.
 
-The picture shows the routed die of Revision A, run T7 (627.3 x 313.7 um):
+The picture shows the routed die of Revision A, run T7 (627.3 x 313.7 um),
+which the release run's T8 drew again byte for byte. It shows the
 cell density per 2 um tile, the four slices with their SRAMs and the decoder
 drawn from their own databases (R8, R9), and the pins on the south and west
 edges. Each level's picture is in runs/pictures (`make pictures`), Revision
 B's as bracken_top_revb_routed_b3.png.
 
-## Seventh pass: the top's port skew at its cause, Revision B
+## Release 1.0
 
-The release run's build folder of the sixth pass survived, with slice R8 and
-decoder R9 signed off. The top was built again by `make` from its tree step
-at FLOW_CORES = 8 on those partitions (run T7), and Revision B's ECO ran on
-it (run B3). Record runs/seventh_pass.rst. The causes found and fixed:
+Release 1.0 was built from commit 48b84fb. One `make signoff` at FLOW_CORES = 8, from a
+clean clone with build/ linked to a new empty folder and the lock beside the
+checkout, built every level from synthesis to GDS with the routed ECOs and
+Revision B's ECO, and gave SIGNOFF PASS in full for bracken_slice (run R10),
+bracken_decoder (R11), bracken_top (T8) and Revision B's top (B4), with the
+lock check passed in each. The project's own checks passed in the same run:
+layout targets, scan shift through every chain of both revisions, reset X,
+and flat timing of both revisions. The run took 5 hours 17 minutes (record
+runs/release_1_0.rst). Each level was judged again on the same databases with
+sign-off's release bars (`signoff run --release`), which gave SIGNOFF PASS at every level too.
 
-- Top port skew: the tree step moved port-register leaves towards the
-  clock's mean before the gated branches were balanced, and the balance then
-  moved the mean by about 20 ps, so T6's beat-buffer leaf, predicted at
-  +2.9 ps, routed at -53 ps. The balance now runs first. T7's port skew is
-  28.0 ps against 47.05 ps.
-- Partition GDS merged again: ORFS's finish merges the GDS on every call,
-  since the merged file depends on a phony target. flow.mk now calls finish
-  only on a level whose final report or GDS is missing or out of date,
-  which kept the partitions' judged GDS files in this pass.
-- Clock-tap ECO: its trials are bounded to the eight nearest nets of the
-  free tree driven by the tree's own buffers (3 minutes on a copy of T6,
-  where the full search had not ended in 16), and it is on again; on T7
-  nothing was over its aim.
-- Revision B: the ECO now times its choices with the moved pins' nets
-  estimated, where Revision A's extraction had hidden their longer wires,
-  and it repairs port paths under its target with faster Vt and larger
-  drives, kept only while hold through each cell stays at 15 ps.
-- Mutants: formal/context_seven is proved, so survivor 20 (context 7 of the
-  list-0 mask table) is unreachable in every cycle, the reset cycles
-  included.
+The release repeats the sixth and seventh passes' runs R8, R9, T7 and B3
+exactly: the routed netlists have the same checksums, and the extracted
+parasitics differ only in their date lines. The commits after 48b84fb add the
+release record, this README and the `--release` flag of `make signoff`, and
+change no design, constraint or flow input.
 
 ## Targets and results
 
-Routed figures come from `signoff run --record` (runs/signoff.csv) on slice
-R8 and decoder R9 of the sixth pass and top T7 and Revision B B3 of the
-seventh, at the slow corner SS with extracted parasitics and OCV; hold is at
-FF unless named. Bench figures are the same at every level.
+Routed figures come from `signoff run --record` (runs/signoff.csv) in the
+release run at 48b84fb (slice R10, decoder R11, top T8, Revision B B4), at the
+slow corner SS with extracted parasitics and OCV; hold is at FF unless named. Bench figures are the same at every level.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,97 +50,64 @@ FF unless named. Bench figures are the same at every level.
 | Ingest per full-length sector | <= 836 cycles | 820 | bench, workload |
 | Coverage, lines and branches, every level | >= 90% | 100% and 100% | coverage |
 | Mutants, every level | 85% and 70% | slice 90% / 85%, decoder 100% / 100%, top 93.3% / 90.0% | mutants |
-| Die area, slice / decoder / top | <= 33,814 / 12,609 / 196,816 um2 | 33,813 / 12,609 / 196,815 | R8, R9, T7 |
-| Slice setup / hold | >= 0 | +16.9 ps / +9.7 ps (FF), +18.7 ps (SS) | R8 |
-| Decoder setup / hold | >= 0 | +4.2 ps / +9.4 ps (FF), +23.3 ps (SS) | R9 |
-| Top setup / hold (partitions by their views) | >= 0 | +17.4 ps / +2.0 ps (FF), +15.6 ps (SS) | T7 |
-| Revision B setup / hold | >= 0 | +18.7 ps / +2.5 ps (FF), +15.7 ps (SS) | B3 |
-| Clock-pin slew at TT | <= 60 ps | slice 38.1, decoder 20.4, top 24.3 ps | R8, R9, T7 |
-| Port-register skew, worst mode and corner | <= 47.05 ps | slice 42.5, decoder 21.8, top 28.0 ps | R8, R9, T7 |
-| Flat setup / hold, func, Revision A | >= 0 (reported, not judged) | +17.4 ps (SS) / +15.6 ps (SS), +2.0 ps (FF) | flow-flat on R8, R9, T7 |
-| Flat setup / hold, func, Revision B | >= 0 (reported, not judged) | +18.7 ps (SS) / +15.7 ps (SS), +2.5 ps (FF) | flow-flat-revb on R8, R9, B3 |
-| Cells, decoder | <= 48,000 | 45,561 | R9 |
-| Static drop, slice / decoder / top | <= 1% / 1% / 2% | 0.45% / 0.28% / 1.67% | R8, R9, T7 |
+| Die area, slice / decoder / top | <= 33,814 / 12,609 / 196,816 um2 | 33,813 / 12,609 / 196,815 | R10, R11, T8 |
+| Slice setup / hold | >= 0 | +16.9 ps / +9.7 ps (FF), +18.7 ps (SS) | R10 |
+| Decoder setup / hold | >= 0 | +4.2 ps / +9.4 ps (FF), +23.3 ps (SS) | R11 |
+| Top setup / hold (partitions by their views) | >= 0 | +17.4 ps / +2.0 ps (FF), +15.6 ps (SS) | T8 |
+| Revision B setup / hold | >= 0 | +18.7 ps / +2.5 ps (FF), +15.7 ps (SS) | B4 |
+| Clock-pin slew at TT | <= 60 ps | slice 38.1, decoder 20.4, top 24.3 ps | R10, R11, T8 |
+| Port-register skew, worst mode and corner | <= 47.05 ps | slice 42.5, decoder 21.8, top 28.0 ps | R10, R11, T8 |
+| Flat setup / hold, func, Revision A | >= 0 (reported, not judged) | +17.4 ps (SS) / +15.6 ps (SS), +2.0 ps (FF) | flow-flat on R10, R11, T8 |
+| Flat setup / hold, func, Revision B | >= 0 (reported, not judged) | +18.7 ps (SS) / +15.7 ps (SS), +2.5 ps (FF) | flow-flat-revb on R10, R11, B4 |
+| Cells, decoder | <= 48,000 | 45,561 | R11 |
+| Static drop, slice / decoder / top | <= 1% / 1% / 2% | 0.45% / 0.28% / 1.67% | R10, R11, T8 |
 | Scan chains | <= 800 flops | slice 8 x 466 to 467, decoder 12 x 584 to 585, top 48 chains | flow-targets on the routed databases |
-| Routing and DRC violations | 0 | slice 0, decoder 0, top 0, Revision B 0 | R8, R9, T7, B3 |
+| Routing and DRC violations | 0 | slice 0, decoder 0, top 0, Revision B 0 | R10, R11, T8, B4 |
 
-R9 repeats R5's and R7's figures: the decoder's inputs did not change, and the
-flow repeats at a fixed thread count. T7's static drop is at the block's full
+The flow repeats exactly at a fixed thread count, so R10, R11, T8 and B4 give
+the figures of R8, R9, T7 and B3. The top's static drop is at the block's full
 power (265.8 mW at TT, 261.1 mW of it in the partitions); T6's 0.48% was read
 at 4.74 mW, without the partitions, whose own runs had not judged the GDS
 files that T6 read. The slice's port-register skew rose
-from 34.5 ps (R6) to 42.5 ps with the ten buffers of its global-route margin
+from 34.5 ps (R6) to 42.5 ps (R8, R10) with the ten buffers of its global-route margin
 and the L hold cell; the cause was not traced further.
 
 ## Verdicts
 
-Each verdict is that of a full `signoff run` in both modes, recorded in
-runs/signoff.csv. R8 and R9 were built by the release run of the sixth pass
-(one `make signoff` from a clean clone at afe9839 to 9aad1e7, FLOW_CORES = 8).
-T7 was built by `make` from the top's tree step at f0e76bd (routed ECOs at
-64c10f8) and judged at 9f35f84, and B3 by `make signoff-revb-flow` at
-aa1ed22, both in that run's build folder at FLOW_CORES = 8.
+Each verdict is that of a full `signoff run --record` in both modes in the
+release run at 48b84fb, recorded in runs/signoff.csv, and of the same
+level judged again with `--release`.
 
-| Level | Run | Verdict | Open items |
-|---|---|---|---|
-| bracken_slice | R8 | SIGNOFF PASS, both modes, recorded | none |
-| bracken_decoder | R9 | SIGNOFF PASS, both modes, recorded | none |
-| bracken_top | T7 | SIGNOFF PASS, both modes, recorded | none |
-| bracken_top, Revision B | B3 | SIGNOFF PASS, both modes, recorded | none |
+| Level | Run | Verdict | Release bars | Open items |
+|---|---|---|---|---|
+| bracken_slice | R10 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | none |
+| bracken_decoder | R11 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | none |
+| bracken_top | T8 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | none |
+| bracken_top, Revision B | B4 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | none |
 
-signoff/pending is empty. The lock check read N/A in the runs of R8, R9 and
-T7, because the run's checkout had no lock beside it; the project's limits
-files were compared with the lock by `rsync -n` at the start of the seventh
-pass and are the same, and B3's run and CI compare them. The project's own
-checks passed on these databases: the layout targets, the scan shift of every
-chain of both revisions (Revision B's by `make scan-shift-revb`, added after
-B3's run and run on B3 at e4074b9), the reset X check, and flat timing of both
-revisions.
-
-Every level of both revisions therefore has SIGNOFF PASS in full at these
-commits, and the figures above come from those runs. Revision B's frozen
-check counted 0 cells added or moved, 11 hold cells removed and 13 cells
-changed in Vt, of 15,288 placed cells, with the ports, logic, clock tree,
-pin order and outline unchanged; its partitions are R8 and R9, whose cells
-it did not change (0%), and its levels check found their judged GDS files.
-The design is not released: see the next section.
-
-## Release 1.0
-
-Release 1.0 has not been made. Every level now has SIGNOFF PASS on a
-database that `make` built from committed files at FLOW_CORES = 8, but not
-from one clean checkout in one run: the partitions come from the sixth
-pass's `make signoff` and the top from `make` restarted at its tree step in
-that run's folder, after the fixes of the seventh pass. None of those
-commits changes what the partitions' flows do: the tree-step change acts only
-where the port-register moves run, which is the top. The release needs one
-`make signoff` from a clean checkout with build/ linked to an empty folder,
-and with the lock beside the checkout so that each run compares it. Its wall
-time is estimated from the runs at about 4 hours 45 minutes to Revision B's
-verdict. It was not started in this pass. `make views` built the hand-off views of
-both revisions on these databases (199 s).
+signoff/pending is empty, and the lock check passed in every run. Revision
+B's frozen check counted 0 cells added or moved, 11 hold cells removed and 13
+cells changed in Vt, of 15,288 placed cells, with the ports, logic, clock
+tree, pin order and outline unchanged. Its partitions are R10 and R11, whose
+cells it did not change (0%), and its levels check found their judged GDS
+files.
 
 ## Status
 
-Closed in this pass:
-- The top's port skew at its cause (tree-step order), and the top signed
-  off again in full (T7).
-- The partitions' judged GDS files are no longer merged again by a later
-  `make` (finish guard in flow.mk).
-- The routed clock-tap ECO runs in minutes and is on by default.
-- Revision B's ECO repairs port paths with faster and larger cells, timed
-  with the moved pins' nets estimated (B3).
-- Survivor 20 is proved unreachable in every cycle (formal/context_seven,
-  now in `make formal`).
-- T6's power figure, which left out the partitions: T7's includes them
-  (265.8 mW at TT).
-- report_clock_tree.tcl runs on the top again (it had stopped on the
-  partitions' clock pins), and the integration notes and the specification's
-  as-built sections give the figures of R8, R9, T7 and B3.
+Closed in this release:
+- Release 1.0: every level of both revisions built by one `make signoff`
+  from a clean checkout at 48b84fb and signed off in full, with the lock
+  compared and the project's own checks passed (sections above).
+- The seventh pass's fixes, which this run confirms from a clean build: the
+  top's port skew at its cause (tree-step order), no second merge of a judged
+  partition GDS (finish guard in flow.mk), the bounded clock-tap ECO,
+  Revision B's port-path repair, and survivor 20 proved unreachable
+  (formal/context_seven).
+- `make signoff` now passes sign-off's release bars (`--release`) after the
+  release run, so the next run judges with them at once.
 
 Open:
-- Release 1.0: one `make signoff` from a clean checkout (section above).
-- T7's hold at FF is +2.0 ps, on u_correction_out.in_data[13] to
+- The top's hold at FF is +2.0 ps (T7, T8), on u_correction_out.in_data[13] to
   store_data[1][13], whose capture register behind clock gate _8996_ is
   clocked 52 ps after the launch.
 - The clock-tap ECO's predictions are not borne out once routed: on a copy
@@ -200,9 +158,9 @@ signed off.
 | `make revb-limits` | writes Revision B's limits from the locked top limits (`make revb-limits-check` in CI) |
 
 `make ci` (.ci/run with an empty HOME) passed on a clean checkout of commit
-4285b3b in 22 minutes, run at low priority beside a routing run. The commits
-after it change eco_clock_tap.tcl, the records and the README, none of which
-CI runs.
+48b84fb in 1,142 s, at that commit's landing. The commits after it change the
+records, the README and the sign-off flags of `make signoff`, which CI does
+not run.
 
 ## Hand-off views
 
@@ -228,8 +186,8 @@ Each Liberty view is read back, and every clock-to-output arc must be fastest
 at FF and slowest at SS (`make views-selftest` shows the check failing on a
 fast view copied from the slow one). The mode SDCs source the sign-off's
 arrival helper (/opt/signoff/sdc.tcl), which an integration flow must provide.
-On R8, R9, T7 and B3, `make views` took 199 s, run by `make
-signoff-checks-b` in the seventh pass.
+In the release run, `make views` built the views of R10, R11, T8 and B4 in
+608 s, beside the top's sign-off.
 
 ## Layout of the repository
 
