@@ -170,9 +170,12 @@ mean 24 ps earlier than the clock report on the same database, and the cause
 was not found. The moves of clock_leaf_fix.tcl behind one gate can undo
 each other.
 
-In the release run the decoder was built at afe9839, the slice's routed
-repair was run at 9aad1e7 and the top's hold ECO at a836a37; the commits
-between them change no step run before. The records do not keep the causes of the
+In the sixth pass's release run the decoder was built at afe9839, the
+slice's routed repair was run at 9aad1e7 and the top's hold ECO at a836a37;
+the commits between them change no step run before. Release 1.0 then built
+every level from one clean checkout of 48b84fb in one `make signoff` (R10,
+R11, T8), with the netlists of R8, R9 and T7, and each level gave SIGNOFF
+PASS, with the release bars too (record release_1_0). The records do not keep the causes of the
 placement misses of P1a and P3a, nor how the pin-access failure of P3b's
 global-route step (DRT-0073 on five pins) was overcome before T1 was
 routed.

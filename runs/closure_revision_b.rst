@@ -96,8 +96,10 @@ hold +2.5 ps at FF.
 4. Open and not checked
 =======================
 
-B3 was built in the release run's folder from T7, not by one `make signoff`
-from a clean checkout, so release 1.0 has not been made. The ECO's Vt swaps
+B3 was built in the sixth pass's folder from T7. Release 1.0's `make
+signoff` from a clean checkout of 48b84fb built it again as B4, with the same
+netlist, and gave SIGNOFF PASS, with the release bars too (record
+release_1_0). The ECO's Vt swaps
 on hold cells take HB4xp67 flavours, which the flow's dont-use pattern bars
 for new cells; they are twins of cells already placed, as in the routed
 repair of Revision A. In the flow's final report 153 pins of B3 exceed the
