@@ -150,22 +150,30 @@ SIGNOFF_CHECKS_A := flow-targets scan-shift reset-xcheck flow-flat
 SIGNOFF_CHECKS_B := flow-flat-revb scan-shift-revb views pictures
 STAGE_TIMES      := build/signoff/stage_times.txt
 
-.PHONY: signoff-phase1 signoff-phase2 signoff-checks-a signoff-checks-b signoff-revb-flow
+.PHONY: signoff-record signoff-phase1 signoff-phase2 signoff-checks-a signoff-checks-b signoff-revb-flow
 
 stage_time = echo "$(1) $$(date -u +%FT%TZ)" >> $(STAGE_TIMES)
 
-# $(call signoff_level,CONFIG): one sign-off run, recorded into
-# runs/signoff.csv, whose record check compares each run with that file. Only
-# SIGNOFF PASS counts: an open verdict also exits 0. The release bars fail any
-# open item, so a run with rows in signoff/pending fails here too.
-SIGNOFF_RECORD   ?= --record
-SIGNOFF_RELEASE  ?= --release
+# $(call signoff_level,CONFIG[,JOBS]): one sign-off run of CONFIG into
+# build/signoff/CONFIG, with SIGNOFF_MODE. make signoff judges with the
+# release bars (--release), whose record check compares each run's main
+# figures with runs/signoff.csv; make signoff-record writes those rows
+# (--record). Sign-off refuses the two flags in one run, so each target passes
+# one. Only SIGNOFF PASS counts: an open verdict also exits 0. The release
+# bars fail any open item, so a run with rows in signoff/pending fails too.
+SIGNOFF_MODE     ?= --release
 SIGNOFF_TOP_JOBS ?= 7
 signoff_level = start=$$(date +%s); \
-	signoff run signoff/$(1).toml -j $(or $(2),$(JOBS)) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+	signoff run signoff/$(1).toml -j $(or $(2),$(JOBS)) $(SIGNOFF_MODE) --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
 	rc=$$?; tail -1 build/signoff/$(1).log | grep -q '^SIGNOFF PASS' || rc=1; echo $$rc > build/signoff/$(1).rc; \
-	echo "signoff run $(1) $$(( $$(date +%s) - start )) s, exit $$rc, ended $$(date -u +%FT%TZ)" >> $(STAGE_TIMES); \
+	echo "signoff run $(1) $(SIGNOFF_MODE) $$(( $$(date +%s) - start )) s, exit $$rc, ended $$(date -u +%FT%TZ)" >> $(STAGE_TIMES); \
 	tail -1 build/signoff/$(1).log
+
+# $(call signoff_status,PARTS): fails unless each part's .rc file reads 0
+signoff_status = status=0; \
+	for part in $(1); do \
+	  test "$$(cat build/signoff/$$part.rc 2>/dev/null)" = 0 || { echo "$@: $$part did not pass"; status=1; }; \
+	done
 
 signoff-run-bracken_slice: flow-slice-final
 	@$(call signoff_level,bracken_slice)
@@ -208,17 +216,26 @@ signoff-phase2: signoff-run-bracken_top signoff-run-bracken_top_revb signoff-che
 signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/*.rc
-	@$(call stage_time,make signoff started)
+	@$(call stage_time,make signoff started with $(SIGNOFF_MODE))
 	$(MAKE) --no-print-directory -j3 signoff-phase1
 	$(MAKE) --no-print-directory -j3 signoff-phase2
-	@status=0; \
-	for level in $(SIGNOFF_CONFIGS); do \
-	  test "$$(cat build/signoff/$$level.rc 2>/dev/null)" = 0 || { echo "signoff: $$level did not pass"; status=1; }; \
-	done; \
-	for part in checks_a checks_b; do \
-	  test "$$(cat build/signoff/$$part.rc 2>/dev/null)" = 0 || { echo "signoff: $$part did not pass"; status=1; }; \
-	done; \
+	@$(call signoff_status,$(SIGNOFF_CONFIGS) checks_a checks_b); \
 	$(call stage_time,make signoff ended with status $$status); \
+	exit $$status
+
+# Recording, for a change meant to move the figures: the same flows and
+# sign-off runs with --record, without the project's checks, the views and
+# the pictures. Each run writes its level's rows of runs/signoff.csv, which
+# is then committed with a note of the run that wrote it; make signoff then
+# compares every level with those rows under the release bars.
+signoff-record:
+	@mkdir -p build/signoff
+	@rm -f build/signoff/*.rc
+	@$(call stage_time,make signoff-record started with --record)
+	$(MAKE) --no-print-directory -j3 signoff-phase1 SIGNOFF_MODE=--record
+	$(MAKE) --no-print-directory -j2 signoff-run-bracken_top signoff-run-bracken_top_revb SIGNOFF_MODE=--record
+	@$(call signoff_status,$(SIGNOFF_CONFIGS)); \
+	$(call stage_time,make signoff-record ended with status $$status); \
 	exit $$status
 
 # ---------------------------------------------------------------------------
