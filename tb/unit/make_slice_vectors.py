@@ -446,6 +446,43 @@ def hazard_track(script, rng, sector_len, skip_beats):
         script.request_solve(m, 0)
 
 
+def weight_rate_track(script, rng):
+    """Failed sectors of 28 symbols on lane 0 at full rate, the shortest
+    that keeps it: the next sector's weights are ready 27 cycles after its
+    header is latched, just in time for its first symbol."""
+    rate_track(script, rng, 112, 0, 8, 6)
+
+
+def pending_track(script, rng):
+    """Full-rate failed sectors of 30 symbols. The reliability write of
+    interleave 28 at the end of each sector meets the read of interleave 0
+    of the next on macro 0, and goes through the pending register. There
+    slot 13 holds reliability 3 behind 15 slots at 2, so every list shows
+    whether the word came through whole."""
+    sector_len = 120
+    lane = 0
+    count = local_count(sector_len, lane)
+    m = count - 2
+    script.track_start()
+    slots = [13] + rng.sample([s for s in range(model.SLOT_COUNT) if s != 13], 19)
+    positions = rng.sample(range(model.MAX_POSITIONS), len(slots))
+    sectors = []
+    for n, (slot, position) in enumerate(zip(slots, positions)):
+        sector = make_sector(rng, KIND_FAILED, slot, position, count)
+        if n == 0:
+            sector["reliabilities"][m] = 3
+        elif n <= 15:
+            sector["reliabilities"][m] = 2
+        else:
+            sector["reliabilities"][m] = rng.randrange(4, 16)
+        sectors.append(sector)
+    script.ingest(sector_len, lane, sectors, rate=True)
+    for k in range(8):
+        script.request_solve(m, k)
+    for n in rng.sample(range(count), 6):
+        script.request_solve(n, 0)
+
+
 def reset_track(script, rng):
     """A core reset in the middle of ingest, then a fresh track."""
     sector_len = 12
@@ -501,6 +538,8 @@ def build(rng):
     split_track(script, rng, 8, 0)
     split_track(script, rng, 12, 3)
     reset_track(script, rng)
+    weight_rate_track(script, rng)
+    pending_track(script, rng)
     return script
 
 

@@ -8,6 +8,7 @@ module slice_tb;
     localparam MAX_RESPONSES = 4096;
     localparam CYCLE_LIMIT   = 400000;
     localparam WAIT_LIMIT    = 20000;
+    localparam LOAD_CYCLES   = 4;
 
     localparam OP_LINE     = 4'd1;
     localparam OP_REQUEST  = 4'd2;
@@ -173,6 +174,7 @@ module slice_tb;
     reg [63:0]  word;
     reg [31:0]  random_state;
     reg [371:0] held;
+    reg         held_valid;
 
     wire [3:0] op      = word[63:60];
     wire       gap_now = (gaps == 2'd1 && random_state[2:0] == 3'd0)
@@ -234,6 +236,7 @@ module slice_tb;
         other_latency_low    = 1000;
         other_latency_high   = 0;
         play                 = PLAY_RUN;
+        held_valid           = 1'b0;
         gaps                 = 2'd0;
         rate                 = 1'b0;
         random_state         = 32'h1234_5678;
@@ -375,7 +378,18 @@ module slice_tb;
                 if (waited > WAIT_LIMIT) begin
                     fail("no response");
                     play <= PLAY_DONE;
-                end else if (sd_valid) begin
+                end else if (!sd_valid) begin
+                    // sd_index and sd_list keep the last response's values
+                    // until the request is loaded, LOAD_CYCLES after
+                    // rq_valid at the pins, and take the request's from then.
+                    if (held_valid && cycle - asked_cycle < LOAD_CYCLES
+                        && {sd_index, sd_list} != held[369:357]) begin
+                        fail("index or list changed before the request was loaded");
+                    end
+                    if (cycle - asked_cycle >= LOAD_CYCLES && {sd_index, sd_list} != word[12:0]) begin
+                        fail("index or list not loaded with the request");
+                    end
+                end else begin
                     // Latency from rq_valid at the pins to sd_valid, less f
                     // for a locator response
                     if (sd_kind == 2'd0) begin
@@ -391,6 +405,7 @@ module slice_tb;
                     end
                     check_response();
                     held        <= {sd_kind, sd_index, sd_list, sd_count, sd_erasures, sd_t, sd_gamma};
+                    held_valid  <= 1'b1;
                     response_pc <= response_pc + 1;
                     waited      <= 0;
                     countdown   <= random_state[1:0];
