@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# formal.mk  Proofs of the top's surviving mutants
+# formal.mk  Proofs of surviving mutants
 # ---------------------------------------------------------------------------
 
 FORMAL_OUT     ?= $(CURDIR)/build/formal
@@ -7,7 +7,7 @@ FORMAL_MUTANTS := $(FORMAL_OUT)/mutants
 FORMAL_RTL     := $(wildcard rtl/*.v rtl/slice/*.v rtl/decoder/*.v rtl/top/*.v)
 FORMAL_PROOFS  := solver_mask point_failed evaluator_start end_hints pass_protocol \
                   give_up_protocol form_limit context_count verdict_spacing round_trip \
-                  early_block wait_count context_seven
+                  early_block wait_count context_seven hazard_join
 FORMAL_OPEN    :=
 FORMAL_SEARCH_RUNS ?= 40
 FORMAL_SEARCH_RTL  := rtl/top/bracken_arbiter.v rtl/slice/bracken_slice_request.v rtl/slice/bracken_rank.v \
