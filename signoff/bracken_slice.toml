@@ -28,6 +28,12 @@ reason = "scan flops, chains and clock-gate test enables are added after synthes
 [power]
 workload = "test=workload"
 
+# Unit bench of the slice, with vectors from tb/unit/make_slice_vectors.py
+[[extra_bench]]
+top      = "slice_tb"
+files    = ["tb/unit/slice_tb.sv"]
+plusargs = [""]
+
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
