@@ -2,7 +2,6 @@
 # bracken_top.common.toml  Top-level sign-off settings of both revisions
 # ---------------------------------------------------------------------------
 
-design   = "designs/bracken_top.json"
 patience = 4
 
 [[macro]]

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 include = ["signoff/bracken_top.limits.toml", "signoff/bracken_top.common.toml"]
+design  = "designs/bracken_top.json"
 
 # The flow variant whose databases are judged (signoff run ... -D variant=NAME)
 [vars]
