@@ -18,6 +18,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/pictures.mk
 include formal/formal.mk
+include eco/release_1_1/release_1_1.mk
 
 # ---------------------------------------------------------------------------
 # Reference model and cases

@@ -1,0 +1,92 @@
+# ---------------------------------------------------------------------------
+# release_1_1.mk  Release 1.1, a functional ECO on release 1.0's top
+# ---------------------------------------------------------------------------
+
+RELEASE_1_1_VARIANT ?= base_1_1
+RELEASE_1_1_REVB    ?= revb_1_1
+RELEASE_1_1_DIR      = $(CURDIR)/eco/release_1_1
+RELEASE_1_1_PATCH    = $(RELEASE_1_1_DIR)/lost_record.patch
+RELEASE_1_1_BUILD    = $(CURDIR)/build/release_1_1
+RELEASE_1_1_SRC      = $(RELEASE_1_1_BUILD)/src
+RELEASE_1_1_FOLDERS  = rtl tb model tests doc
+
+# ---------------------------------------------------------------------------
+# Patched sources
+# ---------------------------------------------------------------------------
+
+# The checkout's folders are copied and patched in a staging folder, and only
+# files whose content differs are written into src, so that an unchanged file
+# keeps its date and synthesis is not run again for nothing.
+release_1_1_sources = $(shell find $(RELEASE_1_1_FOLDERS) -type f -not -path '*/__pycache__/*')
+
+$(RELEASE_1_1_BUILD)/src.stamp: $(RELEASE_1_1_PATCH) $(release_1_1_sources)
+	rm -rf $(RELEASE_1_1_BUILD)/staging
+	mkdir -p $(RELEASE_1_1_BUILD)/staging $(RELEASE_1_1_SRC)
+	rsync -r --exclude __pycache__ $(RELEASE_1_1_FOLDERS) $(RELEASE_1_1_BUILD)/staging/
+	patch -p1 -s --no-backup-if-mismatch -d $(RELEASE_1_1_BUILD)/staging < $(RELEASE_1_1_PATCH)
+	rsync -r -c --delete $(RELEASE_1_1_BUILD)/staging/ $(RELEASE_1_1_SRC)/
+	touch $@
+
+.PHONY: release-1-1-src
+release-1-1-src: $(RELEASE_1_1_BUILD)/src.stamp
+
+# ---------------------------------------------------------------------------
+# Revision A top
+# ---------------------------------------------------------------------------
+
+# The patched top is release 1.0's routed top (FLOW_VARIANT) with the patch
+# made by ECO (eco_release_1_1.tcl) in its own variant, whose partitions are
+# release 1.0's, linked. The patched RTL is synthesized first, with the
+# project's synthesis except that new registers get no clock gate
+# (synth_eco.tcl). The round runs again when release 1.0's top, the patched
+# sources or a script change in content. RELEASE_1_1_ONLY=1 leaves release
+# 1.0's flow targets out.
+release_1_1_verilog = $$(echo $(RELEASE_1_1_SRC)/rtl/top/*.v) \
+	$(RELEASE_1_1_SRC)/rtl/bracken_sync.v $(RELEASE_1_1_SRC)/rtl/bracken_reset_sync.v
+
+release_1_1_inputs = $(addprefix $(call revision_results,bracken_top,$(FLOW_VARIANT))/,6_final.odb 6_final.spef 1_2_yosys.v) \
+	$(release_1_1_verilog) $(RELEASE_1_1_SRC)/rtl/bracken_defines.vh \
+	$(RELEASE_1_1_DIR)/synth_eco.tcl $(RELEASE_1_1_DIR)/eco_release_1_1.tcl $(RELEASE_1_1_DIR)/mode_timing.tcl \
+	$(CURDIR)/flow/scripts/synth.tcl $(CURDIR)/flow/bracken_top/config.mk $(CURDIR)/flow/common.mk
+
+.PHONY: flow-top-1-1 flow-top-1-1-eco flow-top-revb-1-1
+
+flow-top-1-1: $(if $(RELEASE_1_1_ONLY),,flow-top-final) $(RELEASE_1_1_BUILD)/src.stamp
+	set -e; \
+	a=$(call revision_results,bracken_top,$(FLOW_VARIANT)); \
+	b=$(call revision_results,bracken_top,$(RELEASE_1_1_VARIANT)); \
+	mkdir -p $$b; \
+	for level in bracken_slice bracken_decoder; do \
+	  ln -sfn $(FLOW_VARIANT) $(call revision_results,$$level,$(RELEASE_1_1_VARIANT)); \
+	done; \
+	cat $(release_1_1_inputs) | md5sum > $$b/release_1_1.inputs.new; \
+	if cmp -s $$b/release_1_1.inputs.new $$b/release_1_1.inputs && test -e $$b/6_final.gds; then \
+	  echo "flow-top-1-1: release 1.1's top is up to date"; exit 0; \
+	fi; \
+	rm -f $$b/release_1_1.inputs $$b/1_* $$b/6_*; \
+	cp $$a/6_final.odb $$b/release_1_0.odb; \
+	cp $$a/6_final.spef $$b/release_1_0.spef; \
+	cp $$a/1_2_yosys.v $$b/release_1_0_yosys.v; \
+	cp $$a/1_synth.sdc $$b/1_synth.sdc; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-top-1-1-eco \
+	  FLOW_VARIANT=$(RELEASE_1_1_VARIANT); \
+	cp $$b/6_1_fill.sdc $$b/6_final.sdc; \
+	mv $$b/release_1_1.inputs.new $$b/release_1_1.inputs
+
+flow-top-1-1-eco:
+	$(call orfs,bracken_top) SYNTH_SCRIPT=$(RELEASE_1_1_DIR)/synth_eco.tcl \
+	  RELEASE_NETLIST=$(call flow_results,bracken_top)/release_1_0_yosys.v \
+	  VERILOG_FILES="$(release_1_1_verilog)" VERILOG_INCLUDE_DIRS=$(RELEASE_1_1_SRC)/rtl \
+	  $(call flow_results,bracken_top)/1_2_yosys.v
+	$(call orfs,bracken_top) RUN_SCRIPT=$(RELEASE_1_1_DIR)/eco_release_1_1.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_release_1_1 run
+	$(call orfs,bracken_top) do-6_report do-gds
+
+# ---------------------------------------------------------------------------
+# Revision B top
+# ---------------------------------------------------------------------------
+
+# Revision B's ECO (flow-top-revb) on the patched Revision A top
+flow-top-revb-1-1: $(if $(RELEASE_1_1_ONLY),,flow-top-1-1)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-top-revb REVISION_B_ONLY=1 \
+	  REVISION_A_VARIANT=$(RELEASE_1_1_VARIANT) REVISION_B_VARIANT=$(RELEASE_1_1_REVB)
