@@ -61,3 +61,36 @@ S4 held for the plan in a weaker form. With budgets measured from the clock port
 the tree's latency would be spent; sign-off counts from the mean arrival at the
 port registers, so only their spread about the mean and the slack of the paths
 matter.
+
+3. Release 1.1 functional ECO
+=============================
+
+The plan of the release 1.1 ECO, which drops a status record whose beats never
+come (Bracken-TLC interface, section 6.3), was reviewed in the same way before
+any of it was built. The findings E1 to E5 are listed below with their cover.
+
+=====  ==========================================  ========  ===================================================  ======================================
+ID     Failing case                                Severity  Fix                                                  Cover
+=====  ==========================================  ========  ===================================================  ======================================
+E1     the fix written into rtl/: make builds the  high      rtl/ and the scripts stay as released; the RTL,      ECO run record (registers found
+       start from the new RTL, the netlist                   model, test and document change is a patch in        against T8); sign-off runs of
+       compare finds nothing, and [frozen]                   eco/ that make applies to a copy under build/,       bracken_top_1_1
+       compares the layout with itself                       with its own design description and configuration
+E2     Revision B rebuilt from the unpatched top   high      Revision B's ECO runs again on the patched           sign-off of bracken_top_revb_1_1, whose
+       passes equiv, [frozen] and the old bench,             Revision A top; its start, synthesis netlist and     bench holds run lost
+       and ships with the hang                               bench follow the patched design
+E3     copied cones come from pre-scan synthesis   medium    new registers are synthesized without clock gates,   scan shift, reset X and layout
+       (flops on no chain) and clock gating adds             swapped to scan flops and stitched into a chain of   targets on both patched tops
+       an ICG, a clock cell the frozen tree                  their own clock
+       forbids
+E4     four lost sectors fill the queue and the    high      the rule applies to the head record whatever         run lost: lost records ahead of an
+       fifth record never enters; a wait counted             follows; the wait counts only cycles with the        end record in both phases, four lost
+       from acceptance counts the block's own                record at the head, the sector before complete and   sectors in mid-track, a held-back
+       queueing (three sectors of 820 cycles)                no beat offered; the limit is ring register          sector that must not be dropped
+                                                             RECORD_WAIT with a stated reset value
+E5     a routed start takes 3 hours, equivalence   medium    two sessions, the second for the release run         ECO run record (cell counts, wall
+       up to one, the release run about 6; whole             alone; cells added or moved held to 5% of the        times); release 1.1 record
+       cones of the queue's registers could add              top's placed cells, aimed under 2%, with the RTL
+       several hundred cells against 153 at 1%               change reaching as few existing registers as
+                                                             possible
+=====  ==========================================  ========  ===================================================  ======================================

@@ -433,10 +433,11 @@ off by R8 and R9.
 
 The limitations below are known at delivery.
 
-* A status record whose beats never come, directly ahead of an end record,
-  holds that end record, since no later first beat drops it. Only ``rst_n``
-  clears this state (section 6.3 of the interface document). The outside must
-  send the beats of each accepted record.
+* In release 1.0, a status record whose beats never come, directly ahead of
+  an end record, holds that end record, since no later first beat drops it.
+  Only ``rst_n`` clears this state (section 6.3 of the interface document).
+  The outside must send the beats of each accepted record. Release 1.1 removes
+  this limitation (section 10).
 * Four mutants of the top-level bench survive in T7's sign-off. Three of
   them, in the solver's mask of element 21, the end-of-hints select and a
   point-failed load, were argued to be unobservable at the ports. The fourth,
@@ -464,3 +465,37 @@ The limitations below are known at delivery.
 
   The top's hold path runs from a register on a free leaf to one behind a clock
   gate, whose clock arrives 52 ps later at FF in T7.
+
+10. Release 1.1
+===============
+
+Release 1.1 drops a status record whose beats never come, so that sectors
+that the read path abandons no longer stop the track. It is a functional ECO
+on release 1.0's routed top, in both revisions, with the partitions unchanged.
+The rule, its limit and its timing are given in section 6.3 of the interface
+document as patched for release 1.1 (eco/release_1_1/lost_record.patch, which
+make applies to a copy under build/release_1_1/src).
+
+The changes that the integrator sees are listed below.
+
+===================  ==========================================================
+Item                 Change
+===================  ==========================================================
+Ring register        RECORD_WAIT at address 0x05, read and write, reset value
+                     31, [7:0]. A record without beats is dropped after
+                     256 x (value + 1) counted cycles of ``clk``, 8,192 after
+                     reset. Every value is taken; a write drops STATUS.APPLIED
+                     until the core has loaded it between tracks
+Track-done flags     bit 1 (sequence error) is also set by a dropped record
+Ports, pins, budget  unchanged in both revisions
+Views                the top's GDS, LEF, Liberty, netlist and SPEF are those of
+                     the patched tops, flow variants base_1_1 (Revision A) and
+                     revb_1_1 (Revision B), written by ``make views
+                     FLOW_VARIANT=base_1_1 REVISION_B_VARIANT=revb_1_1``; not
+                     yet built
+===================  ==========================================================
+
+The integrator sets RECORD_WAIT so that the limit lies above the read path's
+longest gap between a status record and its sector's first beat, since a
+sector whose first beat comes later is dropped. The reset value allows ten
+full-length sectors (7.7 us).

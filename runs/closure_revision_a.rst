@@ -179,3 +179,16 @@ PASS, with the release bars too (record release_1_0). The records do not keep th
 placement misses of P1a and P3a, nor how the pin-access failure of P3b's
 global-route step (DRT-0073 on five pins) was overcome before T1 was
 routed.
+
+5. Release 1.1
+==============
+
+Release 1.1 drops a status record whose beats never come, by a functional
+ECO on release 1.0's routed top (eco/release_1_1). It is in progress. Run M1
+rebuilt release 1.0's top as T9 at b4a1534, with T8's figures, and `make
+signoff` judged it with the release bars (record make_signoff_m1). On T9 the
+ECO script found 110 changed and 46 new registers against the patched
+netlist, and placed 269 new cells in place of 63 (1.76% of the top's placed
+cells), with setup +109.5 ps and hold +18.3 ps through the new cells on its
+placement estimate. The routed and extracted patched top, its sign-off, flat
+timing, scan shift, reset X and layout targets are still to be run.

@@ -129,3 +129,11 @@ four top survivors are proved unobservable or unreachable by the proofs of
 formal/, and a record without beats
 directly ahead of an end record is held until rst_n (Bracken-TLC interface,
 section 6.3).
+
+5. Release 1.1
+==============
+
+Release 1.1's Revision B is Revision B's ECO run again on the patched
+Revision A top (`make flow-top-revb-1-1`, variant revb_1_1), judged by
+signoff/bracken_top_revb_1_1.toml, whose bench holds run lost and whose
+[frozen] start is the patched Revision A top. It has not been built yet.

@@ -152,8 +152,16 @@ release run's own Revision B sign-off could finish its DRC sooner. It was
 started again at 07:36, once that had ended, and its record check passed as
 well.
 
-The Makefile now passes `--release` in `make signoff` (SIGNOFF_RELEASE,
-80f698d), so a later run makes both judgements at once.
+Commit 80f698d then put `--release` on the same command line as `--record`
+in `make signoff`, meant to make both judgements in one run. Sign-off refuses
+the two flags together, so `make signoff` at that commit and at 5496c23 built
+every level and then stopped each sign-off run within 2 s with SIGNOFF ERROR
+("CI and releases compare figures with the record; write it in a run of your
+own"), and exited with status 2. A later clean run found it. From b4a1534,
+`make signoff` judges every level with `--release` alone, and `make
+signoff-record` writes runs/signoff.csv with `--record` alone. Run M1 (record
+make_signoff_m1) ran both targets' sign-off steps at b4a1534. Release 1.0
+stays the build of 48b84fb described above.
 
 6. Not run or open
 ==================
