@@ -49,6 +49,10 @@ R11   bracken_decoder   48b84fb  GDS, ECO   +4.2      0.0        +9.4      0    
 R10   bracken_slice     48b84fb  GDS, ECO   +16.9     0.0        +9.7      0         0     36,154 cells, 53.8%
 T8    bracken_top       48b84fb  GDS, ECO   +17.4     0.0        +2.0      0         0     15,299 cells, 627 x 314 um
 B4    bracken_top       48b84fb  ECO        +18.7     0.0        +2.5      --        0     15,288 cells, Revision B
+R13   bracken_decoder   b4a1534  GDS, ECO   +4.2      0.0        +9.4      0         0     45,561 cells, 56.4%
+R12   bracken_slice     b4a1534  GDS, ECO   +16.9     0.0        +9.7      0         0     36,154 cells, 53.8%
+T9    bracken_top       b4a1534  GDS, ECO   +17.4     0.0        +2.0      0         0     15,299 cells, 627 x 314 um
+B5    bracken_top       b4a1534  ECO        +18.7     0.0        +2.5      --        0     15,288 cells, Revision B
 ====  ================  =======  =========  ========  =========  ========  ========  ====  =========================
 
 R1, R2 and T1 are the first full passes, from placement through the clock
@@ -111,6 +115,11 @@ folder, with nothing restarted. They repeat R9, R8, T7 and B3 figure for
 figure, with the same routed netlists. Figures are sign-off's (SS setup, FF
 hold).
 
+R13, R12, T9 and B5 are run M1 (record make_signoff_m1): `make signoff` at
+b4a1534, with the release bars, from a clean clone. Revision B's steps were
+run again as make's own targets after an out-of-memory kill. Figures are
+sign-off's (SS setup, FF hold).
+
 P3b reshaped the decoder to a 0.73 aspect ratio, which took the top's global
 route from 17,985 overflows to none; its setup paths lie in the top's ingest
 logic (README, open items). Hold figures at placement are before any hold repair and are not judged.
@@ -138,4 +147,5 @@ fifth_pass         slice clock strays, per-clock branch delay: R6, R7, T5
 sixth_pass         release run: slew at its causes, routed hold: R8, R9, T6, B2
 seventh_pass       top tree order, bounded tap ECO, Revision B setup repair: T7, B3
 release_1_0        release 1.0, one clean `make signoff`: R10, R11, T8, B4
+make_signoff_m1    `make signoff` with the release bars: R12, R13, T9, B5
 =================  ==========================================================
