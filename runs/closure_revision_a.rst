@@ -188,7 +188,9 @@ ECO on release 1.0's routed top (eco/release_1_1). It is in progress. Run M1
 rebuilt release 1.0's top as T9 at b4a1534, with T8's figures, and `make
 signoff` judged it with the release bars (record make_signoff_m1). On T9 the
 ECO script found 110 changed and 46 new registers against the patched
-netlist, and placed 269 new cells in place of 63 (1.76% of the top's placed
-cells), with setup +109.5 ps and hold +18.3 ps through the new cells on its
-placement estimate. The routed and extracted patched top, its sign-off, flat
-timing, scan shift, reset X and layout targets are still to be run.
+netlist, added 271 cells and removed 63 (1.77% of the top's placed cells),
+and routed 466 nets with 0 router violations through to the final report and
+GDS (runs/reports/eco_release_1_1_t9.txt). The flow's own timing after the
+ECO is setup +16.6 ps at SS and hold +2.8 ps at FF, against T9's +17.4 and
++2.0 ps. The patched top's sign-off, flat timing, scan shift, reset X and
+layout targets are still to be run.
