@@ -31,41 +31,123 @@ layout targets, scan shift through every chain of both revisions, reset X,
 and flat timing of both revisions. The run took 5 hours 17 minutes (record
 runs/release_1_0.rst). Each level was judged again on the same databases with
 sign-off's release bars (`signoff run --release`), which gave SIGNOFF PASS at every level too.
+To build release 1.0 again, check out 48b84fb and run `make signoff`; the
+targets below build release 1.0's databases as well, unchanged.
 
 The release repeats the sixth and seventh passes' runs R8, R9, T7 and B3
 exactly: the routed netlists have the same checksums, and the extracted
-parasitics differ only in their date lines. The commits after 48b84fb add the
-release record, this README and the `--release` flag of `make signoff`, and
-change no design, constraint or flow input.
+parasitics differ only in their date lines.
+
+## make signoff at b4a1534 (run M1)
+
+Commit 80f698d put `--release` beside `--record` in `make signoff`. Sign-off
+refuses the two together, so `make signoff` at 80f698d and 5496c23 built every
+level and then stopped each sign-off run with SIGNOFF ERROR. From b4a1534,
+`make signoff` judges every level with `--release` alone, whose record check
+compares each level's main figures with runs/signoff.csv, and `make
+signoff-record` writes those rows with `--record` alone.
+
+Run M1 ran `make signoff` at b4a1534 from a clean clone (record
+runs/make_signoff_m1.rst). It rebuilt every level (slice R12, decoder R13, top
+T9, Revision B B5) and gave SIGNOFF PASS with the release bars for the slice,
+the decoder and the top, with the record check passed. The out-of-memory
+killer ended its first Revision B ECO, which shared the machine with other
+runs, so Revision B's steps were run again as `make`'s own targets
+(`signoff-run-bracken_top_revb signoff-checks-b`) in the same checkout:
+Revision B's ECO was built again (B5) and gave SIGNOFF PASS with the release
+bars, and its flat timing, scan shift, views and pictures passed, so every
+exit status file of the run reads 0. The recording target's sign-off steps
+rewrote the slice's and the decoder's rows of runs/signoff.csv with values
+equal to the committed ones; its runs of the two tops did not finish in this
+session (two were stopped for memory).
+
+## Release 1.1, in progress
+
+Release 1.1 removes release 1.0's known weakness: a status record whose
+beats never come no longer holds the track. It is a functional ECO on
+release 1.0's routed top, in both revisions. rtl/ and the flow scripts stay
+as released, so `make` still builds release 1.0; the RTL, model, test and
+document change is eco/release_1_1/lost_record.patch, which `make` applies to
+a copy under build/release_1_1/src.
+
+- The rule (patched Bracken-TLC interface, sections 6.3, 6.6 and 7.2): a
+  record at the head of the status queue is dropped after 256 x (RECORD_WAIT
+  + 1) counted cycles, 8,192 after reset, counting only cycles with no sector
+  in progress, no beat in the block and no beat offered. The drop sets the
+  sequence error flag, sends the slices an end header and holds the ingest
+  until they have flushed it. RECORD_WAIT is a new ring register at 0x05.
+- Tests: run `lost` of the top-level bench with eleven model-made cases.
+  On release 1.0's RTL every case that expects a drop fails (the track never
+  ends, or the record is never accepted); on the patched RTL all eleven bench
+  runs pass, with the figures unchanged (820 cycles per sector, 136 x 4 per
+  interleave). Sign-off's function checks of the patched design
+  (`signoff run signoff/bracken_top_1_1.toml --only lock,design,bench,mutants,coverage`)
+  passed: coverage 100% of 1,534 lines and 732 branches, mutants 93.3% and
+  90.0%, the same four survivors as release 1.0.
+- The ECO (`make flow-top-1-1`, report runs/reports/eco_release_1_1_t9.txt):
+  on a copy of T9 at e9557ee, the final patch changes 110 existing registers
+  (84 of them the status queue's entries) and adds 46, which take no clock
+  gate and join scan chains 45 to 47. The script added 271 cells and removed
+  63, 1.77% of the top's 15,304 placed cells (goal 5%, aim 2%), moved none,
+  rerouted 466 nets with 0 router violations, and wrote the final report and
+  GDS in 1,858 s for the ECO step. Its own timing after extraction: setup
+  +16.6 ps at SS (T9: +17.4), hold +13.4 ps at SS and +2.8 ps at FF (T9:
+  +15.6 and +2.0); these are the flow's figures, not sign-off's, and the
+  0.8 ps of setup lost was not traced. Two earlier attempts were ended by the
+  out-of-memory killer beside other runs.
+  A partial sign-off of the result (`--only lock,design,frozen,goals,routing`)
+  passed frozen against T9, with the 46 new registers as the only changes of
+  the clock tree (signoff/bracken_top_1_1.toml), and routing. Its goals
+  check failed, since the figures it reads (placed cells, die area, bench
+  cycles) come from checks that the partial run left out, so the run's
+  verdict is SIGNOFF FAIL; the share goal is not yet judged by sign-off.
+- Not done yet: sign-off of the patched Revision A top (`--record`, then
+  `--release`), Revision B on it (`make flow-top-revb-1-1`) and its sign-off,
+  flat timing, scan shift, reset X and layout targets on both, the ECO's run
+  record with a picture of the patched region, and the release run of
+  release 1.1. The ECO's commit message (e9557ee) quotes an earlier form of
+  the patch (297 cells, 1.94%, before routing).
 
 ## Targets and results
 
-Routed figures come from `signoff run --record` (runs/signoff.csv) in the
-release run at 48b84fb (slice R10, decoder R11, top T8, Revision B B4), at the
-slow corner SS with extracted parasitics and OCV; hold is at FF unless named. Bench figures are the same at every level.
+Routed figures come from sign-off in the release run at 48b84fb (slice R10,
+decoder R11, top T8, Revision B B4), which run M1 (R12, R13, T9, B5) repeats,
+at the slow corner SS with extracted parasitics and OCV; hold is at FF unless
+named. Layout targets come from `make flow-targets` in run M1. Bench figures
+are the same at every level.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Decoder cycles per interleave x lanes | <= 544 | 136 x 4 = 544 | bench, workload |
 | Ingest per full-length sector | <= 836 cycles | 820 | bench, workload |
 | Coverage, lines and branches, every level | >= 90% | 100% and 100% | coverage |
-| Mutants, every level | 85% and 70% | slice 90% / 85%, decoder 100% / 100%, top 93.3% / 90.0% | mutants |
+| Mutants, every level | 85% and 70% | slice 90% / 85% (100% / 95% with its unit bench, outside a release run), decoder 100% / 100%, top 93.3% / 90.0% | mutants |
 | Die area, slice / decoder / top | <= 33,814 / 12,609 / 196,816 um2 | 33,813 / 12,609 / 196,815 | R10, R11, T8 |
+| Utilization, slice / decoder | 52% / 50% (within 2 points) | 52.2% / 49.2% | flow-targets, M1 |
+| Plain channels between partitions, top | <= 12 um | 2.14, 2.24, 11.69 and 11.69 um; Revision B strip 11.91 um | flow-targets, M1 |
+| SLVT share, slice / decoder / top | <= 28% | 17.2% / 11.8% / 11.1% | flow-targets, M1 |
+| Routing layers, partitions / top | up to M6 / M7; M8 and M9 power | M2 to M6 / M2 to M7, power up to M6 / M9 | routing check, R10, R11, T8 |
+| Core clock clk | 941 ps | met at every level (rows below) | R10, R11, T8 |
+| Ring clock ring_clk, 125 MHz | 8 ns, timed in mode func | within the func slack of each run | T8 |
+| Scan shift clock, 100 MHz | 10 ns, mode shift | slice setup +4.69 ns at SS, hold as in func | R12 |
 | Slice setup / hold | >= 0 | +16.9 ps / +9.7 ps (FF), +18.7 ps (SS) | R10 |
 | Decoder setup / hold | >= 0 | +4.2 ps / +9.4 ps (FF), +23.3 ps (SS) | R11 |
 | Top setup / hold (partitions by their views) | >= 0 | +17.4 ps / +2.0 ps (FF), +15.6 ps (SS) | T8 |
-| Revision B setup / hold | >= 0 | +18.7 ps / +2.5 ps (FF), +15.7 ps (SS) | B4 |
+| Revision B setup / hold, at its budgets (sector-in 55%, correction-out 52%) | >= 0 | +18.7 ps / +2.5 ps (FF), +15.7 ps (SS) | B4 |
 | Clock-pin slew at TT | <= 60 ps | slice 38.1, decoder 20.4, top 24.3 ps | R10, R11, T8 |
 | Port-register skew, worst mode and corner | <= 47.05 ps | slice 42.5, decoder 21.8, top 28.0 ps | R10, R11, T8 |
 | Flat setup / hold, func, Revision A | >= 0 (reported, not judged) | +17.4 ps (SS) / +15.6 ps (SS), +2.0 ps (FF) | flow-flat on R10, R11, T8 |
 | Flat setup / hold, func, Revision B | >= 0 (reported, not judged) | +18.7 ps (SS) / +15.7 ps (SS), +2.5 ps (FF) | flow-flat-revb on R10, R11, B4 |
 | Cells, decoder | <= 48,000 | 45,561 | R11 |
 | Static drop, slice / decoder / top | <= 1% / 1% / 2% | 0.45% / 0.28% / 1.67% | R10, R11, T8 |
+| Static drop per rail, bumps to a slice cell | <= 3% | VDD 2.12%, VSS 2.06% (top plus slice) | T8 with R10 |
 | Scan chains | <= 800 flops | slice 8 x 466 to 467, decoder 12 x 584 to 585, top 48 chains | flow-targets on the routed databases |
 | Routing and DRC violations | 0 | slice 0, decoder 0, top 0, Revision B 0 | R10, R11, T8, B4 |
+| Revision B ECO share, top / partitions | <= 5% / 2% of cells added or moved | 0 of 15,288 (0%) / 0% | B4 |
+| Release 1.1 ECO share, top | <= 5%, aim 2% | 1.77% (271 added, 0 moved, 63 removed), routed, not yet judged | `make flow-top-1-1` on T9 |
 
 The flow repeats exactly at a fixed thread count, so R10, R11, T8 and B4 give
-the figures of R8, R9, T7 and B3. The top's static drop is at the block's full
+the figures of R8, R9, T7 and B3, and run M1 gives them again. The top's static drop is at the block's full
 power (265.8 mW at TT, 261.1 mW of it in the partitions); T6's 0.48% was read
 at 4.74 mW, without the partitions, whose own runs had not judged the GDS
 files that T6 read. The slice's port-register skew rose
@@ -74,16 +156,17 @@ and the L hold cell; the cause was not traced further.
 
 ## Verdicts
 
-Each verdict is that of a full `signoff run --record` in both modes in the
-release run at 48b84fb, recorded in runs/signoff.csv, and of the same
-level judged again with `--release`.
+Release 1.0's verdicts are those of a full `signoff run --record` in both
+modes in the release run at 48b84fb, recorded in runs/signoff.csv, and of the
+same level judged again with `--release`. Run M1 judged its rebuilt
+databases with `make signoff` at b4a1534, that is with `--release`.
 
-| Level | Run | Verdict | Release bars | Open items |
-|---|---|---|---|---|
-| bracken_slice | R10 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | none |
-| bracken_decoder | R11 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | none |
-| bracken_top | T8 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | none |
-| bracken_top, Revision B | B4 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | none |
+| Level | Release 1.0 run | Verdict | Release bars | Run M1, `make signoff` at b4a1534 | Open items |
+|---|---|---|---|---|---|
+| bracken_slice | R10 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | R12: SIGNOFF PASS | none |
+| bracken_decoder | R11 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | R13: SIGNOFF PASS | none |
+| bracken_top | T8 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | T9: SIGNOFF PASS | none |
+| bracken_top, Revision B | B4 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | B5: SIGNOFF PASS | none |
 
 signoff/pending is empty, and the lock check passed in every run. Revision
 B's frozen check counted 0 cells added or moved, 11 hold cells removed and 13
@@ -94,19 +177,30 @@ files.
 
 ## Status
 
-Closed in this release:
-- Release 1.0: every level of both revisions built by one `make signoff`
-  from a clean checkout at 48b84fb and signed off in full, with the lock
-  compared and the project's own checks passed (sections above).
-- The seventh pass's fixes, which this run confirms from a clean build: the
-  top's port skew at its cause (tree-step order), no second merge of a judged
-  partition GDS (finish guard in flow.mk), the bounded clock-tap ECO,
-  Revision B's port-path repair, and survivor 20 proved unreachable
-  (formal/context_seven).
-- `make signoff` now passes sign-off's release bars (`--release`) after the
-  release run, so the next run judges with them at once.
+Closed:
+- Release 1.0 (48b84fb): every level of both revisions built by one `make
+  signoff` from a clean checkout and signed off in full.
+- `make signoff` runs with the release bars and `make signoff-record`
+  records (b4a1534, run M1, sections above).
+- The slice's six mutant survivors: five are caught by the slice's unit
+  bench, now an extra bench of the slice's sign-off, and survivor 103 is
+  proved unobservable at the slice's ports (formal/hazard_join). A release run
+  leaves extra benches out, so there the top-level bench alone counts, and
+  survivors 6, 24, 27, 101 and 105 stay uncaught by it (tb/README.rst,
+  section 9).
 
 Open:
+- Release 1.1 (section above): the routed ECO, its sign-off and the release
+  run.
+- The recording target's runs of the two tops were not shown in run M1.
+- The top-level bench misses five real faults inside the slice that the unit
+  bench catches, among them survivor 24, which corrupts a syndrome in a
+  hazard of 300-symbol sectors; it checks only the corrections, which stayed
+  right in every run. Tests 101 and 105 of the unit bench hold the slice to
+  its present timing, which the specification does not promise.
+- Run `lost` does not test a first beat held by `si_ready` low for longer than
+  the wait limit, since no port stimulus holds `si_ready` low that long
+  (tb/README.rst, limits in the patched copy).
 - The top's hold at FF is +2.0 ps (T7, T8), on u_correction_out.in_data[13] to
   store_data[1][13], whose capture register behind clock gate _8996_ is
   clocked 52 ps after the launch.
@@ -115,8 +209,7 @@ Open:
   offset at 51.9 ps (from 53.3) and hold at -15.5 ps. It now discards such a
   result. On T7 nothing was over its aim, so no release result rests on it.
 - The top has 1,774 hold cells (T6: 1,942), 749 of them on scan hops and
-  494 on paths into the partitions (runs/reports/hold_cells_t7.txt); neither
-  class was worked on at the top in this pass.
+  494 on paths into the partitions (runs/reports/hold_cells_t7.txt).
 - The slice's 20% slew margin at global route stays in its flow, though it
   did not catch the scan hop it was added for, and its port skew rose from
   34.5 ps (R6) to 42.5 ps (R8) for a cause that was not traced.
@@ -130,9 +223,10 @@ Open:
   arbiter leaves reset two cycles ahead of the slices and the decoder, so a
   shorter reset could pass a slice's stale response to the decoder; this was
   found by reading the RTL and not simulated.
-- Known weaknesses carried over: a record without beats directly ahead of
-  an end record holds it until rst_n (Bracken-TLC interface, section 6.3);
-  clock_leaf_fix.tcl's moves behind one gate can undo each other.
+- Known weaknesses carried over: in release 1.0, a record without beats
+  directly ahead of an end record holds it until rst_n (Bracken-TLC
+  interface, section 6.3), which release 1.1 removes; clock_leaf_fix.tcl's
+  moves behind one gate can undo each other.
 
 ## Use
 
@@ -151,6 +245,9 @@ signed off.
 | `make signoff` | every level from a clean checkout to GDS at FLOW_CORES = 8, ECOs and Revision B included, and `signoff run --release` on each (the release bars; its record check compares each level's main figures with runs/signoff.csv), in two phases (phase 1: the partitions' flows, each partition judged beside the top's flow; phase 2: the top judged beside Revision B's ECO, then Revision B judged, with the project's checks, the views and the pictures alongside); each step's wall time goes to build/signoff/stage_times.txt and each run's output to build/signoff/LEVEL.log (outside CI, hours) |
 | `make signoff-record` | the same flows and sign-off runs with `signoff run --record` instead, without the project's checks: rewrites the levels' rows of runs/signoff.csv, for a change meant to move the figures; commit that file, then run `make signoff` |
 | `make flow-top-revb` | Revision B: the ECO on Revision A's routed top, its final report and GDS |
+| `make release-1-1-src` | the release 1.1 copy: rtl, tb, model, tests and doc with eco/release_1_1/lost_record.patch applied, in build/release_1_1/src |
+| `make flow-top-1-1` | release 1.1's Revision A top: the patched RTL synthesized, and the functional ECO on release 1.0's routed top (variant base_1_1) |
+| `make flow-top-revb-1-1` | release 1.1's Revision B: Revision B's ECO on the patched Revision A top (variant revb_1_1) |
 | `make flow-flat` | flat timing of the routed hierarchy, both modes, SS and FF (`make flow-flat-revb` for Revision B) |
 | `make scan-shift`, `make reset-xcheck` | scan flush through every chain; four-state reset simulation |
 | `make flow-targets` | utilization, channels, SLVT share and chain lengths of the latest databases |
@@ -158,10 +255,10 @@ signed off.
 | `make pictures` | routed pictures of every level (build/pictures) |
 | `make revb-limits` | writes Revision B's limits from the locked top limits (`make revb-limits-check` in CI) |
 
-`make ci` (.ci/run with an empty HOME) passed on a clean checkout of commit
-48b84fb in 1,142 s, at that commit's landing. The commits after it change the
-records, the README and the sign-off flags of `make signoff`, which CI does
-not run.
+`make ci` (.ci/run with an empty HOME) passed as a rehearsal on a clean
+checkout of commit 45d9419 in 1,610 s, beside other runs on the same machine
+(3c3e4b2: 1,259 s). The commits after 45d9419 change only records and this
+README.
 
 ## Hand-off views
 
@@ -199,7 +296,7 @@ In the release run, `make views` built the views of R10, R11, T8 and B4 in
 | model/ | Python reference model and case generator |
 | tests/cases/ | generated test vectors |
 | constraints/ | SDC by level and mode |
-| eco/ | Revision B constraints |
+| eco/ | Revision B constraints; release 1.1 patch, ECO synthesis and ECO script |
 | formal/ | proofs for the surviving mutants |
 | flow/ | ORFS configuration, Tcl hooks and ECO scripts |
 | scripts/ | own checks (floorplan, targets, scan shift, reset X, flat timing, channel mouths) and layout picture |
