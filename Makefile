@@ -28,7 +28,7 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 model-test:
-	cd model && $(PYTHON) -m unittest -v 2>&1 | tail -4
+	set -o pipefail; cd model && $(PYTHON) -m unittest -v 2>&1 | tail -4
 
 case-check:
 	$(PYTHON) model/check_case.py
@@ -258,6 +258,7 @@ ci:
 	$(MAKE) model-test case-check revb-limits-check revb-limits-selftest
 	$(MAKE) -j3 ci-flow ci-unit ci-function
 	$(MAKE) -j3 early scan-shift-bracken_slice scan-shift-bracken_decoder reset-xcheck
+	$(MAKE) release-1-1-test reset-xcheck-1-1
 
 # CI synthesizes the top against the placed partitions' views.
 ci-flow:

@@ -4,9 +4,13 @@
 # ---------------------------------------------------------------------------
 
 # reset_xcheck.sh FOLDER [--selftest]
+# RESET_XCHECK_RTL names another RTL folder, such as release 1.1's patched
+# copy; the checkout's rtl/ by default.
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
+rtl=${RESET_XCHECK_RTL:-$root/rtl}
+[ -d "$rtl" ] || { echo "reset_xcheck: no RTL folder $rtl"; echo "RESET XCHECK FAIL"; exit 1; }
 folder=${1:?build folder}
 mode=${2:-}
 mkdir -p "$folder"
@@ -19,12 +23,12 @@ fail() {
 }
 
 # Sources
-sources=("$root"/rtl/*.v "$root"/rtl/*/*.v)
+sources=("$rtl"/*.v "$rtl"/*/*.v)
 
 # A copy of the hints queue whose count has no reset, so that rh_valid is
 # computed from an unknown count after reset
 if [ "$mode" = --selftest ]; then
-  original=$root/rtl/top/bracken_hints_out.v
+  original=$rtl/top/bracken_hints_out.v
   broken=$folder/bracken_hints_out.v
   sed '/^ *count *<= 3.d0;$/d' "$original" > "$broken"
   cmp -s "$original" "$broken" && fail "no count reset to remove in $original"
@@ -32,7 +36,8 @@ if [ "$mode" = --selftest ]; then
 fi
 
 # Build and run
-timeout 600 iverilog -g2012 -I "$root/rtl" -s reset_xcheck_tb -o "$folder/reset_xcheck.vvp" \
+echo "reset_xcheck: RTL from $rtl"
+timeout 600 iverilog -g2012 -I "$rtl" -s reset_xcheck_tb -o "$folder/reset_xcheck.vvp" \
   "${sources[@]}" "$root"/tb/models/fakeram_256x128.v "$root"/tb/models/fakeram_256x64.v \
   "$root/scripts/reset_xcheck.sv" > "$folder/build.log" 2>&1 || fail "iverilog failed, see $folder/build.log"
 start=$SECONDS

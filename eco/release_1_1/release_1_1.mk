@@ -90,3 +90,76 @@ flow-top-1-1-eco:
 flow-top-revb-1-1: $(if $(RELEASE_1_1_ONLY),,flow-top-1-1)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-top-revb REVISION_B_ONLY=1 \
 	  REVISION_A_VARIANT=$(RELEASE_1_1_VARIANT) REVISION_B_VARIANT=$(RELEASE_1_1_REVB)
+
+# ---------------------------------------------------------------------------
+# Tests of the patched design
+# ---------------------------------------------------------------------------
+
+# The patched model's unit tests, its cases checked, the unit bench of the
+# top's units on the patched RTL, and the top's sign-off function groups on
+# the patched design (bench runs of release 1.0 and run lost). CI runs it.
+RELEASE_1_1_TEST = $(RELEASE_1_1_BUILD)/test
+
+.PHONY: release-1-1-test
+
+release-1-1-test: $(RELEASE_1_1_BUILD)/src.stamp
+	set -o pipefail; cd $(RELEASE_1_1_SRC)/model && $(PYTHON) -m unittest 2>&1 | tail -4
+	cd $(RELEASE_1_1_SRC) && $(PYTHON) model/check_case.py
+	@mkdir -p $(RELEASE_1_1_TEST)/unit
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -I$(RELEASE_1_1_SRC)/rtl \
+	  --top-module top_units_tb -Mdir $(RELEASE_1_1_TEST)/unit -o bench \
+	  $(addprefix $(RELEASE_1_1_SRC)/,$(RTL) $(MODELS) tb/unit/top_units_tb.sv) > $(RELEASE_1_1_TEST)/unit/build.log 2>&1
+	$(RELEASE_1_1_TEST)/unit/bench > $(RELEASE_1_1_TEST)/unit/run.log 2>&1; \
+	  grep -q "BENCH PASS" $(RELEASE_1_1_TEST)/unit/run.log && ! grep -q "BENCH FAIL" $(RELEASE_1_1_TEST)/unit/run.log \
+	  || { tail -5 $(RELEASE_1_1_TEST)/unit/run.log; exit 1; }
+	@echo "release 1.1 unit top_units: BENCH PASS"
+	signoff run signoff/bracken_top_1_1.toml --only $(SIGNOFF_CI_CHECKS) -j $(JOBS) --out $(RELEASE_1_1_TEST)/signoff
+
+# ---------------------------------------------------------------------------
+# Checks of the patched tops
+# ---------------------------------------------------------------------------
+
+# The project's checks of release 1.0 (flow-targets, scan-shift, reset-xcheck,
+# flow-flat; views and pictures), run on the patched tops of both revisions
+# in folders of their own. The partitions are release 1.0's, linked into the
+# patched variants. make signoff passes CHECK_STAGE and SCAN_STAGE.
+RELEASE_1_1_CHECKS_A := flow-targets-1-1 scan-shift-1-1 reset-xcheck-1-1 flow-flat-1-1
+RELEASE_1_1_CHECKS_B := flow-targets-revb-1-1 flow-flat-revb-1-1 scan-shift-revb-1-1 views-1-1 pictures-1-1
+
+.PHONY: $(RELEASE_1_1_CHECKS_A) $(RELEASE_1_1_CHECKS_B)
+
+flow-targets-1-1:
+	$(MAKE) --no-print-directory flow-targets FLOW_VARIANT=$(RELEASE_1_1_VARIANT)
+
+flow-targets-revb-1-1:
+	$(MAKE) --no-print-directory flow-targets FLOW_VARIANT=$(RELEASE_1_1_REVB)
+
+scan-shift-1-1:
+	$(MAKE) --no-print-directory scan-shift FLOW_VARIANT=$(RELEASE_1_1_VARIANT) SCAN_BUILD=build/scan_1_1
+
+scan-shift-revb-1-1:
+	$(MAKE) --no-print-directory scan-shift-bracken_top FLOW_VARIANT=$(RELEASE_1_1_REVB) SCAN_BUILD=build/scan_revb_1_1
+
+reset-xcheck-1-1: $(RELEASE_1_1_BUILD)/src.stamp
+	RESET_XCHECK_RTL=$(RELEASE_1_1_SRC)/rtl scripts/reset_xcheck.sh build/scan_1_1/reset
+
+flow-flat-1-1:
+	$(MAKE) --no-print-directory flow-flat FLOW_VARIANT=$(RELEASE_1_1_VARIANT) FLAT_OUT=$(CURDIR)/build/flat_1_1
+
+flow-flat-revb-1-1:
+	FLAT_SDC_func=$(REVISION_B_SDC) $(MAKE) --no-print-directory flow-flat \
+	  FLOW_VARIANT=$(RELEASE_1_1_REVB) FLAT_OUT=$(CURDIR)/build/flat_revb_1_1
+
+views-1-1:
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(RELEASE_1_1_VARIANT) \
+	  REVISION_B_VARIANT=$(RELEASE_1_1_REVB) HANDOFF_OUT=build/handoff_1_1
+
+# Every level of Revision A, Revision B's top, and the ECO's patched region
+pictures-1-1:
+	$(MAKE) --no-print-directory pictures FLOW_VARIANT=$(RELEASE_1_1_VARIANT) PICTURES_OUT=$(CURDIR)/build/pictures_1_1
+	$(PICTURES_PYTHON) $(RELEASE_1_1_DIR)/eco_picture.py \
+	  $(call revision_results,bracken_top,$(RELEASE_1_1_VARIANT))/release_1_0.odb \
+	  $(call revision_results,bracken_top,$(RELEASE_1_1_VARIANT))/6_final.odb \
+	  --out $(CURDIR)/build/pictures_1_1/bracken_top_eco_1_1.png
+	$(MAKE) --no-print-directory pictures FLOW_VARIANT=$(RELEASE_1_1_REVB) FLOW_LEVELS=bracken_top \
+	  PICTURES_OUT=$(CURDIR)/build/pictures_revb_1_1
