@@ -115,6 +115,14 @@ release-1-1-test: $(RELEASE_1_1_BUILD)/src.stamp
 	@echo "release 1.1 unit top_units: BENCH PASS"
 	signoff run signoff/bracken_top_1_1.toml --only $(SIGNOFF_CI_CHECKS) -j $(JOBS) --out $(RELEASE_1_1_TEST)/signoff
 
+# Run lost of the patched bench on release 1.0's RTL, where every case that
+# expects a drop must fail, and on the patched RTL, where every case passes
+.PHONY: release-1-1-lost-on-1-0
+
+release-1-1-lost-on-1-0: $(RELEASE_1_1_BUILD)/src.stamp
+	eco/release_1_1/lost_on_1_0.sh $(RELEASE_1_1_TEST)/lost_on_1_0
+	eco/release_1_1/lost_on_1_0.sh $(RELEASE_1_1_TEST)/lost_on_1_1 $(RELEASE_1_1_SRC)/rtl
+
 # ---------------------------------------------------------------------------
 # Checks of the patched tops
 # ---------------------------------------------------------------------------
