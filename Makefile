@@ -137,8 +137,15 @@ reset-xcheck-selftest:
 # -j3 itself):
 #   1. the partitions' flows side by side, each partition judged once routed,
 #      beside the other's flow and then the top's;
-#   2. Revision A's top judged, beside Revision B's ECO on it and then
+#   2. the tops judged, Revision A's beside Revision B's ECO on it and then
 #      Revision B's sign-off, and beside the project's own checks.
+# RELEASE picks the tops. Release 1.1 (the default): phase 1 also builds
+# release 1.0's top, which is not judged again, and the release 1.1 ECO on it
+# (eco/release_1_1/release_1_1.mk); phase 2 judges the patched Revision A top
+# (bracken_top_1_1), builds and judges Revision B on it (bracken_top_revb_1_1)
+# and runs the project's checks on both. RELEASE=1.0 runs release 1.0's steps
+# as at b4a1534: its Revision A top (bracken_top) and Revision B
+# (bracken_top_revb).
 # The top reads the partitions' verdicts, so it is judged in phase 2 only.
 # Phase 2 names no flow target of Revision A, so that nothing rewrites a
 # database that a sign-off run is reading. Every step runs even when an
@@ -146,10 +153,26 @@ reset-xcheck-selftest:
 # build/signoff/LEVEL.rc and its output to build/signoff/LEVEL.log, and the
 # target fails at the end if any step did. Each step's wall time goes to
 # build/signoff/stage_times.txt.
-SIGNOFF_CONFIGS  := $(LEVELS) bracken_top_revb
+RELEASE          ?= 1.1
 SIGNOFF_CHECKS_A := flow-targets scan-shift reset-xcheck flow-flat
 SIGNOFF_CHECKS_B := flow-flat-revb scan-shift-revb views pictures
 STAGE_TIMES      := build/signoff/stage_times.txt
+
+ifeq ($(RELEASE),1.0)
+SIGNOFF_CONFIGS  := $(LEVELS) bracken_top_revb
+SIGNOFF_TOP_FLOW := flow-top-final
+SIGNOFF_TOPS     := signoff-run-bracken_top signoff-run-bracken_top_revb
+SIGNOFF_CHECKS   := signoff-checks-a signoff-checks-b
+SIGNOFF_RCS      := $(SIGNOFF_CONFIGS) checks_a checks_b
+else ifeq ($(RELEASE),1.1)
+SIGNOFF_CONFIGS  := bracken_slice bracken_decoder bracken_top_1_1 bracken_top_revb_1_1
+SIGNOFF_TOP_FLOW := signoff-flow-1-1
+SIGNOFF_TOPS     := signoff-run-bracken_top_1_1 signoff-run-bracken_top_revb_1_1
+SIGNOFF_CHECKS   := signoff-checks-1-1-a signoff-checks-1-1-b
+SIGNOFF_RCS      := $(SIGNOFF_CONFIGS) checks_1_1_a checks_1_1_b
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
 
 .PHONY: signoff-record signoff-phase1 signoff-phase2 signoff-checks-a signoff-checks-b signoff-revb-flow
 
@@ -189,8 +212,8 @@ signoff-run-bracken_top:
 signoff-run-bracken_top_revb: signoff-revb-flow
 	@$(call signoff_level,bracken_top_revb,$(SIGNOFF_TOP_JOBS))
 
-signoff-phase1: flow-top-final signoff-run-bracken_slice signoff-run-bracken_decoder
-	@$(call stage_time,flow of Revision A done)
+signoff-phase1: $(SIGNOFF_TOP_FLOW) signoff-run-bracken_slice signoff-run-bracken_decoder
+	@$(call stage_time,phase 1 of release $(RELEASE) done)
 
 # Revision B's ECO without Revision A's flow targets ahead of it
 signoff-revb-flow:
@@ -212,15 +235,15 @@ signoff-checks-a:
 signoff-checks-b: signoff-revb-flow
 	@$(call signoff_checks,$(SIGNOFF_CHECKS_B),build/signoff/checks_b.rc)
 
-signoff-phase2: signoff-run-bracken_top signoff-run-bracken_top_revb signoff-checks-a signoff-checks-b
+signoff-phase2: $(SIGNOFF_TOPS) $(SIGNOFF_CHECKS)
 
 signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/*.rc
-	@$(call stage_time,make signoff started with $(SIGNOFF_MODE))
+	@$(call stage_time,make signoff of release $(RELEASE) started with $(SIGNOFF_MODE))
 	$(MAKE) --no-print-directory -j3 signoff-phase1
 	$(MAKE) --no-print-directory -j3 signoff-phase2
-	@$(call signoff_status,$(SIGNOFF_CONFIGS) checks_a checks_b); \
+	@$(call signoff_status,$(SIGNOFF_RCS)); \
 	$(call stage_time,make signoff ended with status $$status); \
 	exit $$status
 
@@ -232,9 +255,9 @@ signoff:
 signoff-record:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/*.rc
-	@$(call stage_time,make signoff-record started with --record)
+	@$(call stage_time,make signoff-record of release $(RELEASE) started with --record)
 	$(MAKE) --no-print-directory -j3 signoff-phase1 SIGNOFF_MODE=--record
-	$(MAKE) --no-print-directory -j2 signoff-run-bracken_top signoff-run-bracken_top_revb SIGNOFF_MODE=--record
+	$(MAKE) --no-print-directory -j2 $(SIGNOFF_TOPS) SIGNOFF_MODE=--record
 	@$(call signoff_status,$(SIGNOFF_CONFIGS)); \
 	$(call stage_time,make signoff-record ended with status $$status); \
 	exit $$status

@@ -46,6 +46,24 @@ bracken_top,setup_slack_ns,0.017413
 bracken_top,synth_cells,6115
 bracken_top,timed_endpoints,8548
 bracken_top,wire_length_um,253882
+bracken_top_1_1,bench_eval_lanes,4
+bracken_top_1_1,bench_ingest_cycles_per_sector,820
+bracken_top_1_1,bench_interleave_cycles,136
+bracken_top_1_1,cell_area_um2,2073.6
+bracken_top_1_1,core_area_um2,194787
+bracken_top_1_1,die_area_um2,196815
+bracken_top_1_1,eco_changed_cells_pct,1.98122
+bracken_top_1_1,excepted_endpoints,228
+bracken_top_1_1,exceptions,18
+bracken_top_1_1,hold_slack_ns,0.002496
+bracken_top_1_1,interleave_cycle_lanes,544
+bracken_top_1_1,max_delays_ns,18.941
+bracken_top_1_1,period_ns,0.941
+bracken_top_1_1,power_mw,265.868
+bracken_top_1_1,setup_slack_ns,0.020219
+bracken_top_1_1,synth_cells,6383
+bracken_top_1_1,timed_endpoints,8732
+bracken_top_1_1,wire_length_um,259574
 bracken_top_revb,bench_eval_lanes,4
 bracken_top_revb,bench_ingest_cycles_per_sector,820
 bracken_top_revb,bench_interleave_cycles,136

@@ -57,9 +57,8 @@ to     = ["u_decoder.scan_in", "u_slice*.scan_in"]
 modes  = ["func"]
 reason = "scan chains carry no mission data; shifting is timed in mode shift"
 
+# The workload run is named in each configuration, after its design's plusargs
 [power]
-workload = "test=workload"
-
 # Bump feed points: three on each M9 strap that lies under a bump's 16 um pad.
 # Written by scripts/bump_sources.tcl from the bump grid of
 # flow/scripts/top_bumps.tcl and the top's power grid.

@@ -16,6 +16,9 @@ synth = "build/flow/bracken_top/results/asap7/bracken_top/$variant/1_2_yosys.v"
 odb   = "build/flow/bracken_top/results/asap7/bracken_top/$variant/6_final.odb"
 gds   = "build/flow/bracken_top/results/asap7/bracken_top/$variant/6_final.gds"
 
+[power]
+workload = "test=workload,cases=cases"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/bracken_top_func.sdc"]

@@ -171,3 +171,34 @@ pictures-1-1:
 	  --out $(CURDIR)/build/pictures_1_1/bracken_top_eco_1_1.png
 	$(MAKE) --no-print-directory pictures FLOW_VARIANT=$(RELEASE_1_1_REVB) FLOW_LEVELS=bracken_top \
 	  PICTURES_OUT=$(CURDIR)/build/pictures_revb_1_1
+
+# ---------------------------------------------------------------------------
+# Sign-off steps of release 1.1
+# ---------------------------------------------------------------------------
+
+# Used by make signoff (RELEASE=1.1, the default) in place of release 1.0's
+# top and Revision B steps; see the Makefile's sign-off section.
+.PHONY: signoff-flow-1-1 signoff-revb-flow-1-1 signoff-run-bracken_top_1_1 signoff-run-bracken_top_revb_1_1
+.PHONY: signoff-checks-1-1-a signoff-checks-1-1-b
+
+# Release 1.0's top is built (not judged), then the ECO makes the patched top
+signoff-flow-1-1: flow-top-final
+	$(MAKE) --no-print-directory flow-top-1-1 RELEASE_1_1_ONLY=1
+	@$(call stage_time,flow of release 1.1 Revision A done)
+
+# Revision B's ECO on the patched top, without Revision A's flow targets
+signoff-revb-flow-1-1:
+	$(MAKE) --no-print-directory flow-top-revb-1-1 RELEASE_1_1_ONLY=1
+	@$(call stage_time,flow of release 1.1 Revision B done)
+
+signoff-run-bracken_top_1_1:
+	@$(call signoff_level,bracken_top_1_1,$(SIGNOFF_TOP_JOBS))
+
+signoff-run-bracken_top_revb_1_1: signoff-revb-flow-1-1
+	@$(call signoff_level,bracken_top_revb_1_1,$(SIGNOFF_TOP_JOBS))
+
+signoff-checks-1-1-a:
+	@$(call signoff_checks,$(RELEASE_1_1_CHECKS_A),build/signoff/checks_1_1_a.rc)
+
+signoff-checks-1-1-b: signoff-revb-flow-1-1
+	@$(call signoff_checks,$(RELEASE_1_1_CHECKS_B),build/signoff/checks_1_1_b.rc)
