@@ -82,3 +82,21 @@ bracken_top_revb,setup_slack_ns,0.018669
 bracken_top_revb,synth_cells,6115
 bracken_top_revb,timed_endpoints,8548
 bracken_top_revb,wire_length_um,257784
+bracken_top_revb_1_1,bench_eval_lanes,4
+bracken_top_revb_1_1,bench_ingest_cycles_per_sector,820
+bracken_top_revb_1_1,bench_interleave_cycles,136
+bracken_top_revb_1_1,cell_area_um2,2072.37
+bracken_top_revb_1_1,core_area_um2,194787
+bracken_top_revb_1_1,die_area_um2,196815
+bracken_top_revb_1_1,eco_changed_cells_pct,0
+bracken_top_revb_1_1,excepted_endpoints,228
+bracken_top_revb_1_1,exceptions,18
+bracken_top_revb_1_1,hold_slack_ns,0.002525
+bracken_top_revb_1_1,interleave_cycle_lanes,544
+bracken_top_revb_1_1,max_delays_ns,18.941
+bracken_top_revb_1_1,period_ns,0.941
+bracken_top_revb_1_1,power_mw,265.869
+bracken_top_revb_1_1,setup_slack_ns,0.018091
+bracken_top_revb_1_1,synth_cells,6383
+bracken_top_revb_1_1,timed_endpoints,8732
+bracken_top_revb_1_1,wire_length_um,263458
