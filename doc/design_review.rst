@@ -73,8 +73,8 @@ any of it was built. The findings E1 to E5 are listed below with their cover.
 ID     Failing case                                Severity  Fix                                                  Cover
 =====  ==========================================  ========  ===================================================  ======================================
 E1     the fix written into rtl/: make builds the  high      rtl/ and the scripts stay as released; the RTL,      ECO run record (registers found
-       start from the new RTL, the netlist                   model, test and document change is a patch in        against T8); sign-off runs of
-       compare finds nothing, and [frozen]                   eco/ that make applies to a copy under build/,       bracken_top_1_1
+       start from the new RTL, the netlist                   model, test and document change is a patch in        against T9, a rebuild of T8); T10's
+       compare finds nothing, and [frozen]                   eco/ that make applies to a copy under build/,       sign-off as bracken_top_1_1
        compares the layout with itself                       with its own design description and configuration
 E2     Revision B rebuilt from the unpatched top   high      Revision B's ECO runs again on the patched           sign-off of bracken_top_revb_1_1, whose
        passes equiv, [frozen] and the old bench,             Revision A top; its start, synthesis netlist and     bench holds run lost

@@ -490,9 +490,9 @@ Track-done flags     bit 1 (sequence error) is also set by a dropped record
 Ports, pins, budget  unchanged in both revisions
 Views                the top's GDS, LEF, Liberty, netlist and SPEF are those of
                      the patched tops, flow variants base_1_1 (Revision A) and
-                     revb_1_1 (Revision B), written by ``make views
-                     FLOW_VARIANT=base_1_1 REVISION_B_VARIANT=revb_1_1``; not
-                     yet built
+                     revb_1_1 (Revision B), written by ``make views-1-1`` into
+                     build/handoff_1_1; the partitions' views are release
+                     1.0's
 ===================  ==========================================================
 
 The integrator sets RECORD_WAIT so that the limit lies above the read path's

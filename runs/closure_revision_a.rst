@@ -184,13 +184,16 @@ routed.
 ==============
 
 Release 1.1 drops a status record whose beats never come, by a functional
-ECO on release 1.0's routed top (eco/release_1_1). It is in progress. Run M1
-rebuilt release 1.0's top as T9 at b4a1534, with T8's figures, and `make
-signoff` judged it with the release bars (record make_signoff_m1). On T9 the
-ECO script found 110 changed and 46 new registers against the patched
-netlist, added 271 cells and removed 63 (1.77% of the top's placed cells),
-and routed 466 nets with 0 router violations through to the final report and
-GDS (runs/reports/eco_release_1_1_t9.txt). The flow's own timing after the
-ECO is setup +16.6 ps at SS and hold +2.8 ps at FF, against T9's +17.4 and
-+2.0 ps. The patched top's sign-off, flat timing, scan shift, reset X and
-layout targets are still to be run.
+ECO on release 1.0's routed top (eco/release_1_1, record eco_release_1_1).
+The ECO ran on T9, run M1's build of release 1.0's top, which repeats T8.
+A first result, T10a, failed sign-off: a register of the status queue
+differed from the patched netlist, since the script had matched a net
+behind a wide compare on random words that almost never make it true, and
+a substituted signal that the database carried in a buffer tree was moved
+onto one copied gate, which broke the slew limit. After the fixes, T10
+changed 110 registers and added 46, added 308 cells and removed 61, moved
+none, with 0 router violations, 1.98% of the top's placed cells. Its
+sign-off with `--record` gave SIGNOFF PASS with setup +20.2 ps at SS and
+hold +2.5 ps at FF, above release 1.0's +17.4 and +2.0 ps, and the project's
+checks passed on it. Its judgement with `--release` is left to the release
+run.

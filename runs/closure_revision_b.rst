@@ -136,4 +136,12 @@ section 6.3).
 Release 1.1's Revision B is Revision B's ECO run again on the patched
 Revision A top (`make flow-top-revb-1-1`, variant revb_1_1), judged by
 signoff/bracken_top_revb_1_1.toml, whose bench holds run lost and whose
-[frozen] start is the patched Revision A top. It has not been built yet.
+[frozen] start is the patched top T10 (record eco_release_1_1). Run B6,
+built by `make signoff-record` at RELEASE=1.1 (run M2), moved the 66
+correction-out pins 60 um east, removed 12 hold cells and changed 11 cells
+in Vt, with 0 cells added or moved and 0 router violations. Its sign-off
+with `--record` gave SIGNOFF PASS at the Revision B budgets: setup +18.1 ps
+at SS and hold +2.5 ps at FF, against B4's +18.7 and +2.5 ps. The setup
+margin is 0.6 ps under release 1.0's (record, section 5). Flat timing,
+scan shift through every chain, layout targets and views passed. Its
+judgement with `--release` is left to the release run.

@@ -53,6 +53,9 @@ R13   bracken_decoder   b4a1534  GDS, ECO   +4.2      0.0        +9.4      0    
 R12   bracken_slice     b4a1534  GDS, ECO   +16.9     0.0        +9.7      0         0     36,154 cells, 53.8%
 T9    bracken_top       b4a1534  GDS, ECO   +17.4     0.0        +2.0      0         0     15,299 cells, 627 x 314 um
 B5    bracken_top       b4a1534  ECO        +18.7     0.0        +2.5      --        0     15,288 cells, Revision B
+T10a  bracken_top       e9557ee  ECO 1.1    +19.9     0.0        +2.8      --        0     15,507 cells, failed equiv
+T10   bracken_top       0ffee9d  ECO 1.1    +20.2     0.0        +2.5      --        0     15,546 cells, release 1.1
+B6    bracken_top       0ffee9d  ECO        +18.1     0.0        +2.5      --        0     15,534 cells, Revision B 1.1
 ====  ================  =======  =========  ========  =========  ========  ========  ====  =========================
 
 R1, R2 and T1 are the first full passes, from placement through the clock
@@ -120,6 +123,12 @@ b4a1534, with the release bars, from a clean clone. Revision B's steps were
 run again as make's own targets after an out-of-memory kill. Figures are
 sign-off's (SS setup, FF hold).
 
+T10a, T10 and B6 are release 1.1's ECO (record eco_release_1_1), on copies
+of run M1's partitions and T9. T10a is the first result, whose sign-off
+failed equiv, rtl and the slew limit. T10 and B6 were built by `make
+signoff-record` at RELEASE=1.1 (run M2) and recorded with SIGNOFF PASS.
+Figures are sign-off's (SS setup, FF hold).
+
 P3b reshaped the decoder to a 0.73 aspect ratio, which took the top's global
 route from 17,985 overflows to none; its setup paths lie in the top's ingest
 logic (README, open items). Hold figures at placement are before any hold repair and are not judged.
@@ -148,4 +157,5 @@ sixth_pass         release run: slew at its causes, routed hold: R8, R9, T6, B2
 seventh_pass       top tree order, bounded tap ECO, Revision B setup repair: T7, B3
 release_1_0        release 1.0, one clean `make signoff`: R10, R11, T8, B4
 make_signoff_m1    `make signoff` with the release bars: R12, R13, T9, B5
+eco_release_1_1    release 1.1 ECO, its fixes after T10a, and run M2: T10, B6
 =================  ==========================================================
