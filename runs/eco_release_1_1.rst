@@ -235,7 +235,18 @@ The project's checks passed on B6 (`make signoff-checks-1-1-b`): layout
 targets, flat timing, scan shift through every chain, views of both
 revisions (build/handoff_1_1) and the pictures.
 
-6. Not run, and weaknesses
+6. make signoff on the built databases, run M3
+==============================================
+
+`make signoff` at 10266dc (RELEASE=1.1, FLOW_CORES = 8) ran in the same
+checkout after M2, with every flow step found up to date. It judged the
+slice, the decoder, T10 and B6 with `--release`, each with SIGNOFF PASS and
+the record check passed against the rows of M2, and ran the checks of both
+patched tops, all with exit status 0. It took 5,076 s
+(runs/reports/make_signoff_m2_m3_runs.txt). It is not the release run,
+which must start from a clean checkout and build every level.
+
+7. Not run, and weaknesses
 ==========================
 
 - The script's check is random simulation. It missed match[2] in one draw

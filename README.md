@@ -61,14 +61,15 @@ rewrote the slice's and the decoder's rows of runs/signoff.csv with values
 equal to the committed ones; its runs of the two tops did not finish in this
 session (two were stopped for memory).
 
-## Release 1.1, in progress
+## Release 1.1
 
 Release 1.1 removes release 1.0's known weakness: a status record whose
 beats never come no longer holds the track. It is a functional ECO on
-release 1.0's routed top, in both revisions. rtl/ and the flow scripts stay
-as released, so `make` still builds release 1.0; the RTL, model, test and
-document change is eco/release_1_1/lost_record.patch, which `make` applies to
-a copy under build/release_1_1/src.
+release 1.0's routed top, in both revisions. rtl/ and the flow scripts of
+release 1.0 stay as released, so `make RELEASE=1.0 signoff` still builds
+release 1.0; the RTL, model, test and document change is
+eco/release_1_1/lost_record.patch, which `make` applies to a copy under
+build/release_1_1/src.
 
 - The rule (patched Bracken-TLC interface, sections 6.3, 6.6 and 7.2): a
   record at the head of the status queue is dropped after 256 x (RECORD_WAIT
@@ -76,37 +77,42 @@ a copy under build/release_1_1/src.
   in progress, no beat in the block and no beat offered. The drop sets the
   sequence error flag, sends the slices an end header and holds the ingest
   until they have flushed it. RECORD_WAIT is a new ring register at 0x05.
-- Tests: run `lost` of the top-level bench with eleven model-made cases.
-  On release 1.0's RTL every case that expects a drop fails (the track never
-  ends, or the record is never accepted); on the patched RTL all eleven bench
-  runs pass, with the figures unchanged (820 cycles per sector, 136 x 4 per
-  interleave). Sign-off's function checks of the patched design
-  (`signoff run signoff/bracken_top_1_1.toml --only lock,design,bench,mutants,coverage`)
-  passed: coverage 100% of 1,534 lines and 732 branches, mutants 93.3% and
-  90.0%, the same four survivors as release 1.0.
-- The ECO (`make flow-top-1-1`, report runs/reports/eco_release_1_1_t9.txt):
-  on a copy of T9 at e9557ee, the final patch changes 110 existing registers
-  (84 of them the status queue's entries) and adds 46, which take no clock
-  gate and join scan chains 45 to 47. The script added 271 cells and removed
-  63, 1.77% of the top's 15,304 placed cells (goal 5%, aim 2%), moved none,
-  rerouted 466 nets with 0 router violations, and wrote the final report and
-  GDS in 1,858 s for the ECO step. Its own timing after extraction: setup
-  +16.6 ps at SS (T9: +17.4), hold +13.4 ps at SS and +2.8 ps at FF (T9:
-  +15.6 and +2.0); these are the flow's figures, not sign-off's, and the
-  0.8 ps of setup lost was not traced. Two earlier attempts were ended by the
-  out-of-memory killer beside other runs.
-  A partial sign-off of the result (`--only lock,design,frozen,goals,routing`)
-  passed frozen against T9, with the 46 new registers as the only changes of
-  the clock tree (signoff/bracken_top_1_1.toml), and routing. Its goals
-  check failed, since the figures it reads (placed cells, die area, bench
-  cycles) come from checks that the partial run left out, so the run's
-  verdict is SIGNOFF FAIL; the share goal is not yet judged by sign-off.
-- Not done yet: sign-off of the patched Revision A top (`--record`, then
-  `--release`), Revision B on it (`make flow-top-revb-1-1`) and its sign-off,
-  flat timing, scan shift, reset X and layout targets on both, the ECO's run
-  record with a picture of the patched region, and the release run of
-  release 1.1. The ECO's commit message (e9557ee) quotes an earlier form of
-  the patch (297 cells, 1.94%, before routing).
+- Tests: run `lost` of the top-level bench, eleven model-made cases.
+  `make release-1-1-lost-on-1-0` runs them case by case on both RTLs: on
+  release 1.0's RTL seven stop on the bench's watchdog (the track never
+  ends, or a record is never accepted), three fail on other bench checks
+  and lost_hold passes; on the patched RTL all pass. CI runs it, together
+  with `make release-1-1-test`, which runs the patched model's tests, the
+  case check, the unit bench and the top's bench runs. The bench figures
+  are unchanged (820 cycles per sector, 136 x 4 per interleave).
+- The ECO (record runs/eco_release_1_1.rst): `make flow-top-1-1` on T9, run
+  M1's build of release 1.0's top, changes 110 registers and adds 46 (no
+  clock gates, scan chains 45 to 47). Run T10 added 308 cells and removed
+  61, moved none and resized none of the database, with 0 router
+  violations: 1.98% of the top's placed cells by sign-off's count (goal 5%,
+  aim 2%). Revision B's ECO then ran again on T10 as B6.
+- Sign-off with `--record` in run M2 (`make signoff-record` at RELEASE=1.1):
+  T10 SIGNOFF PASS (setup +20.2 ps at SS, hold +2.5 ps at FF, release 1.0
+  +17.4 / +2.0 ps) and B6 SIGNOFF PASS (setup +18.1 ps, hold +2.5 ps;
+  release 1.0 +18.7 / +2.5 ps). B6's 0.6 ps of setup went to a shift of the
+  port budgets' reference: the new register u_ingest.offered samples
+  si_valid and moved the mean port clock arrival (record, section 5). The
+  rows are in runs/signoff.csv. The project's checks passed on both tops:
+  layout targets, scan shift through every chain, reset X on the patched
+  RTL, flat timing, views and pictures. M2 ran on the tree of 0ffee9d, and
+  its rows were committed in 0ffee9d and 10266dc.
+- A first ECO result (T10a, at e9557ee) failed sign-off on equiv, rtl and
+  slew, and the script was fixed (record, section 2).
+- Run M3: `make signoff` at 10266dc, in the same checkout on M2's built
+  databases, judged the slice, the decoder, T10 and B6 with `--release`
+  (SIGNOFF PASS at each, record check passed) and ran every check of both
+  patched tops, all with exit status 0, in 5,076 s
+  (runs/reports/make_signoff_m2_m3_runs.txt). This runs the new `make
+  signoff` once on built databases; it is not the release run.
+- Not done yet: the release run, one `make signoff` from a clean checkout
+  that builds the partitions, release 1.0's top as the ECO's start, both
+  patched tops, every check, and judges each level with `--release`.
+  Release 1.1 is named with its commit only after that run.
 
 ## Targets and results
 
@@ -114,7 +120,8 @@ Routed figures come from sign-off in the release run at 48b84fb (slice R10,
 decoder R11, top T8, Revision B B4), which run M1 (R12, R13, T9, B5) repeats,
 at the slow corner SS with extracted parasitics and OCV; hold is at FF unless
 named. Layout targets come from `make flow-targets` in run M1. Bench figures
-are the same at every level.
+are the same at every level. The release 1.1 rows come from sign-off of T10
+and B6 in run M2 and from the checks run beside it, on the tree of 0ffee9d.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -144,7 +151,11 @@ are the same at every level.
 | Scan chains | <= 800 flops | slice 8 x 466 to 467, decoder 12 x 584 to 585, top 48 chains | flow-targets on the routed databases |
 | Routing and DRC violations | 0 | slice 0, decoder 0, top 0, Revision B 0 | R10, R11, T8, B4 |
 | Revision B ECO share, top / partitions | <= 5% / 2% of cells added or moved | 0 of 15,288 (0%) / 0% | B4 |
-| Release 1.1 ECO share, top | <= 5%, aim 2% | 1.77% (271 added, 0 moved, 63 removed), routed, not yet judged | `make flow-top-1-1` on T9 |
+| Release 1.1 ECO share, top | <= 5%, aim 2% | 1.98% of 15,546 placed cells (308 added, 0 moved, 61 removed) | T10 |
+| Release 1.1 Revision B ECO share, against T10 | <= 5% / 2% | 0 added or moved (12 hold cells removed, 11 Vt changes) | B6 |
+| Release 1.1 top setup / hold | >= 0, at least release 1.0's | +20.2 ps / +2.5 ps (FF), +15.7 ps (SS) | T10 |
+| Release 1.1 Revision B setup / hold | >= 0, at least release 1.0's | +18.1 ps / +2.5 ps (FF); 0.6 ps under B4's setup (record eco_release_1_1, section 5) | B6 |
+| Release 1.1 flat setup / hold, func | >= 0 (reported, not judged) | Revision A +20.2 / +2.5 ps, Revision B +18.1 / +2.5 ps | flow-flat-1-1, flow-flat-revb-1-1 |
 
 The flow repeats exactly at a fixed thread count, so R10, R11, T8 and B4 give
 the figures of R8, R9, T7 and B3, and run M1 gives them again. The top's static drop is at the block's full
@@ -168,6 +179,15 @@ databases with `make signoff` at b4a1534, that is with `--release`.
 | bracken_top | T8 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | T9: SIGNOFF PASS | none |
 | bracken_top, Revision B | B4 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | B5: SIGNOFF PASS | none |
 
+Release 1.1's tops were recorded in run M2 (`make signoff-record` at
+RELEASE=1.1). Their judgement with the release bars belongs to the release
+run. Run M3 judged them with `--release` on the same databases.
+
+| Level | Release 1.1 run | Verdict, `--record` (M2) | Release bars | Open items |
+|---|---|---|---|---|
+| bracken_top_1_1 | T10 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS (M3) | none |
+| bracken_top_revb_1_1 | B6 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS (M3) | none |
+
 signoff/pending is empty, and the lock check passed in every run. Revision
 B's frozen check counted 0 cells added or moved, 11 hold cells removed and 13
 cells changed in Vt, of 15,288 placed cells, with the ports, logic, clock
@@ -189,10 +209,21 @@ Closed:
   survivors 6, 24, 27, 101 and 105 stay uncaught by it (tb/README.rst,
   section 9).
 
+- Release 1.1's ECO (issue of the lost record): the patch and its cases,
+  which fail on release 1.0's RTL and pass on the patched RTL; both patched
+  tops built by `make` from committed files (T10, B6) and recorded with
+  SIGNOFF PASS; the project's checks on both; the ECO's run record.
+- The recording target for the tops: run M2 ran `make signoff-record` at
+  RELEASE=1.1 through both patched tops.
+
 Open:
-- Release 1.1 (section above): the routed ECO, its sign-off and the release
-  run.
-- The recording target's runs of the two tops were not shown in run M1.
+- Release 1.1's release run: one `make signoff` from a clean checkout,
+  judging every level with `--release` (section Release 1.1).
+- Revision B's setup margin on the patched top is 0.6 ps under release
+  1.0's (+18.1 against +18.7 ps).
+- `make model-test` could not fail before f614e8c: it piped the unit tests
+  into tail without pipefail. Every earlier CI pass of it rests on its
+  printed summary only.
 - The top-level bench misses five real faults inside the slice that the unit
   bench catches, among them survivor 24, which corrupts a syndrome in a
   hazard of 300-symbol sectors; it checks only the corrections, which stayed
@@ -242,12 +273,16 @@ signed off.
 | `make unit` | runs the unit benches |
 | `make flow-slice-place` | slice from RTL through placement (also decoder, top) |
 | `make bench-bracken_top` | sign-off function groups of one level |
-| `make signoff` | every level from a clean checkout to GDS at FLOW_CORES = 8, ECOs and Revision B included, and `signoff run --release` on each (the release bars; its record check compares each level's main figures with runs/signoff.csv), in two phases (phase 1: the partitions' flows, each partition judged beside the top's flow; phase 2: the top judged beside Revision B's ECO, then Revision B judged, with the project's checks, the views and the pictures alongside); each step's wall time goes to build/signoff/stage_times.txt and each run's output to build/signoff/LEVEL.log (outside CI, hours) |
+| `make signoff` | release 1.1 (RELEASE=1.1, the default): every level from a clean checkout to GDS at FLOW_CORES = 8, release 1.0's top as the ECO's start (built, not judged), the patched tops of both revisions, the project's checks on them, and `signoff run --release` on the slice, the decoder and both patched tops; `make RELEASE=1.0 signoff` runs release 1.0's steps, described next |
+| `make RELEASE=1.0 signoff` | every level from a clean checkout to GDS at FLOW_CORES = 8, ECOs and Revision B included, and `signoff run --release` on each (the release bars; its record check compares each level's main figures with runs/signoff.csv), in two phases (phase 1: the partitions' flows, each partition judged beside the top's flow; phase 2: the top judged beside Revision B's ECO, then Revision B judged, with the project's checks, the views and the pictures alongside); each step's wall time goes to build/signoff/stage_times.txt and each run's output to build/signoff/LEVEL.log (outside CI, hours) |
 | `make signoff-record` | the same flows and sign-off runs with `signoff run --record` instead, without the project's checks: rewrites the levels' rows of runs/signoff.csv, for a change meant to move the figures; commit that file, then run `make signoff` |
 | `make flow-top-revb` | Revision B: the ECO on Revision A's routed top, its final report and GDS |
 | `make release-1-1-src` | the release 1.1 copy: rtl, tb, model, tests and doc with eco/release_1_1/lost_record.patch applied, in build/release_1_1/src |
 | `make flow-top-1-1` | release 1.1's Revision A top: the patched RTL synthesized, and the functional ECO on release 1.0's routed top (variant base_1_1) |
 | `make flow-top-revb-1-1` | release 1.1's Revision B: Revision B's ECO on the patched Revision A top (variant revb_1_1) |
+| `make release-1-1-test` | the patched model's tests, case check, top_units bench, and the top's bench runs with run `lost` on the patched design (in CI) |
+| `make release-1-1-lost-on-1-0` | run `lost` case by case on release 1.0's RTL, where the drop cases must fail, and on the patched RTL (in CI) |
+| `make signoff-checks-1-1-a`, `make signoff-checks-1-1-b` | layout targets, scan shift, reset X and flat timing of the patched Revision A top; layout targets, flat timing and scan shift of the patched Revision B, views (build/handoff_1_1) and pictures, with the ECO's picture |
 | `make flow-flat` | flat timing of the routed hierarchy, both modes, SS and FF (`make flow-flat-revb` for Revision B) |
 | `make scan-shift`, `make reset-xcheck` | scan flush through every chain; four-state reset simulation |
 | `make flow-targets` | utilization, channels, SLVT share and chain lengths of the latest databases |
@@ -256,9 +291,9 @@ signed off.
 | `make revb-limits` | writes Revision B's limits from the locked top limits (`make revb-limits-check` in CI) |
 
 `make ci` (.ci/run with an empty HOME) passed as a rehearsal on a clean
-checkout of commit 45d9419 in 1,610 s, beside other runs on the same machine
-(3c3e4b2: 1,259 s). The commits after 45d9419 change only records and this
-README.
+checkout of commit 0ffee9d in 2,156 s, at low priority beside sign-off runs
+on the same machine (45d9419: 1,610 s). The commits after 0ffee9d change
+only runs/, doc/ and this README.
 
 ## Hand-off views
 
