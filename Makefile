@@ -281,7 +281,7 @@ ci:
 	$(MAKE) model-test case-check revb-limits-check revb-limits-selftest
 	$(MAKE) -j3 ci-flow ci-unit ci-function
 	$(MAKE) -j3 early scan-shift-bracken_slice scan-shift-bracken_decoder reset-xcheck
-	$(MAKE) release-1-1-test reset-xcheck-1-1 release-1-1-lost-on-1-0
+	$(MAKE) release-1-1-test reset-xcheck-1-1 release-1-1-lost-on-1-0 release-1-1-formal
 
 # CI synthesizes the top against the placed partitions' views.
 ci-flow:
