@@ -101,6 +101,18 @@ build/release_1_1/src.
   layout targets, scan shift through every chain, reset X on the patched
   RTL, flat timing, views and pictures. M2 ran on the tree of 0ffee9d, and
   its rows were committed in 0ffee9d and 10266dc.
+- Proof: `make release-1-1-formal` (in CI, from c8dc00c) proves on the
+  patched ingest, with its status queue and beat buffer and every input
+  free, that a record is dropped in exactly the N-th counted cycle since the
+  last pop, for any RECORD_WAIT. It derives a counted cycle from the ports
+  as the interface defines it and proves the block's wait count and each
+  term of its condition equal to it in every cycle, so a beat that is
+  offered, whether `si_ready` holds it or not, never counts. A drop pops one
+  record, sets the sequence flag alone and sends every slice an end header,
+  and an end record never counts. It assumes a reset in the first cycle, a
+  working copy that changes only while the track is idle, and SECTOR_LEN
+  from 4 to 3,277. Its control, a copy without the offered term, is refused
+  at step 261. It took 26.5 s when run alone.
 - A first ECO result (T10a, at e9557ee) failed sign-off on equiv, rtl and
   slew, and the script was fixed (record, section 2).
 - Run M3: `make signoff` at 10266dc, in the same checkout on M2's built
@@ -231,7 +243,19 @@ Open:
   its present timing, which the specification does not promise.
 - Run `lost` does not test a first beat held by `si_ready` low for longer than
   the wait limit, since no port stimulus holds `si_ready` low that long
-  (tb/README.rst, limits in the patched copy).
+  (tb/README.rst, limits in the patched copy). The proof of the record wait
+  covers it in the ingest alone; the top, the ring register's load gating
+  and the slices' flush are outside that proof.
+- A drop sends its end header to the slices even while their sampled hold is
+  up, since record_drop is not gated by the hold, while the interface
+  (section 10.1) says the top issues nothing then. By reading
+  bracken_slice_input, an end header takes no entry of the slice's header or
+  symbol queue, so it is taken under hold; this is not proved or simulated
+  at the top. It can arise only when a slice holds for N cycles or more.
+- The interface counts the cycle in which a record's header is on the
+  slices' port as a counted cycle (the drop at edge t + N + 2 follows from
+  that). The RTL and the proof agree; a reader who takes "sent" to mean
+  captured by the slice would expect one counted cycle fewer.
 - The top's hold at FF is +2.0 ps (T7, T8), on u_correction_out.in_data[13] to
   store_data[1][13], whose capture register behind clock gate _8996_ is
   clocked 52 ps after the launch.
@@ -281,6 +305,7 @@ signed off.
 | `make flow-top-1-1` | release 1.1's Revision A top: the patched RTL synthesized, and the functional ECO on release 1.0's routed top (variant base_1_1) |
 | `make flow-top-revb-1-1` | release 1.1's Revision B: Revision B's ECO on the patched Revision A top (variant revb_1_1) |
 | `make release-1-1-test` | the patched model's tests, case check, top_units bench, and the top's bench runs with run `lost` on the patched design (in CI) |
+| `make release-1-1-formal` | the proof of the patched ingest's record wait by k-induction, and its control on a copy without the offered term (in CI) |
 | `make release-1-1-lost-on-1-0` | run `lost` case by case on release 1.0's RTL, where the drop cases must fail, and on the patched RTL (in CI) |
 | `make signoff-checks-1-1-a`, `make signoff-checks-1-1-b` | layout targets, scan shift, reset X and flat timing of the patched Revision A top; layout targets, flat timing and scan shift of the patched Revision B, views (build/handoff_1_1) and pictures, with the ECO's picture |
 | `make flow-flat` | flat timing of the routed hierarchy, both modes, SS and FF (`make flow-flat-revb` for Revision B) |
