@@ -316,9 +316,8 @@ signed off.
 | `make revb-limits` | writes Revision B's limits from the locked top limits (`make revb-limits-check` in CI) |
 
 `make ci` (.ci/run with an empty HOME) passed as a rehearsal on a clean
-checkout of commit 0ffee9d in 2,156 s, at low priority beside sign-off runs
-on the same machine (45d9419: 1,610 s). The commits after 0ffee9d change
-only runs/, doc/ and this README.
+checkout of commit c8dc00c in 1,759 s, at the lowest priority beside the
+release run of release 1.1 on the same machine (0ffee9d: 2,156 s).
 
 ## Hand-off views
 
