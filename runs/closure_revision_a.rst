@@ -195,5 +195,7 @@ changed 110 registers and added 46, added 308 cells and removed 61, moved
 none, with 0 router violations, 1.98% of the top's placed cells. Its
 sign-off with `--record` gave SIGNOFF PASS with setup +20.2 ps at SS and
 hold +2.5 ps at FF, above release 1.0's +17.4 and +2.0 ps, and the project's
-checks passed on it. Its judgement with `--release` is left to the release
-run.
+checks passed on it. The release run at c03c33c (record release_1_1)
+rebuilt it from a clean checkout as T12, with T10's cells, placements and
+connections and 554 nets routed differently, and gave SIGNOFF PASS with the
+release bars: setup +20.3 ps at SS, hold +2.5 ps at FF.

@@ -56,6 +56,11 @@ B5    bracken_top       b4a1534  ECO        +18.7     0.0        +2.5      --   
 T10a  bracken_top       e9557ee  ECO 1.1    +19.9     0.0        +2.8      --        0     15,507 cells, failed equiv
 T10   bracken_top       0ffee9d  ECO 1.1    +20.2     0.0        +2.5      --        0     15,546 cells, release 1.1
 B6    bracken_top       0ffee9d  ECO        +18.1     0.0        +2.5      --        0     15,534 cells, Revision B 1.1
+R15   bracken_decoder   c03c33c  GDS, ECO   +4.2      0.0        +9.4      0         0     45,561 cells, 56.4%
+R14   bracken_slice     c03c33c  GDS, ECO   +16.9     0.0        +9.7      0         0     36,154 cells, 53.8%
+T11   bracken_top       c03c33c  GDS, ECO   --        --         --        0         --    T9's netlist, ECO start, not judged
+T12   bracken_top       c03c33c  ECO 1.1    +20.3     0.0        +2.5      --        0     15,546 cells, release 1.1
+B7    bracken_top       c03c33c  ECO        +17.4     0.0        +2.5      --        0     15,534 cells, Revision B 1.1
 ====  ================  =======  =========  ========  =========  ========  ========  ====  =========================
 
 R1, R2 and T1 are the first full passes, from placement through the clock
@@ -129,6 +134,14 @@ failed equiv, rtl and the slew limit. T10 and B6 were built by `make
 signoff-record` at RELEASE=1.1 (run M2) and recorded with SIGNOFF PASS.
 Figures are sign-off's (SS setup, FF hold).
 
+R15, R14, T11, T12 and B7 are release 1.1 (record release_1_1): one `make
+signoff` at FLOW_CORES = 8 from a clean clone of c03c33c with an empty build
+folder, with nothing restarted. R15, R14 and T11 repeat R13, R12 and T9 with
+the same routed netlists. T11, release 1.0's top, is the ECO's start and is
+not judged. T12 and B7 have the cells and placements of T10 and B6, with 554
+and 580 nets routed differently. Figures are sign-off's with the release
+bars (SS setup, FF hold).
+
 P3b reshaped the decoder to a 0.73 aspect ratio, which took the top's global
 route from 17,985 overflows to none; its setup paths lie in the top's ingest
 logic (README, open items). Hold figures at placement are before any hold repair and are not judged.
@@ -158,4 +171,5 @@ seventh_pass       top tree order, bounded tap ECO, Revision B setup repair: T7,
 release_1_0        release 1.0, one clean `make signoff`: R10, R11, T8, B4
 make_signoff_m1    `make signoff` with the release bars: R12, R13, T9, B5
 eco_release_1_1    release 1.1 ECO, its fixes after T10a, and run M2: T10, B6
+release_1_1        release 1.1, one clean `make signoff`: R14, R15, T11, T12, B7
 =================  ==========================================================

@@ -63,6 +63,24 @@ session (two were stopped for memory).
 
 ## Release 1.1
 
+Release 1.1 was built from commit c03c33c. One `make signoff` (RELEASE=1.1,
+the default) at FLOW_CORES = 8, from a clean clone with build/ linked to a
+new empty folder and the lock beside the checkout, built the partitions
+(slice R14, decoder R15), release 1.0's top as the ECO's start (T11, not
+judged), the patched Revision A top by the functional ECO (T12) and Revision
+B's ECO on it (B7). It gave SIGNOFF PASS with the release bars (`signoff run
+--release`, record check passed) for bracken_slice, bracken_decoder,
+bracken_top_1_1 and bracken_top_revb_1_1, and every project check of both
+patched tops passed: layout targets, scan shift through every chain, reset
+X and flat timing. The run took 4 hours 45 minutes and exited with status 0
+(record runs/release_1_1.rst). To build release 1.1 again, check out c03c33c
+and run `make signoff`. The partitions and T11 repeat run M1's netlists
+exactly. The ECO repeats its cells and placements but not all of its
+routing (record, section 3), and B7's setup margin is +17.4 ps, 1.3 ps under
+release 1.0's, for the reason given there.
+The commits after c03c33c add the proof of the record wait and its CI step
+(479a5e1, c8dc00c) and the records; none changes what `make signoff` builds.
+
 Release 1.1 removes release 1.0's known weakness: a status record whose
 beats never come no longer holds the track. It is a functional ECO on
 release 1.0's routed top, in both revisions. rtl/ and the flow scripts of
@@ -121,10 +139,7 @@ build/release_1_1/src.
   patched tops, all with exit status 0, in 5,076 s
   (runs/reports/make_signoff_m2_m3_runs.txt). This runs the new `make
   signoff` once on built databases; it is not the release run.
-- Not done yet: the release run, one `make signoff` from a clean checkout
-  that builds the partitions, release 1.0's top as the ECO's start, both
-  patched tops, every check, and judges each level with `--release`.
-  Release 1.1 is named with its commit only after that run.
+- The release run at c03c33c, described at the start of this section.
 
 ## Targets and results
 
@@ -132,8 +147,9 @@ Routed figures come from sign-off in the release run at 48b84fb (slice R10,
 decoder R11, top T8, Revision B B4), which run M1 (R12, R13, T9, B5) repeats,
 at the slow corner SS with extracted parasitics and OCV; hold is at FF unless
 named. Layout targets come from `make flow-targets` in run M1. Bench figures
-are the same at every level. The release 1.1 rows come from sign-off of T10
-and B6 in run M2 and from the checks run beside it, on the tree of 0ffee9d.
+are the same at every level. The release 1.1 rows come from the release run
+at c03c33c: sign-off of T12 and B7 with the release bars, and the checks
+that `make signoff` ran on them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -163,11 +179,11 @@ and B6 in run M2 and from the checks run beside it, on the tree of 0ffee9d.
 | Scan chains | <= 800 flops | slice 8 x 466 to 467, decoder 12 x 584 to 585, top 48 chains | flow-targets on the routed databases |
 | Routing and DRC violations | 0 | slice 0, decoder 0, top 0, Revision B 0 | R10, R11, T8, B4 |
 | Revision B ECO share, top / partitions | <= 5% / 2% of cells added or moved | 0 of 15,288 (0%) / 0% | B4 |
-| Release 1.1 ECO share, top | <= 5%, aim 2% | 1.98% of 15,546 placed cells (308 added, 0 moved, 61 removed) | T10 |
-| Release 1.1 Revision B ECO share, against T10 | <= 5% / 2% | 0 added or moved (12 hold cells removed, 11 Vt changes) | B6 |
-| Release 1.1 top setup / hold | >= 0, at least release 1.0's | +20.2 ps / +2.5 ps (FF), +15.7 ps (SS) | T10 |
-| Release 1.1 Revision B setup / hold | >= 0, at least release 1.0's | +18.1 ps / +2.5 ps (FF); 0.6 ps under B4's setup (record eco_release_1_1, section 5) | B6 |
-| Release 1.1 flat setup / hold, func | >= 0 (reported, not judged) | Revision A +20.2 / +2.5 ps, Revision B +18.1 / +2.5 ps | flow-flat-1-1, flow-flat-revb-1-1 |
+| Release 1.1 ECO share, top | <= 5%, aim 2% | 1.98% of 15,546 placed cells (308 added, 0 moved, 61 removed) | T12 (T10 the same) |
+| Release 1.1 Revision B ECO share, against the patched top | <= 5% / 2% | 0 added or moved (12 hold cells removed, 11 Vt changes) | B7 (B6 the same) |
+| Release 1.1 top setup / hold | >= 0, at least release 1.0's | +20.3 ps / +2.5 ps (FF), +14.7 ps (SS) | T12 |
+| Release 1.1 Revision B setup / hold | >= 0, at least release 1.0's | +17.4 ps / +2.5 ps (FF), +14.9 ps (SS); 1.3 ps under B4's setup, from the port budgets' reference (record release_1_1, section 3) | B7 |
+| Release 1.1 flat setup / hold, func | >= 0 (reported, not judged) | Revision A +20.3 / +2.5 ps, Revision B +17.4 / +2.5 ps | flow-flat-1-1, flow-flat-revb-1-1 in the release run |
 
 The flow repeats exactly at a fixed thread count, so R10, R11, T8 and B4 give
 the figures of R8, R9, T7 and B3, and run M1 gives them again. The top's static drop is at the block's full
@@ -192,13 +208,17 @@ databases with `make signoff` at b4a1534, that is with `--release`.
 | bracken_top, Revision B | B4 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | B5: SIGNOFF PASS | none |
 
 Release 1.1's tops were recorded in run M2 (`make signoff-record` at
-RELEASE=1.1). Their judgement with the release bars belongs to the release
-run. Run M3 judged them with `--release` on the same databases.
+RELEASE=1.1), and run M3 judged them with `--release` on the same
+databases. The release run at c03c33c rebuilt every level from a clean
+checkout and judged each with `--release`, whose record check compared it
+with those rows.
 
-| Level | Release 1.1 run | Verdict, `--record` (M2) | Release bars | Open items |
+| Level | Recorded (M2) | Verdict, `--record` | Release run at c03c33c, `--release` | Open items |
 |---|---|---|---|---|
-| bracken_top_1_1 | T10 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS (M3) | none |
-| bracken_top_revb_1_1 | B6 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS (M3) | none |
+| bracken_slice | R12 (M1) | SIGNOFF PASS, both modes, recorded | R14: SIGNOFF PASS | none |
+| bracken_decoder | R13 (M1) | SIGNOFF PASS, both modes, recorded | R15: SIGNOFF PASS | none |
+| bracken_top_1_1 | T10 | SIGNOFF PASS, both modes, recorded | T12: SIGNOFF PASS | none |
+| bracken_top_revb_1_1 | B6 | SIGNOFF PASS, both modes, recorded | B7: SIGNOFF PASS | none |
 
 signoff/pending is empty, and the lock check passed in every run. Revision
 B's frozen check counted 0 cells added or moved, 11 hold cells removed and 13
@@ -221,18 +241,27 @@ Closed:
   survivors 6, 24, 27, 101 and 105 stay uncaught by it (tb/README.rst,
   section 9).
 
-- Release 1.1's ECO (issue of the lost record): the patch and its cases,
-  which fail on release 1.0's RTL and pass on the patched RTL; both patched
-  tops built by `make` from committed files (T10, B6) and recorded with
-  SIGNOFF PASS; the project's checks on both; the ECO's run record.
+- Release 1.1 (c03c33c): the patch and its cases, which fail on release
+  1.0's RTL and pass on the patched RTL; both patched tops built by `make`
+  from committed files, recorded with SIGNOFF PASS (T10, B6), and rebuilt
+  with every level by one `make signoff` from a clean checkout that gave
+  SIGNOFF PASS with the release bars at every level (R14, R15, T12, B7);
+  the project's checks on both tops; the ECO's and the release's run
+  records.
 - The recording target for the tops: run M2 ran `make signoff-record` at
   RELEASE=1.1 through both patched tops.
 
 Open:
-- Release 1.1's release run: one `make signoff` from a clean checkout,
-  judging every level with `--release` (section Release 1.1).
-- Revision B's setup margin on the patched top is 0.6 ps under release
-  1.0's (+18.1 against +18.7 ps).
+- Revision B's setup margin on the patched top is 1.3 ps under release
+  1.0's in the release run (B7 +17.4 ps against B4 +18.7 ps; B6 +18.1 ps).
+  The data paths are unchanged; the port budgets' reference, the mean clock
+  arrival of the port registers, moved with the new port register (B6) and
+  with the ECO's rerouted clock leaves (B7). Not recovered.
+- The functional ECO does not repeat its routing: T12 and B7 have the cells,
+  placements and connections of T10 and B6, but 554 and 580 nets are routed
+  differently. By reading, the likely cause is the dead-gate sweep in
+  eco_release_1_1.tcl, which visits instances in the order of their handles
+  (memory addresses); not tested or changed.
 - `make model-test` could not fail before f614e8c: it piped the unit tests
   into tail without pipefail. Every earlier CI pass of it rests on its
   printed summary only.
