@@ -147,7 +147,7 @@ scan shift through every chain, layout targets and views passed. The
 release run at c03c33c (record release_1_1) rebuilt it on T12 as B7, with
 B6's cells and placements, and gave SIGNOFF PASS with the release bars:
 setup +17.4 ps at SS and hold +2.5 ps at FF. Its setup margin is 1.3 ps
-under B4's. The worst path's data arrival is B6's, and the port budgets'
+under B4's. The worst path's data path is B6's, and the port budgets'
 reference, the mean clock arrival of the port registers, lies 0.8 ps later,
 since clock leaf nets rerouted by the ECO moved it (record release_1_1,
 section 3).

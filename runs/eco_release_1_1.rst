@@ -262,3 +262,6 @@ which must start from a clean checkout and build every level.
   instance names; a cell renamed in place would count as removed and added.
 - The slice's and decoder's views, and their sign-off runs in M2, are
   release 1.0's databases judged again; they were not rebuilt.
+- The script's routing does not repeat from run to run: the release run's
+  T12 and B7 have T10's and B6's cells, placements and connections, with
+  554 and 580 nets routed differently (record release_1_1, section 3).
