@@ -345,8 +345,9 @@ signed off.
 | `make revb-limits` | writes Revision B's limits from the locked top limits (`make revb-limits-check` in CI) |
 
 `make ci` (.ci/run with an empty HOME) passed as a rehearsal on a clean
-checkout of commit c8dc00c in 1,759 s, at the lowest priority beside the
-release run of release 1.1 on the same machine (0ffee9d: 2,156 s).
+checkout of commit 92ebc3c in 1,540 s on an otherwise idle machine, and on
+c8dc00c in 1,759 s at the lowest priority beside the release run of release
+1.1. The commits after 92ebc3c change only runs/ and this README.
 
 ## Hand-off views
 
