@@ -19,6 +19,7 @@ include flow/views.mk
 include flow/pictures.mk
 include formal/formal.mk
 include eco/release_1_1/release_1_1.mk
+include eco/release_1_2/release_1_2.mk
 
 # ---------------------------------------------------------------------------
 # Reference model and cases
@@ -139,13 +140,14 @@ reset-xcheck-selftest:
 #      beside the other's flow and then the top's;
 #   2. the tops judged, Revision A's beside Revision B's ECO on it and then
 #      Revision B's sign-off, and beside the project's own checks.
-# RELEASE picks the tops. Release 1.1 (the default): phase 1 also builds
-# release 1.0's top, which is not judged again, and the release 1.1 ECO on it
-# (eco/release_1_1/release_1_1.mk); phase 2 judges the patched Revision A top
-# (bracken_top_1_1), builds and judges Revision B on it (bracken_top_revb_1_1)
-# and runs the project's checks on both. RELEASE=1.0 runs release 1.0's steps
-# as at b4a1534: its Revision A top (bracken_top) and Revision B
-# (bracken_top_revb).
+# RELEASE picks the tops. Release 1.2 (the default): phase 1 also builds
+# release 1.0's top and the release 1.1 ECO on it, which are not judged
+# again, and the release 1.2 ECO on release 1.1's top
+# (eco/release_1_2/release_1_2.mk); phase 2 judges the release 1.2 Revision A
+# top (bracken_top_1_2), builds and judges Revision B on it
+# (bracken_top_revb_1_2) and runs the project's checks on both. RELEASE=1.1
+# runs release 1.1's steps (bracken_top_1_1 and bracken_top_revb_1_1), and
+# RELEASE=1.0 release 1.0's as at b4a1534 (bracken_top and bracken_top_revb).
 # The top reads the partitions' verdicts, so it is judged in phase 2 only.
 # Phase 2 names no flow target of Revision A, so that nothing rewrites a
 # database that a sign-off run is reading. Every step runs even when an
@@ -153,7 +155,7 @@ reset-xcheck-selftest:
 # build/signoff/LEVEL.rc and its output to build/signoff/LEVEL.log, and the
 # target fails at the end if any step did. Each step's wall time goes to
 # build/signoff/stage_times.txt.
-RELEASE          ?= 1.1
+RELEASE          ?= 1.2
 SIGNOFF_CHECKS_A := flow-targets scan-shift reset-xcheck flow-flat
 SIGNOFF_CHECKS_B := flow-flat-revb scan-shift-revb views pictures
 STAGE_TIMES      := build/signoff/stage_times.txt
@@ -170,8 +172,14 @@ SIGNOFF_TOP_FLOW := signoff-flow-1-1
 SIGNOFF_TOPS     := signoff-run-bracken_top_1_1 signoff-run-bracken_top_revb_1_1
 SIGNOFF_CHECKS   := signoff-checks-1-1-a signoff-checks-1-1-b
 SIGNOFF_RCS      := $(SIGNOFF_CONFIGS) checks_1_1_a checks_1_1_b
+else ifeq ($(RELEASE),1.2)
+SIGNOFF_CONFIGS  := bracken_slice bracken_decoder bracken_top_1_2 bracken_top_revb_1_2
+SIGNOFF_TOP_FLOW := signoff-flow-1-2
+SIGNOFF_TOPS     := signoff-run-bracken_top_1_2 signoff-run-bracken_top_revb_1_2
+SIGNOFF_CHECKS   := signoff-checks-1-2-a signoff-checks-1-2-b
+SIGNOFF_RCS      := $(SIGNOFF_CONFIGS) checks_1_2_a checks_1_2_b
 else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
 endif
 
 .PHONY: signoff-record signoff-phase1 signoff-phase2 signoff-checks-a signoff-checks-b signoff-revb-flow
@@ -281,7 +289,8 @@ ci:
 	$(MAKE) model-test case-check revb-limits-check revb-limits-selftest
 	$(MAKE) -j3 ci-flow ci-unit ci-function
 	$(MAKE) -j3 early scan-shift-bracken_slice scan-shift-bracken_decoder reset-xcheck
-	$(MAKE) release-1-1-test reset-xcheck-1-1 release-1-1-lost-on-1-0 release-1-1-formal
+	$(MAKE) -j3 release-1-1-test reset-xcheck-1-1 release-1-1-lost-on-1-0 release-1-1-formal \
+	  release-1-2-test reset-xcheck-1-2 release-1-2-faults-on-1-1
 
 # CI synthesizes the top against the placed partitions' views.
 ci-flow:

@@ -14,9 +14,6 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
-# Every chain shifts while the scan enable is high
-set_case_analysis 1 [get_ports scan_en]
-
 # ---------------------------------------------------------------------------
 # Derates
 # ---------------------------------------------------------------------------
@@ -38,7 +35,8 @@ set_load 5 [all_outputs]
 # ---------------------------------------------------------------------------
 
 # Every chain shifts at 100 MHz, and the top and the decoder share each port's
-# period equally.
+# period equally. scan_en is left free in this mode, so its paths to the SE
+# pins of every scan flop and clock gate are timed at this budget as well.
 source /opt/signoff/sdc.tcl
 set outside     [at_mean_arrival clk]
 set top_share   [expr {0.50 * $period}]

@@ -16,9 +16,6 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk ring_clk}]
 
-# Every chain shifts while the scan enable is high
-set_case_analysis 1 [get_ports scan_en]
-
 # ---------------------------------------------------------------------------
 # Crossings between clk and ring_clk
 # ---------------------------------------------------------------------------
@@ -84,3 +81,11 @@ set_input_delay  {*}$ring_outside -max [expr {0.50 * $ring_period}] $ring_inputs
 set_input_delay  {*}$ring_outside -min 0                            $ring_inputs
 set_output_delay {*}$ring_outside -max [expr {0.50 * $ring_period}] $ring_outputs
 set_output_delay {*}$ring_outside -min 0                            $ring_outputs
+
+# Scan enable on ring_clk
+# scan_en has no case analysis in this mode. Beside its core budget above, it
+# takes the ring budget, since it also enables chain 47 and the ring's clock
+# gates. Under the core budget alone those paths would fall under the clk to
+# ring_clk bound and keep no hold check.
+set_input_delay  {*}$ring_outside -max [expr {0.50 * $ring_period}] -add_delay [get_ports scan_en]
+set_input_delay  {*}$ring_outside -min 0                            -add_delay [get_ports scan_en]

@@ -27,7 +27,8 @@ as is by the sign-off timing, one session per mode and corner.
 ===================
 
 The clocks of both modes are listed below. In the functional mode ``scan_en`` is
-held at 0 by case analysis, and in the shift mode at 1.
+held at 0 by case analysis, so no path starts from it. In the shift mode it has
+no case analysis and is timed like the other inputs (section 5).
 
 ==========  ======  ====================  ==================  ======================
 Clock       Levels  Functional            Shift               Relation
@@ -78,21 +79,27 @@ Correction-out       co_ready, co_valid, co_data             clk        42%, 395
 Sector status        ss_valid, ss_data, ss_ready             clk        40%, 376 ps  50%, 5 ns
 Retry hints          rh_ready, rh_valid, rh_data             clk        40%, 376 ps  50%, 5 ns
 Control ring         ring_in_*, ring_out_*                   ring_clk   50%, 4 ns    50%, 5 ns
-Scan chains 0 to 46  scan_en, scan_in, scan_out              clk        50%, 470 ps  50%, 5 ns
+Scan chains 0 to 46  scan_in, scan_out                       clk        50%, 470 ps  50%, 5 ns
 Scan chain 47        scan_in[47], scan_out[47]               ring_clk   50%, 4 ns    50%, 5 ns
+Scan enable          scan_en                                 clk,       held at 0    50%, 5 ns
+                                                             ring_clk
 ===================  ======================================  =========  ===========  ===========
 
-The scan ports have no functional budget in the specification. They get the
-shift share of each mode's period, and in the functional mode only their hold
-is checked (section 6).
+The scan ports have no functional budget in the specification. The chains get
+the shift share of each mode's period, and in the functional mode only their
+hold is checked (section 6). ``scan_en`` starts no path in the functional mode.
+In the shift mode its paths to the SE pins of every scan flop and clock gate
+are checked for setup and hold, against clk and also against ring_clk, which
+clocks chain 47. The slice and the decoder give it the same budget at their
+pins (section 7.2).
 
 6. Exceptions
 =============
 
-The timing exceptions are given below. The scan exception stands in the
+The timing exceptions are given below. The scan exceptions stand in the
 functional file of every level, the others in the top's files only. There is
 no clock group and no false path on whole clocks, so every crossing keeps a
-bound.
+bound. The shift files hold no exception on ``scan_en``.
 
 ==========================  ==================================  ======================================
 Paths                       Exception                           Reason
@@ -110,6 +117,9 @@ rst_n, ring_rst_n           set_false_path -hold                asynchronous pin
 scan_in to any, any to      set_false_path -setup,              no mission data: scan_in reaches only
 scan_out (functional mode)  functional mode only                SI pins, deselected by scan_en = 0;
                                                                 setup is judged in the shift mode
+scan_en (functional mode)   set_case_analysis 0,                held low in mission mode, so that the
+                            functional mode only                scan flops stay off the port paths.
+                                                                It is timed in the shift mode.
 ==========================  ==================================  ======================================
 
 In the shift mode the crossings are bounded to the shift period. The

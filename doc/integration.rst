@@ -166,14 +166,17 @@ Correction-out       co_ready, co_valid, co_data             clk       42%, 395 
 Sector status        ss_valid, ss_data, ss_ready             clk       40%, 376 ps  40%, 376 ps
 Retry hints          rh_ready, rh_valid, rh_data             clk       40%, 376 ps  40%, 376 ps
 Control ring         ring_in_*, ring_out_*                   ring_clk  50%, 4 ns    50%, 4 ns
-Scan chains 0 to 46  scan_en, scan_in, scan_out              clk       50%, 470 ps  50%, 470 ps
+Scan chains 0 to 46  scan_in, scan_out                       clk       50%, 470 ps  50%, 470 ps
 Scan chain 47        scan_in[47], scan_out[47]               ring_clk  50%, 4 ns    50%, 4 ns
+Scan enable          scan_en                                 --        held at 0    held at 0
 ===================  ======================================  ========  ===========  ===========
 
-In the shift mode all ports have 50% of the 10 ns period. The scan ports have
-no setup check in the functional mode, only hold. The inputs are assumed to be
-driven by a BUFx4_ASAP7_75t_L and the outputs to drive 5 fF, and each port has
-a buffer inside the block.
+In the functional mode ``scan_en`` is held at 0 by case analysis and starts no
+path, and ``scan_in`` and ``scan_out`` have a hold check only. In the shift mode
+all ports have 50% of the 10 ns period, and ``scan_en`` is timed for setup and
+hold at every level, to each scan flop's enable and each clock gate's test
+enable. The inputs are assumed to be driven by a BUFx4_ASAP7_75t_L and the
+outputs to drive 5 fF, and each port has a buffer inside the block.
 
 Both revisions meet their budgets at SS for setup and FF for hold, the
 corners where the closest port paths have their least slack. The closest port paths of
@@ -264,11 +267,9 @@ those.
 
 Within three ``clk`` cycles of ``rst_n`` falling, ``si_ready``, ``ss_ready``,
 ``co_valid`` and ``rh_valid`` are low. After release the block loads its working
-configuration through the ring handshake before it raises ``ss_ready``, which
-took 46 to 59 ``clk`` cycles in those simulations, depending on the ring's
-phase. The outside should wait for ``ss_ready`` rather than count cycles. A
-path from a reset pin to its synchronizer is bounded to one period of its
-clock inside the block.
+configuration through the ring handshake before it raises ``ss_ready``, so the
+outside must wait for ``ss_ready`` rather than count cycles. A path from a reset
+pin to its synchronizer is bounded to one period of its clock inside the block.
 
 5. Scan
 =======
@@ -466,15 +467,18 @@ The limitations below are known at delivery.
   The top's hold path runs from a register on a free leaf to one behind a clock
   gate, whose clock arrives 52 ps later at FF in T7.
 
-10. Release 1.1
+10. Release 1.2
 ===============
 
-Release 1.1 drops a status record whose beats never come, so that sectors
-that the read path abandons no longer stop the track. It is a functional ECO
-on release 1.0's routed top, in both revisions, with the partitions unchanged.
-The rule, its limit and its timing are given in section 6.3 of the interface
-document as patched for release 1.1 (eco/release_1_1/lost_record.patch, which
-make applies to a copy under build/release_1_1/src).
+Release 1.2 is the delivered block. It is release 1.0 with two functional ECOs
+on its routed top, in both revisions, and the partitions unchanged. Release 1.1
+drops a status record whose beats never come. Release 1.2 also closes a sector
+whose beats stop, drops the beats that are offered between tracks, and clears
+STATUS.APPLIED from the write itself. The rules and their timing are given in
+sections 5.1, 6.3 and 7.2 of the interface document as patched for release
+1.2 (eco/release_1_1/lost_record.patch and eco/release_1_2/release_1_2.patch,
+which make applies in turn to copies under build/release_1_1/src and
+build/release_1_2/src).
 
 The changes that the integrator sees are listed below.
 
@@ -482,20 +486,26 @@ The changes that the integrator sees are listed below.
 Item                 Change
 ===================  ==========================================================
 Ring register        RECORD_WAIT at address 0x05, read and write, reset value
-                     31, [7:0]. A record without beats is dropped after
-                     256 x (value + 1) counted cycles of ``clk``, 8,192 after
-                     reset. Every value is taken; a write drops STATUS.APPLIED
-                     until the core has loaded it between tracks
-Track-done flags     bit 1 (sequence error) is also set by a dropped record
+                     31, [7:0]. Every value is taken. A write clears
+                     STATUS.APPLIED until the core has loaded it between tracks
+Record and sector    a record without beats is dropped, and a taken sector
+wait                 without its next beat is closed, after 256 x (RECORD_WAIT
+                     + 1) counted cycles of ``clk``, 8,192 after reset
+Track-done flags     bit 1 (sequence error) is also set by a dropped record,
+                     and bit 2 (protocol error) by a closed sector
+Sector-in            open while the track is idle, except during a
+                     configuration load. Beats taken then are dropped without
+                     a flag
 Ports, pins, budget  unchanged in both revisions
 Views                the top's GDS, LEF, Liberty, netlist and SPEF are those of
-                     the patched tops, flow variants base_1_1 (Revision A) and
-                     revb_1_1 (Revision B), written by ``make views-1-1`` into
-                     build/handoff_1_1; the partitions' views are release
+                     the release 1.2 tops, flow variants base_1_2 (Revision A)
+                     and revb_1_2 (Revision B), written by ``make views-1-2``
+                     into build/handoff_1_2; the partitions' views are release
                      1.0's
 ===================  ==========================================================
 
 The integrator sets RECORD_WAIT so that the limit lies above the read path's
-longest gap between a status record and its sector's first beat, since a
-sector whose first beat comes later is dropped. The reset value allows ten
-full-length sectors (7.7 us).
+longest gap between a status record and its sector's first beat, and between
+two beats of a sector, since a later first beat finds its record dropped and a
+later beat finds its sector closed. The reset value allows ten full-length
+sectors (7.7 us).

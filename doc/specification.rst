@@ -184,8 +184,8 @@ Solver                 33 processing elements (errata locator up to degree
                        of two GF products summed and a select; the
                        discrepancy and decision are held in replicated
                        registers; result 18 cycles after the input register
-Evaluator              EVAL_LANES lanes (8); Lambda_even, Lambda_odd and
-                       Omega by Horner's rule, 17 cycles per slot, so 68
+Evaluator              EVAL_LANES lanes (4); Lambda_even, Lambda_odd and
+                       Omega by Horner's rule, 17 cycles per slot, so 136
                        cycles per interleave at 32 failed slots
 Forney                 one shared pipelined inverter and two multipliers
 Sequencer              requests, list stepping, clears, uncorrected count,
