@@ -290,7 +290,7 @@ ci:
 	$(MAKE) -j3 ci-flow ci-unit ci-function
 	$(MAKE) -j3 early scan-shift-bracken_slice scan-shift-bracken_decoder reset-xcheck
 	$(MAKE) -j3 release-1-1-test reset-xcheck-1-1 release-1-1-lost-on-1-0 release-1-1-formal \
-	  release-1-2-test reset-xcheck-1-2 release-1-2-faults-on-1-1
+	  release-1-2-test reset-xcheck-1-2 release-1-2-faults-on-1-1 release-1-2-formal
 
 # CI synthesizes the top against the placed partitions' views.
 ci-flow:

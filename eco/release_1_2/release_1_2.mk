@@ -119,6 +119,42 @@ release-1-2-faults-on-1-1: $(RELEASE_1_2_BUILD)/src.stamp
 	eco/release_1_2/faults_on_1_1.sh $(RELEASE_1_2_SRC) $(RELEASE_1_2_SRC)/rtl $(RELEASE_1_2_TEST)/faults_on_1_2
 
 # ---------------------------------------------------------------------------
+# Proof of the record and sector waits
+# ---------------------------------------------------------------------------
+
+# Tasks proof and between must pass on release 1.2's ingest. Task control
+# runs the claims without their helpers on a copy whose sector close sets no
+# protocol flag, and its engine must return FAIL. The copy is written here,
+# and the edit must match exactly once.
+RELEASE_1_2_FORMAL_DIR  ?= $(RELEASE_1_2_DIR)/formal
+RELEASE_1_2_FORMAL_RTL  ?= $(RELEASE_1_2_SRC)/rtl
+RELEASE_1_2_FORMAL_OUT   = $(RELEASE_1_2_BUILD)/formal
+RELEASE_1_2_FORMAL_TIME ?= 600
+RELEASE_1_2_CLOSE_TERM   = if ((start_take && head_protocol) || eop_wrong
+
+.PHONY: release-1-2-formal
+
+release-1-2-formal: $(RELEASE_1_2_BUILD)/src.stamp
+	rm -rf $(RELEASE_1_2_FORMAL_OUT)
+	mkdir -p $(RELEASE_1_2_FORMAL_OUT)
+	@test "$$(grep -cF '$(RELEASE_1_2_CLOSE_TERM) || sector_close)' $(RELEASE_1_2_FORMAL_RTL)/top/bracken_ingest.v)" = 1 \
+	  || { echo "FAIL  release 1.2 formal record_wait: control edit does not match once"; exit 1; }
+	sed 's/\($(RELEASE_1_2_CLOSE_TERM)\) || sector_close)/\1)/' \
+	  $(RELEASE_1_2_FORMAL_RTL)/top/bracken_ingest.v > $(RELEASE_1_2_FORMAL_OUT)/bracken_ingest_control.v
+	@test "$$(diff $(RELEASE_1_2_FORMAL_RTL)/top/bracken_ingest.v $(RELEASE_1_2_FORMAL_OUT)/bracken_ingest_control.v | grep -c '^>')" = 1 \
+	  || { echo "FAIL  release 1.2 formal record_wait: control copy not written"; exit 1; }
+	RECORD_WAIT_FORMAL=$(RELEASE_1_2_FORMAL_DIR) RECORD_WAIT_RTL=$(RELEASE_1_2_FORMAL_RTL) RECORD_WAIT_OUT=$(RELEASE_1_2_FORMAL_OUT) \
+	  timeout $(RELEASE_1_2_FORMAL_TIME) sby -f -j 2 --sequential --prefix $(RELEASE_1_2_FORMAL_OUT)/record_wait \
+	  $(RELEASE_1_2_FORMAL_DIR)/record_wait.sby > $(RELEASE_1_2_FORMAL_OUT)/record_wait.log 2>&1 || true
+	@grep -q "record_wait_proof\] DONE (PASS" $(RELEASE_1_2_FORMAL_OUT)/record_wait.log \
+	  || { grep "DONE\|ERROR" $(RELEASE_1_2_FORMAL_OUT)/record_wait.log; echo "FAIL  release 1.2 formal record_wait: proof did not pass"; exit 1; }
+	@grep -q "record_wait_between\] DONE (PASS" $(RELEASE_1_2_FORMAL_OUT)/record_wait.log \
+	  || { grep "DONE\|ERROR" $(RELEASE_1_2_FORMAL_OUT)/record_wait.log; echo "FAIL  release 1.2 formal record_wait: between did not pass"; exit 1; }
+	@grep -q "record_wait_control\] summary: engine_0 .* returned FAIL" $(RELEASE_1_2_FORMAL_OUT)/record_wait.log \
+	  || { grep "DONE\|ERROR" $(RELEASE_1_2_FORMAL_OUT)/record_wait.log; echo "FAIL  release 1.2 formal record_wait: control was not refused"; exit 1; }
+	@echo "PASS  release 1.2 formal record_wait: proof and between passed, control refused"
+
+# ---------------------------------------------------------------------------
 # Checks of the patched tops
 # ---------------------------------------------------------------------------
 
