@@ -91,7 +91,10 @@ hold is checked (section 6). ``scan_en`` starts no path in the functional mode.
 In the shift mode its paths to the SE pins of every scan flop and clock gate
 are checked for setup and hold, against clk and also against ring_clk, which
 clocks chain 47. The slice and the decoder give it the same budget at their
-pins (section 7.2).
+pins (section 7.2). Their timing views carry a hold arc and no setup arc at
+that pin, so the top's own sign-off does not check the setup of ``scan_en``
+into a partition. Only the flat timing of the top with its partitions covers
+that path whole.
 
 6. Exceptions
 =============

@@ -6,13 +6,13 @@ bracken_decoder,cell_area_um2,6783.68
 bracken_decoder,core_area_um2,12106.2
 bracken_decoder,die_area_um2,12608.9
 bracken_decoder,excepted_endpoints,24
-bracken_decoder,exceptions,4
+bracken_decoder,exceptions,3
 bracken_decoder,hold_slack_ns,0.009412
 bracken_decoder,period_ns,0.941
 bracken_decoder,power_mw,10.5167
 bracken_decoder,setup_slack_ns,0.004164
 bracken_decoder,synth_cells,40411
-bracken_decoder,timed_endpoints,28446
+bracken_decoder,timed_endpoints,35588
 bracken_decoder,wire_length_um,209114
 bracken_slice,bench_eval_lanes,4
 bracken_slice,bench_ingest_cycles_per_sector,820
@@ -21,13 +21,13 @@ bracken_slice,cell_area_um2,4941.86
 bracken_slice,core_area_um2,32941.6
 bracken_slice,die_area_um2,33813.1
 bracken_slice,excepted_endpoints,16
-bracken_slice,exceptions,4
+bracken_slice,exceptions,3
 bracken_slice,hold_slack_ns,0.00968
 bracken_slice,period_ns,0.941
 bracken_slice,power_mw,62.6518
 bracken_slice,setup_slack_ns,0.016852
 bracken_slice,synth_cells,33106
-bracken_slice,timed_endpoints,18372
+bracken_slice,timed_endpoints,22197
 bracken_slice,wire_length_um,327459
 bracken_top,bench_eval_lanes,4
 bracken_top,bench_ingest_cycles_per_sector,820

@@ -251,10 +251,10 @@ if {[llength $failures]} {
 # Liberty
 # ---------------------------------------------------------------------------
 
-# A clock gate whose SE is held at 1 (scan_en in the shift mode) passes no
-# rising edge in OpenSTA, because its conditional falling arc then disables
-# the default arc. The sequential views are read from copies without that
-# condition, so that gated registers stay timed.
+# A clock gate whose SE is held at 1 passes no rising edge in OpenSTA,
+# because its conditional falling arc then disables the default arc. The
+# sequential views are read from copies without that condition, so that
+# gated registers stay timed whatever value scan_en takes.
 file mkdir $out/liberty
 set read_libs {}
 foreach lib $kit_libs {

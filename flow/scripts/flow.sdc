@@ -13,4 +13,6 @@ unset_case_analysis [get_ports scan_en]
 # the shift mode, against half of the 10 ns shift period. Here it keeps only its
 # hold check, with the same -min 0 input delay as there. At the top that delay
 # is on clk alone, so the hold of its ring_clk paths is checked by sign-off only.
+# The partitions' views are written with this exception, so their scan_en pin
+# has a hold arc and no setup arc.
 set_false_path -setup -from [get_ports scan_en]

@@ -206,13 +206,29 @@ module record_wait (
         offered_before <= si_valid;
 
     // Accepted beats still in the block
-    reg [2:0] beats_held;
+    // The block also discards beats, and its ports do not show it, so a
+    // discard is read from its registers one cycle late: a beat was in the
+    // head register after the edge (loaded or kept) and head_valid is 0.
+    // beats_counted holds accepted minus taken, less discards up to the edge
+    // before.
+    wire       head_valid = u_ingest.u_beat_buffer.head_valid;
+    wire       next_valid = u_ingest.u_beat_buffer.pin_valid || (u_ingest.u_beat_buffer.store_count != 2'd0);
+    wire       advance    = u_ingest.u_beat_buffer.advance;
+    wire       beat_in    = si_valid && si_ready;
+    reg        head_loaded;
+    reg  [2:0] beats_counted;
+
+    always @(posedge clk)
+        head_loaded <= rst_n && (advance ? next_valid : head_valid);
+
+    wire       discarded  = head_loaded && !head_valid;
+    wire [2:0] beats_held = beats_counted - {2'b00, discarded};
 
     always @(posedge clk)
         if (!rst_n)
-            beats_held <= 3'd0;
+            beats_counted <= 3'd0;
         else
-            beats_held <= beats_held + {2'b00, si_valid && si_ready} - {2'b00, beat_take};
+            beats_counted <= beats_held + {2'b00, beat_in} - {2'b00, beat_take};
 
     // Between tracks
     // The phase is idle and no record is in the queue or its pin register.
@@ -222,19 +238,36 @@ module record_wait (
     // Beats accepted between tracks
     // Bit k of stale_tags marks the k-th oldest beat in the block as one
     // that belongs to no track: every beat in the block after an edge that
-    // ends between tracks, the one accepted at that edge included.
-    reg  [4:0] stale_tags;
-    wire [2:0] beats_kept = beats_held - {2'b00, beat_take};
-    wire [2:0] beats_next = beats_kept + {2'b00, si_valid && si_ready};
+    // ends between tracks, the one accepted at that edge included. A beat
+    // discarded at an edge keeps its tag until the discard is seen.
+    reg  [4:0] tags_counted;
+    wire [4:0] stale_tags = discarded ? (tags_counted >> 1) : tags_counted;
+    wire [2:0] beats_next = beats_held + {2'b00, beat_in} - {2'b00, beat_take};
     wire [4:0] tags_kept  = beat_take ? (stale_tags >> 1) : stale_tags;
 
     always @(posedge clk)
         if (!rst_n)
-            stale_tags <= 5'd0;
+            tags_counted <= 5'd0;
         else if (between_tracks)
-            stale_tags <= (5'd1 << beats_next) - 5'd1;
+            tags_counted <= (5'd1 << beats_next) - 5'd1;
         else
-            stale_tags <= tags_kept;
+            tags_counted <= tags_kept;
+
+    // Beat order
+    // beat_queue holds the data of the beats in the block, oldest first, and
+    // drops a discarded beat as stale_tags does.
+    reg  [319:0] queue_counted;
+    wire [319:0] beat_queue  = discarded ? (queue_counted >> 64) : queue_counted;
+    wire [319:0] queue_kept  = beat_take ? (beat_queue >> 64) : beat_queue;
+    wire [2:0]   beats_kept  = beats_held - {2'b00, beat_take};
+    wire [8:0]   entry_shift = {beats_kept, 6'd0};
+
+    always @(posedge clk)
+        if (beat_in)
+            queue_counted <= (queue_kept & ~({256'd0, 64'hFFFF_FFFF_FFFF_FFFF} << entry_shift))
+                             | ({256'd0, si_data} << entry_shift);
+        else
+            queue_counted <= queue_kept;
 `endif
 
     // ------------------------------------------------------------------------
@@ -393,34 +426,43 @@ module record_wait (
 `ifdef BETWEEN
     // Beats accepted between tracks
     wire framed = u_ingest.start_take || u_ingest.data_take || u_ingest.beat_drop || u_ingest.resync;
-    reg  stale_dropped;
+    reg  stale_before;
     reg  fresh_dropped;
 
     always @(posedge clk) begin
-        stale_dropped <= rst_n && beat_take && stale_tags[0];
-        fresh_dropped <= rst_n && u_ingest.beat_drop && !stale_tags[0];
+        stale_before  <= rst_n && stale_tags[0];
+        fresh_dropped <= rst_n && u_ingest.beat_drop;
     end
 
     always @(*)
         if (rst_n) begin
-            // Dropped once at the head, outside the framing check
-            // An end record at the head of a new track can leave in the same
-            // cycle, since it waits for no beat.
-            if (u_ingest.u_beat_buffer.head_valid && stale_tags[0])
-                assert (beat_take);
-            if (beat_take && stale_tags[0])
-                assert (!framed && ((pop == 3'b000) || ((pop == 3'b001) && head_end)));
+            // Never a valid head beat, so never framed
+            if (head_valid)
+                assert (!stale_tags[0]);
 
-            // Every later beat goes through the framing check
-            if (beat_take && !stale_tags[0])
-                assert (framed);
+            // Only such beats are discarded
+            if (discarded)
+                assert (tags_counted[0]);
+
+            // Nothing is framed, dropped or closed behind such a beat
+            // An end record at the head of a new track can leave, since it
+            // waits for no beat.
+            if (stale_tags[0])
+                assert (!framed && !record_drop && !sector_close
+                        && ((pop == 3'b000) || ((pop == 3'b001) && head_end)));
+
+            // Every other beat leaves through the framing check
+            if (beat_take)
+                assert (framed && !stale_tags[0]);
+
+            // A valid head beat is the oldest in the block
+            if (head_valid)
+                assert (u_ingest.u_beat_buffer.head_data == beat_queue[63:0]);
         end
 
     always @(*) begin
-        if (stale_dropped) begin
-            assert ((ig_valid == 4'h0) && !ig_first[0]);
-            assert ((flags & ~flags_before) == 3'b000);
-        end
+        if (stale_before)
+            assert ((ig_valid == 4'h0) && !ig_first[0] && ((flags & ~flags_before) == 3'b000));
         if (fresh_dropped)
             assert (flags[1]);
     end
@@ -503,42 +545,70 @@ module record_wait (
             end
         end
 
-    // Stale count
+    // Block occupancy
     always @(*)
         if (rst_n) begin
             assert (beats_held <= 3'd4);
-            assert (u_ingest.stale_count <= beats_held);
-            if (u_ingest.stale_count != 3'd0)
-                assert (!u_ingest.in_sector);
+            assert (u_ingest.u_beat_buffer.stale_count <= u_ingest.u_beat_buffer.store_count);
             if (between_tracks)
                 assert (track_idle && !u_ingest.in_sector && !u_ingest.head_sent);
         end
 
 `ifdef BETWEEN
     // Tagged beats are the oldest in the block, and between tracks every
-    // beat in the block is tagged.
-    reg [2:0] tags_counted;
-    reg       between_before;
-    integer   position;
+    // beat in the block is tagged. The store's stale beats and a stale pin
+    // beat are the tagged ones.
+    wire [1:0] store_count = u_ingest.u_beat_buffer.store_count;
+    wire [1:0] stale_count = u_ingest.u_beat_buffer.stale_count;
+    wire       pin_tagged  = u_ingest.u_beat_buffer.pin_valid && u_ingest.u_beat_buffer.pin_stale;
+    wire [4:0] tags_held   = ((5'd1 << stale_count) - 5'd1) << head_valid
+                             | ({4'h0, pin_tagged} << ({1'b0, store_count} + {2'b00, head_valid}));
+    reg        between_before;
 
     always @(posedge clk)
         between_before <= rst_n && between_tracks;
-
-    always @(*) begin
-        tags_counted = 3'd0;
-        for (position = 0; position < 5; position = position + 1)
-            tags_counted = tags_counted + {2'b00, stale_tags[position]};
-    end
 
     always @(*)
         if (rst_n) begin
             assert ((stale_tags >> beats_held) == 5'd0);
             assert ((stale_tags & (stale_tags + 5'd1)) == 5'd0);
-            assert (u_ingest.stale_count == tags_counted);
+            assert ((tags_counted >> beats_counted) == 5'd0);
+            assert (stale_tags == tags_held);
+            if (discarded)
+                assert (beats_counted != 3'd0);
             if (between_before)
-                assert (tags_counted == beats_held);
+                assert (stale_tags == (5'd1 << beats_held) - 5'd1);
             if (stale_tags != 5'd0)
                 assert (!u_ingest.in_sector);
+        end
+
+    // Store entries and the pin register hold the queued beats in order
+    wire [2:0] read_select  = u_ingest.u_beat_buffer.read_select;
+    wire [2:0] write_select = u_ingest.u_beat_buffer.write_select;
+    wire [2:0] read_second  = {read_select[1:0], read_select[2]};
+    wire [2:0] read_third   = {read_second[1:0], read_second[2]};
+    wire [8:0] pin_shift    = {1'b0, store_count, 6'd0} + {2'b00, head_valid, 6'd0};
+
+    function [63:0] store_entry(input [2:0] select);
+        store_entry = ({64{select[0]}} & u_ingest.u_beat_buffer.store_data[0])
+                      | ({64{select[1]}} & u_ingest.u_beat_buffer.store_data[1])
+                      | ({64{select[2]}} & u_ingest.u_beat_buffer.store_data[2]);
+    endfunction
+
+    always @(*)
+        if (rst_n) begin
+            assert ((read_select == 3'b001) || (read_select == 3'b010) || (read_select == 3'b100));
+            assert (write_select == ((store_count == 2'd0) ? read_select
+                                     : (store_count == 2'd1) ? read_second
+                                     : (store_count == 2'd2) ? read_third : read_select));
+            if (store_count != 2'd0)
+                assert (store_entry(read_select) == beat_queue[64*head_valid +: 64]);
+            if (store_count > 2'd1)
+                assert (store_entry(read_second) == beat_queue[64*head_valid + 64 +: 64]);
+            if (store_count > 2'd2)
+                assert (store_entry(read_third) == beat_queue[64*head_valid + 128 +: 64]);
+            if (u_ingest.u_beat_buffer.pin_valid)
+                assert ({256'd0, u_ingest.u_beat_buffer.pin_data} == ((beat_queue >> pin_shift) & {256'd0, 64'hFFFF_FFFF_FFFF_FFFF}));
         end
 `endif
 
