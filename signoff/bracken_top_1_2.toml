@@ -32,8 +32,8 @@ sdc  = ["constraints/bracken_top_shift.sdc"]
 [frozen]
 start  = "build/flow/bracken_top/results/asap7/bracken_top/$release_1_1/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_ingest.stale_count*"]
-reason = "release 1.2 is a functional ECO on release 1.1's routed top; the new registers of the sector wait and of the beats taken while idle are the only new sinks of the tree"
+except = ["u_ingest.u_beat_buffer.stale_count*", "u_ingest.u_beat_buffer.pin_stale*"]
+reason = "release 1.2 is a functional ECO on release 1.1's routed top; the beat buffer's new registers, which mark the beats between tracks, are the only new sinks of the tree"
 
 # At most 5% of the top's cells added or moved, aimed under 2%
 [[goal]]
