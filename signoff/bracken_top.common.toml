@@ -29,7 +29,7 @@ output_pct = [0, 50]
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "asynchronous reset pins, each synchronized to its own clock"
 
 # Ring-to-core configuration handshake: each request, acknowledge and state
@@ -37,7 +37,7 @@ reason = "asynchronous reset pins, each synchronized to its own clock"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_config.acknowledge", "u_config.dirty", "u_config.load_request", "u_config.loaded", "u_config.track_active_launch", "u_ingest.flags"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "handshake and status flags between ring_clk and clk, one bracken_sync each"
 
 # The working copy takes the ring's snapshot only while the synchronized
@@ -46,7 +46,7 @@ reason = "handshake and status flags between ring_clk and clk, one bracken_sync 
 scheme = "qualified"
 from   = ["u_config.snapshot_sector_len", "u_config.snapshot_retry_max"]
 to     = ["u_config.cf_sector_len", "u_config.cf_retry_max"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "held snapshot loaded under the synchronized load request"
 
 # Scan data in mission mode: scan_en = 0 deselects every SI pin

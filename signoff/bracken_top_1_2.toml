@@ -46,5 +46,5 @@ max    = 5
 scheme = "qualified"
 from   = ["u_config.snapshot_record_wait"]
 to     = ["u_config.cf_record_wait"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "held snapshot loaded under the synchronized load request"
