@@ -32,9 +32,11 @@ release-1-2-src: $(RELEASE_1_2_BUILD)/src.stamp
 
 # The release 1.2 top is release 1.1's routed top with the patch made by ECO
 # (eco_release_1_2.tcl) in its own variant, whose partitions are release
-# 1.0's, linked. The patched RTL is synthesized by release 1.1's synth_eco.tcl
-# against release 1.1's netlist, so registers new in release 1.2 get no clock
-# gate. The round runs again when release 1.1's top, the patched sources or a
+# 1.0's, linked. The routed slew and load repair of the top follows, since
+# the ECO's copied gates can leave a net over the slew limit (run T15: five
+# pins up to 336 ps against 320). The patched RTL is synthesized by release
+# 1.1's synth_eco.tcl against release 1.1's netlist, so registers new in
+# release 1.2 get no clock gate. The round runs again when release 1.1's top, the patched sources or a
 # script change in content. RELEASE_1_2_ONLY=1 leaves the earlier releases'
 # flow targets out.
 release_1_2_verilog = $$(echo $(RELEASE_1_2_SRC)/rtl/top/*.v) \
@@ -43,6 +45,7 @@ release_1_2_verilog = $$(echo $(RELEASE_1_2_SRC)/rtl/top/*.v) \
 release_1_2_inputs = $(addprefix $(call revision_results,bracken_top,$(RELEASE_1_1_VARIANT))/,6_final.odb 6_final.spef 1_2_yosys.v) \
 	$(release_1_2_verilog) $(RELEASE_1_2_SRC)/rtl/bracken_defines.vh \
 	$(RELEASE_1_1_DIR)/synth_eco.tcl $(RELEASE_1_2_DIR)/eco_release_1_2.tcl $(RELEASE_1_1_DIR)/mode_timing.tcl \
+	$(CURDIR)/flow/scripts/eco_repair_design.tcl \
 	$(CURDIR)/flow/scripts/synth.tcl $(CURDIR)/flow/bracken_top/config.mk $(CURDIR)/flow/common.mk \
 	$(CURDIR)/constraints/bracken_top_func.sdc $(CURDIR)/constraints/bracken_top_shift.sdc
 
@@ -78,6 +81,9 @@ flow-top-1-2-eco:
 	$(call orfs,bracken_top) RUN_SCRIPT=$(RELEASE_1_2_DIR)/eco_release_1_2.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_release_1_2 run
 	$(call orfs,bracken_top) do-6_report do-gds
+	cp $(call flow_results,bracken_top)/6_1_fill.sdc $(call flow_results,bracken_top)/6_final.sdc
+	$(call orfs,bracken_top) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair_design.tcl run
+	test ! -e $(call flow_results,bracken_top)/6_eco_repair.changed || $(call orfs,bracken_top) do-6_report do-gds
 
 # ---------------------------------------------------------------------------
 # Revision B top
