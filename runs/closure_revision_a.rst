@@ -199,3 +199,21 @@ checks passed on it. The release run at c03c33c (record release_1_1)
 rebuilt it from a clean checkout as T12, with T10's cells, placements and
 connections and 554 nets routed differently, and gave SIGNOFF PASS with the
 release bars: setup +20.3 ps at SS, hold +2.5 ps at FF.
+
+6. Release 1.2
+==============
+
+Release 1.2 closes a taken sector whose next beat does not come within the
+wait limit, drops the beats offered between tracks, and clears
+STATUS.APPLIED from the write itself, by a functional ECO on release 1.1's
+routed top (eco/release_1_2, record release_1_2). The ECO ran on T14, release
+1.1's top rebuilt from a clean build of 1c8cf54. Five results failed before
+T15: three forms of the RTL that gated the framing check changed 249
+registers and came to 4.4 to 5.1% of the top's cells, the script's hold step
+stopped on a delay cell after a swap, and one routed result failed equiv on
+a database net matched by signature alone. T15 moves the between-tracks
+logic into the beat buffer and copies the patched cones down to registers:
+22 registers changed and 3 added, 197 cells added and 88 removed, none
+moved, 1.27% of the top's placed cells, with 0 router violations.
+T16, T15 with the routed slew repair, was being judged again when this
+record was committed.

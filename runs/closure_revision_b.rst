@@ -151,3 +151,13 @@ under B4's. The worst path's data path is B6's, and the port budgets'
 reference, the mean clock arrival of the port registers, lies 0.8 ps later,
 since clock leaf nets rerouted by the ECO moved it (record release_1_1,
 section 3).
+
+6. Release 1.2
+==============
+
+Release 1.2's Revision B is Revision B's ECO run again on the release 1.2
+Revision A top T15 (`make flow-top-revb-1-2`, variant revb_1_2), judged by
+signoff/bracken_top_revb_1_2.toml, whose bench holds run faults and whose
+[frozen] start is T15 (record release_1_2).
+Run B8 met T15's five slew misses; B9, B8 with the same repair, was being
+judged when this record was committed.

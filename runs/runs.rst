@@ -61,6 +61,19 @@ R14   bracken_slice     c03c33c  GDS, ECO   +16.9     0.0        +9.7      0    
 T11   bracken_top       c03c33c  GDS, ECO   --        --         --        0         --    T9's netlist, ECO start, not judged
 T12   bracken_top       c03c33c  ECO 1.1    +20.3     0.0        +2.5      --        0     15,546 cells, release 1.1
 B7    bracken_top       c03c33c  ECO        +17.4     0.0        +2.5      --        0     15,534 cells, Revision B 1.1
+R17   bracken_decoder   1c8cf54  GDS, ECO   +4.2      0.0        +9.4      0         0     45,561 cells, 56.4%
+R16   bracken_slice     1c8cf54  GDS, ECO   +16.9     0.0        +9.7      0         0     36,154 cells, 53.8%
+T13   bracken_top       1c8cf54  GDS, ECO   --        --         --        0         --    release 1.0's top, not judged
+T14   bracken_top       1c8cf54  ECO 1.1    +19.2     0.0        +2.5      --        0     15,546 cells, release 1.1
+T15a  bracken_top       4e92f72  ECO 1.2    --        --         --        --        --    stopped in the hold step
+T15b  bracken_top       --       ECO 1.2    --        --         --        --        --    stopped in the hold step
+T15c  bracken_top       --       ECO 1.2    --        --         --        --        --    stopped, share over 5%
+T15d  bracken_top       --       ECO 1.2    --        --         --        --        --    stopped in the hold step
+T15e  bracken_top       ca036e6  ECO 1.2    --        --         --        --        0     failed equiv
+T15   bracken_top       820f8dc  ECO 1.2    +16.3     0.0        +2.7      --        0     15,660 cells, failed slew, levels
+B8    bracken_top       820f8dc  ECO        --        --         --        --        0     failed slew, stopped
+T16   bracken_top       c071da9  repair     --        --         --        --        0     15,660 cells, sign-off running
+B9    bracken_top       c071da9  repair     --        --         --        --        0     Revision B 1.2, sign-off running
 ====  ================  =======  =========  ========  =========  ========  ========  ====  =========================
 
 R1, R2 and T1 are the first full passes, from placement through the clock
@@ -142,6 +155,17 @@ not judged. T12 and B7 have the cells and placements of T10 and B6, with 554
 and 580 nets routed differently. Figures are sign-off's with the release
 bars (SS setup, FF hold).
 
+R17, R16, T13 and T14 are release 1.1 built again (record release_1_2) by
+`make flow-top-1-1` at FLOW_CORES = 8 from a clean clone of 1c8cf54 with an
+empty build folder, as the start of release 1.2. R17 and R16 give R15's and
+R14's figures; they were judged again with `--record` under the new shift
+files, which time scan_en. T13 is not judged, and T14's figures come from
+sign-off's timing checks alone (`--only timing`). T15a to T15e and T15 are
+release 1.2's functional ECO on T14, and B8 is Revision B's ECO on T15
+(record release_1_2); T15b to T15d ran on RTL forms that were not committed.
+T16 and B9 are T15 and B8 with the routed slew repair. Figures are
+sign-off's with `--record` (SS setup, FF hold).
+
 P3b reshaped the decoder to a 0.73 aspect ratio, which took the top's global
 route from 17,985 overflows to none; its setup paths lie in the top's ingest
 logic (README, open items). Hold figures at placement are before any hold repair and are not judged.
@@ -172,4 +196,6 @@ release_1_0        release 1.0, one clean `make signoff`: R10, R11, T8, B4
 make_signoff_m1    `make signoff` with the release bars: R12, R13, T9, B5
 eco_release_1_1    release 1.1 ECO, its fixes after T10a, and run M2: T10, B6
 release_1_1        release 1.1, one clean `make signoff`: R14, R15, T11, T12, B7
+release_1_2        release 1.2 ECO, its failed forms and scan_en timing: R16, R17,
+                   T13, T14, T15a to T15e, T15, B8
 =================  ==========================================================

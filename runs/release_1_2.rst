@@ -1,0 +1,237 @@
+.. ---------------------------------------------------------------------------
+.. release_1_2.rst  Runs T16 and B9: release 1.2 by ECO on release 1.1
+.. ---------------------------------------------------------------------------
+
+===================================================
+Runs T16 and B9: release 1.2 by ECO on release 1.1
+===================================================
+
+1. Faults
+=========
+
+Release 1.1 shows three faults at its ports, and one claim of its sign-off
+was not met:
+
+=================================  ==============================================  =============================
+Fault                              Cause in release 1.1                            Seen as
+=================================  ==============================================  =============================
+sector cut short                   in_sector clears only after ceil(L/4) taken     the track holds until rst_n,
+                                   beats, the end record waits for !in_sector,     STATUS 0x0027
+                                   and the wait counts only outside a sector
+late beat after a track            sector-in is closed while idle, so a beat       the next track's first sector
+                                   offered during the pass waits and is framed     is lost, its record 0x10022
+                                   against the next track's queue
+APPLIED behind a write             ring_applied reads dirty, which is set a        STATUS 0x0003 (0x0007 in a
+                                   cycle after config_write                        track) directly behind a write
+scan_en untimed                    every sign-off SDC held scan_en by case         no path from scan_en in any
+                                   analysis, in both modes                         mode
+=================================  ==============================================  =============================
+
+2. Mends
+========
+
+The RTL change is confined to the top (eco/release_1_2/release_1_2.patch,
+applied to release 1.1's copy):
+
+- The record wait also times a taken sector's next beat. In the N-th counted
+  cycle the sector is closed, with the protocol error flag, and the record
+  behind it starts its own wait.
+- Sector-in is open while the track is idle (except during a configuration
+  load). The beat buffer discards into an invalid head register every beat
+  in the block while idle and every beat accepted up to and including the
+  edge that takes the next track's first record (registers pin_stale and
+  stale_count), so the framing check never sees them.
+- ring_applied also reads config_write.
+- The shift mode of every level has no case analysis on scan_en, which is
+  then timed at 50% of 10 ns; at the top it is also timed against ring_clk,
+  which clocks chain 47 and four clock gates. The functional mode holds it
+  at 0.
+
+3. Tests
+========
+
+Run `faults` of the top-level bench has three parts, each with model-made
+cases. `make release-1-2-faults-on-1-1` runs each part alone on both RTLs.
+On release 1.1's RTL every part fails, as below; on release 1.2's every part
+passes.
+
+::
+
+  cut       fail     fail/stall  watchdog: no transfer for 40000 cycles in fault_cut_ingest, pass 0 has not
+                                 ended after its end record (... si_ready 1 ...)
+  late      fail     fail/check  record 0x10022 offered while 7 corrections of pass 1 have not left
+  applied   fail     fail/check  fault_applied_idle_sector_len: STATUS directly behind the write reads 0x03,
+                                 expected 0x02
+
+Run alone, each of the 14 cases fails on release 1.1. Two checks of the
+unit bench top_units_tb required sector-in to stay closed while idle, which
+the interface no longer says; they now require it open. The top-level
+bench's check "beat accepted after the end record" allows a held beat to be
+taken when sector-in rises before the next track's first record. Every
+other run of the bench passes on release 1.2 unchanged, and the bench
+figures are unchanged (820 cycles per sector, 136 x 4 per interleave).
+
+`make release-1-2-formal` proves on release 1.2's ingest, with its status
+queue and beat buffer, every input free and RECORD_WAIT symbolic, by
+k-induction: a record is dropped and a sector closed in exactly the N-th
+counted cycle of its wait, the close sets the protocol flag alone and pops
+nothing, and a beat between tracks never becomes a valid head beat, so it
+reaches no framing check, flag or pop, while every other beat reaches the
+head in order. The control (a copy whose close sets no flag) is refused at
+step 267. It takes about a minute.
+
+4. RTL forms tried
+==================
+
+The first form dropped beats between tracks at the ingest's head with a
+count of the beats accepted while idle. The proof, with every input free,
+found a beat of the previous track that a slice hold kept in the block
+through the pass: the count then dropped it in place of the later beat,
+which reached the next track's framing check. The count was made to follow
+every beat in the block while idle. The ECO runs of the forms are listed
+below (T15a to T15d stopped on the share or in the script, and T15e in
+sign-off):
+
+=====  =========================================  =========  ============================  ===================
+Run    Form                                       Share      Setup through new cells       End
+=====  =========================================  =========  ============================  ===================
+T15a   every beat while idle, counted at the      4.39%      -244.1 ps (estimate)          EST-0104 at hold
+       ingest's head, from si_valid and the take
+T15b   the same, the head dropped whenever idle   4.87%      -276.6 ps (estimate)          EST-0104 at hold
+T15c   the same, from registers only              5.07%      --                            stopped, over 5%
+T15d   discarded in the beat buffer               0.60%      +110.1 ps (estimate)          EST-0104 at hold
+T15e   the same, hold step mended                 0.61%      +110.1 ps (estimate)          equiv refused
+T15    the same, cones copied to the registers    1.27%      +92.8 ps (estimate)           routed, 0 DRC
+=====  =========================================  =========  ============================  ===================
+
+Gating the framing check changes the next state of every register behind a
+taken sector (249 registers), and the script copies their cones. In the
+beat buffer the change reaches only its head register, so the ECO changes
+22 registers and adds 3. The script stopped three times in its hold step:
+insert_buffer refuses to start while a swapped cell's parasitics are marked
+invalid (EST-0104). It now makes its parasitic estimate and splice again
+before it adds delay cells.
+
+T15e routed with 0 violations, but its sign-off with `--record` failed equiv
+(and gatesim on run `faults`, whose cut sector never closed):
+
+::
+
+  FAIL  equiv        5 of 6 items passed
+        fail registers: 10 of 1791 registers' next states differ from the synthesised
+        netlist: u_ingest.wait_count[10], u_ingest.wait_count[11], ... and 5 more
+
+The script copies a changed register's cone from the patched netlist down to
+nets whose signature the database already has. A database net of the old
+wait count matched a new one on every word, although the two differ only
+when the ten low bits of the count are 1 inside a sector with the block
+empty, a case that random words almost never reach; the script's own check
+passed on the same kind of words. The script now copies the cones gate by
+gate down to registers, ports and partition pins (fresh_cones), which costs
+104 more cells. Its check remains a simulation, and equiv is the proof.
+The same sign-off found the crossings of the reset, the configuration
+handshake and the snapshots unlisted in mode shift, which now times scan_en
+and so sees them; they are listed for both modes.
+
+5. Run T15
+==========
+
+T14 is release 1.1's top, rebuilt by `make flow-top-1-1` from T13, which is
+release 1.0's top rebuilt; both from this record's build folder. T15 is
+`make flow-top-1-2` on T14 (runs/reports/eco_release_1_2_t15.txt). The
+figures below are from the script's report.
+
+=====================================  ==========
+Figure                                 T15
+=====================================  ==========
+registers changed / new / removed      22 / 3 / 0
+cells added                            197
+cells removed                          88
+cells moved                            0
+cells resized                          0
+nets rerouted                          332
+router violations                      0
+added or moved, of 15,551 placed       1.27% (goal 5%, aim 2%)
+ECO script                             1,301 s
+=====================================  ==========
+
+Sign-off of T15 with `--record` passed equiv, gatesim, crossings and
+timing (setup +16.3 ps at SS on an output, hold +2.7 ps at FF;
+runs/reports/slack_t14_t15.txt), and failed two checks:
+
+::
+
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 5 pins over; worst eco_1_2_cell_106/B 0.3359 ns (at most 0.32),
+        eco_1_2_cell_48/A 0.3353 ns (at most 0.32)
+  FAIL  levels       0 of 2 items passed
+        fail bracken_slice: no run of its own has judged this GDS
+
+The five pins hang on one net that a copied INVx1 in RVT drives. The
+project's routed slew and load repair (flow/scripts/eco_repair_design.tcl,
+as the top's own flow runs it) swapped that inverter to LVT, in its
+footprint and with no routing, which cleared all five. `make flow-top-1-2`
+now runs that repair after the ECO. T16 is T15 with the repair, run by hand
+in a copy of the variant at 4 threads. The partitions' runs R16 and R17 had
+written their reports outside build/signoff, where levels looks; they were
+run again there with `--record` (same figures).
+
+The sign-off of T16 had not ended when this record was committed.
+
+6. Revision B, run B8
+=====================
+
+B8 is Revision B's ECO on T15 (`make flow-top-revb-1-2`): it moved the
+correction-out pins and swapped 12 cells faster for the Revision B budgets,
+with 0 cells added or moved. Its sign-off met the same five slew misses
+(stopped before its end). B9 is B8 with the same repair, the same inverter
+swapped to LVT; a clean build instead runs Revision B's ECO on T16.
+
+The sign-off of B9 had not ended when this record was committed.
+
+7. Scan enable
+==============
+
+With the case analysis gone from the shift files, sign-off times every path
+from scan_en to a scan flop's SE pin and to a clock gate's test enable in
+the shift mode (runs R16, R17 and T14 with `--only timing`, from the timing
+tables):
+
+==============================  ==========  ==========  ==========  ==========
+Level, scan_en endpoints        Setup, SS   Hold, SS    Setup, FF   Hold, FF
+==============================  ==========  ==========  ==========  ==========
+slice, 3,825                    +2,662 ps   +71.5 ps    +3,492 ps   +10.8 ps
+decoder, 7,142                  +2,201 ps   +123.5 ps   +3,331 ps   +48.5 ps
+top, its own 1,813              +2,728 ps   +150.6 ps   +3,716 ps   +37.6 ps
+top, ring_clk pins              +3,283 ps   +484 ps     --          +263 ps
+==============================  ==========  ==========  ==========  ==========
+
+Every scan flop is now a register on a port path in the shift mode. Their
+clock arrivals lie within 55 ps (slice), 35 ps (decoder) and 52 ps (top) of
+the mean, against 500 ps. The partitions' timing views carry no setup arc
+on scan_en, since the flow cuts its setup, so the top's sign-off checks only
+the hold of scan_en into the partitions (worst +299 ps at FF). Its setup
+there rests on each partition's own sign-off at its pins and on flat timing,
+which gives +611.8 ps at SS into the decoder and does not fail on a negative
+slack.
+
+The slice and the decoder were signed off again with `--record` (R16,
+R17): SIGNOFF PASS. Their main figures are unchanged apart from the timed
+endpoints (slice 18,372 to 22,197, decoder 28,446 to 35,588) and one
+exception fewer each.
+
+8. Not run or open
+==================
+
+- No `make signoff` from a clean checkout was run for release 1.2, and no
+  level was judged with `--release`. T15 and B8 were built in the folder
+  that rebuilt release 1.1 (R16, R17, T13, T14) and judged with `--record`.
+- At the top, scan_en's setup into the partitions is checked by flat timing
+  alone (section 7).
+- The bench bounds, and does not hit, the edge of a sector's close. Late
+  beats in the retry phase are not tested. Two mutants of the close survive
+  a bounded check to depth 300 and are refused by the proof's induction.
+- The model masks a SECTOR_LEN write to 12 bits, while the interface judges
+  all 16; no case writes such a value.
+- Whether eco_release_1_2.tcl repeats its routing from run to run was not
+  tested.

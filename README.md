@@ -19,6 +19,55 @@ drawn from their own databases (R8, R9), and the pins on the south and west
 edges. Each level's picture is in runs/pictures (`make pictures`), Revision
 B's as bracken_top_revb_routed_b3.png.
 
+## Release 1.2
+
+Release 1.2 is the delivered release. It mends three faults that release 1.1
+shows at its ports, and sign-off now times the scan enable:
+
+- A taken sector whose next beat does not come within the wait limit is
+  closed, with the protocol error flag, so a sector that the read path cuts
+  short no longer holds the track until `rst_n`.
+- Sector-in is open while the track is idle, and every beat left in the block
+  then or accepted up to the edge that takes the next track's first record is
+  dropped without a flag, so a late beat of one track is no longer taken into
+  the next.
+- STATUS.APPLIED reads 0 in the frame directly behind a configuration write.
+- The shift mode of every level holds `scan_en` by no case analysis, so its
+  paths to every scan flop's SE pin and every clock gate are timed at its
+  budget of 50% of 10 ns (the functional mode holds it at 0).
+
+The rules are in sections 5.1, 6.3, 6.6 and 7.2 of the interface as patched
+for release 1.2. The RTL, model, bench, case and document change is
+eco/release_1_2/release_1_2.patch, which `make` applies to release 1.1's copy
+under build/release_1_2/src. It is made by a functional ECO on release 1.1's
+routed top (eco/release_1_2/eco_release_1_2.tcl), and Revision B's ECO runs
+again on the result. The partitions are unchanged.
+
+Release 1.2 was built in one build folder from commit 1c8cf54 (release 1.1,
+rebuilt: slice R16, decoder R17, release 1.0's top T13, release 1.1's top
+T14) and then from the release 1.2 commits: the ECO T15 (`make flow-top-1-2`
+on T14) with the routed slew repair (T16), and Revision B's ECO on T15 (B8)
+with the same repair (B9). The figures below come from those runs (record
+runs/release_1_2.rst). No `make signoff` from a clean checkout has been run
+for release 1.2.
+
+- Sign-off with `--record`: T15 gave SIGNOFF FAIL on electrical (five pins
+  over the slew limit, worst 335.9 ps against 320 ps) and levels (the
+  partitions' runs had written their reports outside build/signoff). After
+  the repair and the partitions' runs again, T16 and B9 were being judged
+  when this README was committed; their verdicts are not recorded here.
+- The ECO T15 changes 22 registers and adds 3 (the beat buffer's pin_stale
+  and stale_count), adds 197 cells and removes 88, moves none: 1.27% of the
+  top's 15,551 placed cells (goal 5%, aim 2%), 0 router violations. Five
+  earlier attempts stopped on the share, in the script, or on equiv (record,
+  section 4).
+- Tests: run `faults` of the top-level bench (parts cut, late and applied,
+  14 model-made cases) fails on release 1.1's RTL in every part and passes
+  on release 1.2's (`make release-1-2-faults-on-1-1`, in CI with `make
+  release-1-2-test`). `make release-1-2-formal` (in CI) proves the record
+  and sector waits and that no beat between tracks reaches the framing
+  check, with a control refused.
+
 ## Release 1.0
 
 Release 1.0 was built from commit 48b84fb. One `make signoff` at FLOW_CORES = 8, from a
@@ -149,7 +198,9 @@ at the slow corner SS with extracted parasitics and OCV; hold is at FF unless
 named. Layout targets come from `make flow-targets` in run M1. Bench figures
 are the same at every level. The release 1.1 rows come from the release run
 at c03c33c: sign-off of T12 and B7 with the release bars, and the checks
-that `make signoff` ran on them.
+that `make signoff` ran on them. The release 1.2 rows come from runs T15 and
+B8, the scan enable rows from R16, R17 and T14, and the slice's SRAM row from
+R16 (record release_1_2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -165,7 +216,9 @@ that `make signoff` ran on them.
 | Core clock clk | 941 ps | met at every level (rows below) | R10, R11, T8 |
 | Ring clock ring_clk, 125 MHz | 8 ns, timed in mode func | within the func slack of each run | T8 |
 | Scan shift clock, 100 MHz | 10 ns, mode shift | slice setup +4.69 ns at SS, hold as in func | R12 |
-| Slice setup / hold | >= 0 | +16.9 ps / +9.7 ps (FF), +18.7 ps (SS) | R10 |
+| Scan enable, mode shift, to every SE pin and clock gate | 50% of 10 ns, setup and hold >= 0 | worst setup +2,201 ps (decoder, SS), worst hold +10.8 ps (slice, FF); at the top, setup into the partitions by flat timing only (+611.8 ps) | R16, R17, T14 |
+| Slice setup / hold, endpoints other than SRAM pins | >= 0 | +16.9 ps / +9.7 ps (FF), +18.7 ps (SS) | R10, R16 |
+| Slice setup / hold at an SRAM pin | >= 0 | +19.1 ps (SS) / +16.6 ps (FF), estimates: the SRAMs' view is typical only (runs/reports/slice_sram_slack_r16.txt) | R16 |
 | Decoder setup / hold | >= 0 | +4.2 ps / +9.4 ps (FF), +23.3 ps (SS) | R11 |
 | Top setup / hold (partitions by their views) | >= 0 | +17.4 ps / +2.0 ps (FF), +15.6 ps (SS) | T8 |
 | Revision B setup / hold, at its budgets (sector-in 55%, correction-out 52%) | >= 0 | +18.7 ps / +2.5 ps (FF), +15.7 ps (SS) | B4 |
@@ -174,8 +227,8 @@ that `make signoff` ran on them.
 | Flat setup / hold, func, Revision A | >= 0 (reported, not judged) | +17.4 ps (SS) / +15.6 ps (SS), +2.0 ps (FF) | flow-flat on R10, R11, T8 |
 | Flat setup / hold, func, Revision B | >= 0 (reported, not judged) | +18.7 ps (SS) / +15.7 ps (SS), +2.5 ps (FF) | flow-flat-revb on R10, R11, B4 |
 | Cells, decoder | <= 48,000 | 45,561 | R11 |
-| Static drop, slice / decoder / top | <= 1% / 1% / 2% | 0.45% / 0.28% / 1.67% | R10, R11, T8 |
-| Static drop per rail, bumps to a slice cell | <= 3% | VDD 2.12%, VSS 2.06% (top plus slice) | T8 with R10 |
+| Static drop, slice / decoder / top | <= 1% / 1% / 2% | 0.45% (estimate) / 0.28% / 1.67% (estimate), the estimates resting on the SRAMs' typical-only view | R10, R11, T8 |
+| Static drop per rail, bumps to a slice cell | <= 3% | VDD 2.12%, VSS 2.06% (top plus slice), an estimate (SRAMs' typical-only view) | T8 with R10 |
 | Scan chains | <= 800 flops | slice 8 x 466 to 467, decoder 12 x 584 to 585, top 48 chains | flow-targets on the routed databases |
 | Routing and DRC violations | 0 | slice 0, decoder 0, top 0, Revision B 0 | R10, R11, T8, B4 |
 | Revision B ECO share, top / partitions | <= 5% / 2% of cells added or moved | 0 of 15,288 (0%) / 0% | B4 |
@@ -184,10 +237,15 @@ that `make signoff` ran on them.
 | Release 1.1 top setup / hold | >= 0, at least release 1.0's | +20.3 ps / +2.5 ps (FF), +14.7 ps (SS) | T12 |
 | Release 1.1 Revision B setup / hold | >= 0, at least release 1.0's | +17.4 ps / +2.5 ps (FF), +14.9 ps (SS); 1.3 ps under B4's setup, from the port budgets' reference (record release_1_1, section 3) | B7 |
 | Release 1.1 flat setup / hold, func | >= 0 (reported, not judged) | Revision A +20.3 / +2.5 ps, Revision B +17.4 / +2.5 ps | flow-flat-1-1, flow-flat-revb-1-1 in the release run |
+| Release 1.2 ECO share, top | <= 5%, aim 2% | 1.27% of 15,551 placed cells (197 added, 0 moved, 88 removed) | T15 |
+| Release 1.2 Revision B ECO share, against the release 1.2 top | <= 5% / 2% | 0 cells added or moved (66 pins moved, 12 cells swapped faster, one inverter swapped to LVT by the repair) | B8, B9 |
+| Release 1.2 top setup / hold | >= 0 | +16.3 ps / +2.7 ps (FF), +12.7 ps (SS), before the repair | T15 |
+| Release 1.2 Revision B setup / hold | >= 0 | not judged in full at this commit | B8, B9 |
+| Release 1.2 flat setup / hold, func | >= 0 (reported, not judged) | Revision A +16.3 ps (SS) / +2.7 ps (FF), Revision B +16.3 / +2.8 ps; shift +610.8 ps (scan_en into the decoder) | flow-flat-1-2 on T15, flow-flat-revb-1-2 on B8 |
 
 The flow repeats exactly at a fixed thread count, so R10, R11, T8 and B4 give
 the figures of R8, R9, T7 and B3, and run M1 gives them again. The top's static drop is at the block's full
-power (265.8 mW at TT, 261.1 mW of it in the partitions); T6's 0.48% was read
+power (265.8 mW at TT, 261.1 mW of it in the partitions, an estimate from the SRAMs' typical-only view); T6's 0.48% was read
 at 4.74 mW, without the partitions, whose own runs had not judged the GDS
 files that T6 read. The slice's port-register skew rose
 from 34.5 ps (R6) to 42.5 ps (R8, R10) with the ten buffers of its global-route margin
@@ -219,6 +277,16 @@ with those rows.
 | bracken_decoder | R13 (M1) | SIGNOFF PASS, both modes, recorded | R15: SIGNOFF PASS | none |
 | bracken_top_1_1 | T10 | SIGNOFF PASS, both modes, recorded | T12: SIGNOFF PASS | none |
 | bracken_top_revb_1_1 | B6 | SIGNOFF PASS, both modes, recorded | B7: SIGNOFF PASS | none |
+
+Release 1.2's levels were judged with `--record` in the build folder of
+record release_1_2, the partitions again under the new shift files.
+
+| Level | Run | Verdict, `--record` | Open items |
+|---|---|---|---|
+| bracken_slice | R16 | SIGNOFF PASS, both modes, recorded | none |
+| bracken_decoder | R17 | SIGNOFF PASS, both modes, recorded | none |
+| bracken_top_1_2 | T16 | run not ended at this commit | the run |
+| bracken_top_revb_1_2 | B9 | run not ended at this commit | the run |
 
 signoff/pending is empty, and the lock check passed in every run. Revision
 B's frozen check counted 0 cells added or moved, 11 hold cells removed and 13
@@ -252,6 +320,32 @@ Closed:
   RELEASE=1.1 through both patched tops.
 
 Open:
+- Release 1.2 is not signed off at this commit: T15 failed electrical and
+  levels, and the runs of T16 and B9 had not ended. Its RTL mends, tests,
+  proof and ECO are in place (record release_1_2).
+- Release 1.2 has not been rebuilt by one `make signoff` from a clean
+  checkout. Its tops were built and judged in the build folder that rebuilt
+  release 1.1 (T13, T14), and judged with `--record`, not `--release`.
+- At the top, sign-off checks scan_en's setup only on the top's own pins:
+  the partitions' timing views carry no setup arc on scan_en, since the flow
+  cuts its setup. The paths into the partitions are checked by each
+  partition's sign-off at its pins and by flat timing (+611.8 ps at SS on
+  T14), which reports but does not fail on a negative slack.
+- eco/release_1_1/mode_timing.tcl, which both ECO scripts run, still says in
+  a comment that scan_en is held at 1 in the shift mode. It was left as it
+  is, since it is among the inputs that decide whether the ECOs run again.
+- Since the shift SDC is among Revision B's inputs, `make RELEASE=1.1
+  signoff` now builds release 1.1's Revision B again with the new shift
+  file, so it no longer gives B7's database.
+- The bench does not test the exact edge of a sector's close (t + N + 2):
+  its cases bound it (a pause of N - 128 cycles does not close a sector, a
+  gap of 2N + 128 does). The proof covers the N-th counted cycle on the
+  ingest. Late beats in the retry phase are not tested. The model masks a
+  SECTOR_LEN write to 12 bits while the interface judges all 16; no case
+  writes such a value.
+- Two mutants of the close (the close leaving the sector open, or not
+  restarting the count) survive a bounded check to depth 300 and are
+  refused by the proof's induction alone.
 - Revision B's setup margin on the patched top is 1.3 ps under release
   1.0's in the release run (B7 +17.4 ps against B4 +18.7 ps; B6 +18.1 ps).
   The data paths are unchanged; the port budgets' reference, the mean clock
@@ -261,7 +355,12 @@ Open:
   placements and connections of T10 and B6, but 554 and 580 nets are routed
   differently. By reading, the likely cause is the dead-gate sweep in
   eco_release_1_1.tcl, which visits instances in the order of their handles
-  (memory addresses); not tested or changed.
+  (memory addresses). eco_release_1_2.tcl visits them by name; whether its
+  runs repeat was not tested. eco_release_1_1.tcl also keeps two faults
+  that release 1.2's copy mends: its hold step stops on a delay cell after a
+  swap (EST-0104, T15a, T15b, T15d), which no release 1.1 run met, and it
+  reuses a database net on a signature match that random words can leave
+  wrong (T15e failed equiv); release 1.1's own results passed equiv.
 - `make model-test` could not fail before f614e8c: it piped the unit tests
   into tail without pipefail. Every earlier CI pass of it rests on its
   printed summary only.
@@ -326,7 +425,7 @@ signed off.
 | `make unit` | runs the unit benches |
 | `make flow-slice-place` | slice from RTL through placement (also decoder, top) |
 | `make bench-bracken_top` | sign-off function groups of one level |
-| `make signoff` | release 1.1 (RELEASE=1.1, the default): every level from a clean checkout to GDS at FLOW_CORES = 8, release 1.0's top as the ECO's start (built, not judged), the patched tops of both revisions, the project's checks on them, and `signoff run --release` on the slice, the decoder and both patched tops; `make RELEASE=1.0 signoff` runs release 1.0's steps, described next |
+| `make signoff` | release 1.2 (RELEASE=1.2, the default): every level from a clean checkout to GDS at FLOW_CORES = 8, release 1.0's and 1.1's tops as the ECOs' starts (built, not judged), the release 1.2 tops of both revisions, the project's checks on them, and `signoff run --release` on the slice, the decoder and both release 1.2 tops; `make RELEASE=1.1 signoff` runs release 1.1's steps, and `make RELEASE=1.0 signoff` release 1.0's, described next |
 | `make RELEASE=1.0 signoff` | every level from a clean checkout to GDS at FLOW_CORES = 8, ECOs and Revision B included, and `signoff run --release` on each (the release bars; its record check compares each level's main figures with runs/signoff.csv), in two phases (phase 1: the partitions' flows, each partition judged beside the top's flow; phase 2: the top judged beside Revision B's ECO, then Revision B judged, with the project's checks, the views and the pictures alongside); each step's wall time goes to build/signoff/stage_times.txt and each run's output to build/signoff/LEVEL.log (outside CI, hours) |
 | `make signoff-record` | the same flows and sign-off runs with `signoff run --record` instead, without the project's checks: rewrites the levels' rows of runs/signoff.csv, for a change meant to move the figures; commit that file, then run `make signoff` |
 | `make flow-top-revb` | Revision B: the ECO on Revision A's routed top, its final report and GDS |
@@ -336,6 +435,13 @@ signed off.
 | `make release-1-1-test` | the patched model's tests, case check, top_units bench, and the top's bench runs with run `lost` on the patched design (in CI) |
 | `make release-1-1-formal` | the proof of the patched ingest's record wait by k-induction, and its control on a copy without the offered term (in CI) |
 | `make release-1-1-lost-on-1-0` | run `lost` case by case on release 1.0's RTL, where the drop cases must fail, and on the patched RTL (in CI) |
+| `make release-1-2-src` | the release 1.2 copy: release 1.1's copy with eco/release_1_2/release_1_2.patch applied, in build/release_1_2/src |
+| `make flow-top-1-2` | release 1.2's Revision A top: the patched RTL synthesized, and the functional ECO on release 1.1's routed top (variant base_1_2) |
+| `make flow-top-revb-1-2` | release 1.2's Revision B: Revision B's ECO on release 1.2's Revision A top (variant revb_1_2) |
+| `make release-1-2-test` | release 1.2's model tests, case check, top_units bench, and the top's bench runs with run `faults` (in CI) |
+| `make release-1-2-faults-on-1-1` | run `faults` part by part on release 1.1's RTL, where every part must fail, and on release 1.2's (in CI) |
+| `make release-1-2-formal` | the proof of release 1.2's record and sector waits and of the beats between tracks, with its control (in CI) |
+| `make signoff-checks-1-2-a`, `make signoff-checks-1-2-b` | the project's checks of both release 1.2 tops, with views (build/handoff_1_2) and pictures |
 | `make signoff-checks-1-1-a`, `make signoff-checks-1-1-b` | layout targets, scan shift, reset X and flat timing of the patched Revision A top; layout targets, flat timing and scan shift of the patched Revision B, views (build/handoff_1_1) and pictures, with the ECO's picture |
 | `make flow-flat` | flat timing of the routed hierarchy, both modes, SS and FF (`make flow-flat-revb` for Revision B) |
 | `make scan-shift`, `make reset-xcheck` | scan flush through every chain; four-state reset simulation |
@@ -345,9 +451,11 @@ signed off.
 | `make revb-limits` | writes Revision B's limits from the locked top limits (`make revb-limits-check` in CI) |
 
 `make ci` (.ci/run with an empty HOME) passed as a rehearsal on a clean
-checkout of commit 92ebc3c in 1,540 s on an otherwise idle machine, and on
-c8dc00c in 1,759 s at the lowest priority beside the release run of release
-1.1. The commits after 92ebc3c change only runs/ and this README.
+checkout of commit 820f8dc in 2,716 s, at the lowest priority beside two
+ECO runs and a sign-off run; it adds release 1.2's tests, case check, bench
+runs, run `faults` on both releases' RTL and the proof to release 1.1's.
+The commits after 820f8dc change the release 1.2 top's make recipe, runs/
+and this README, none of them a step of `make ci`.
 
 ## Hand-off views
 
@@ -385,7 +493,7 @@ In the release run, `make views` built the views of R10, R11, T8 and B4 in
 | model/ | Python reference model and case generator |
 | tests/cases/ | generated test vectors |
 | constraints/ | SDC by level and mode |
-| eco/ | Revision B constraints; release 1.1 patch, ECO synthesis and ECO script |
+| eco/ | Revision B constraints; release 1.1 and 1.2 patches, ECO synthesis, ECO scripts and proofs |
 | formal/ | proofs for the surviving mutants |
 | flow/ | ORFS configuration, Tcl hooks and ECO scripts |
 | scripts/ | own checks (floorplan, targets, scan shift, reset X, flat timing, channel mouths) and layout picture |
