@@ -215,5 +215,6 @@ a database net matched by signature alone. T15 moves the between-tracks
 logic into the beat buffer and copies the patched cones down to registers:
 22 registers changed and 3 added, 197 cells added and 88 removed, none
 moved, 1.27% of the top's placed cells, with 0 router violations.
-T16, T15 with the routed slew repair, was being judged again when this
-record was committed.
+After the top's routed slew repair swapped one copied inverter to LVT
+(T16), its sign-off with `--record` gave SIGNOFF FAIL (levels failed), with setup
++16.3 ps at SS and hold +2.7 ps at FF. It is not signed off.

@@ -159,5 +159,8 @@ Release 1.2's Revision B is Revision B's ECO run again on the release 1.2
 Revision A top T15 (`make flow-top-revb-1-2`, variant revb_1_2), judged by
 signoff/bracken_top_revb_1_2.toml, whose bench holds run faults and whose
 [frozen] start is T15 (record release_1_2).
-Run B8 met T15's five slew misses; B9, B8 with the same repair, was being
-judged when this record was committed.
+Run B8 moved the 66 correction-out pins 60 um east and swapped 12 cells
+faster, with 0 cells added or moved, and met T15's five slew misses. B9, B8
+with the same repair, passed every check of sign-off with `--record` but
+levels, whose run started before the partitions' verdicts were in place:
+setup +16.3 ps at SS and hold +2.8 ps at FF. It is not signed off.

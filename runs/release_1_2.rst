@@ -176,7 +176,22 @@ in a copy of the variant at 4 threads. The partitions' runs R16 and R17 had
 written their reports outside build/signoff, where levels looks; they were
 run again there with `--record` (same figures).
 
-The sign-off of T16 had not ended when this record was committed.
+Sign-off of T16 with `--record` gave:
+
+::
+
+  SIGNOFF FAIL bracken_top_1_2 (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+As for B9 below, its run started (23:38) before R16 and R17 had written their
+verdicts into build/signoff. Its figures: setup +16.3 ps at SS and hold +2.7
+ps at FF (+12.7 ps at SS), 197 cells added, 88 removed and 0 moved against
+T14 (1.26% of 15,655 placed cells by sign-off's count), mutants
+93.3% and 95.0% (control). The worst setup path is an output's, 2.9
+ps under T14's (runs/reports/slack_t14_t15.txt, on T15); the cause was not
+traced. The project's checks passed on T15, before the one-cell repair:
+layout targets, scan shift through every chain, reset X on release 1.2's
+RTL and flat timing (runs/reports/flat_timing_summary_release_1_2.txt);
+they were not run again on T16.
 
 6. Revision B, run B8
 =====================
@@ -187,7 +202,27 @@ with 0 cells added or moved. Its sign-off met the same five slew misses
 (stopped before its end). B9 is B8 with the same repair, the same inverter
 swapped to LVT; a clean build instead runs Revision B's ECO on T16.
 
-The sign-off of B9 had not ended when this record was committed.
+Sign-off of B9 with `--record` (signoff/bracken_top_revb_1_2.toml) passed
+every check but one:
+
+::
+
+  SIGNOFF FAIL bracken_top_revb_1_2 (not signed off): 29 passed; failed: levels
+  FAIL  levels       0 of 2 items passed
+        fail bracken_slice: no run of its own has judged this GDS
+
+Its run started at 23:30, while R16 and R17 were being run again into
+build/signoff (they ended at 23:57 and 23:50 with SIGNOFF PASS), and sign-off
+works on a copy of the build folder taken at its start. A run of levels
+alone at 00:39 passed (2 of 2 items), and one for T16 at 00:55. Neither full
+run was repeated. Its
+figures: setup +16.3 ps at SS and hold +2.8 ps at FF (+12.5 ps at SS) at
+the Revision B budgets, 0 cells added or moved, 11 hold cells removed and 12
+cells changed in Vt against T16's start, mutants 93.3% and 95.0% (control).
+The project's checks passed on B8, before the one-cell repair: layout
+targets, flat timing (setup +16.3 ps, hold +2.8 ps), scan shift through
+every chain, the hand-off views (build/handoff_1_2) and the pictures; they
+were not run again on B9.
 
 7. Scan enable
 ==============

@@ -72,8 +72,8 @@ T15d  bracken_top       --       ECO 1.2    --        --         --        --   
 T15e  bracken_top       ca036e6  ECO 1.2    --        --         --        --        0     failed equiv
 T15   bracken_top       820f8dc  ECO 1.2    +16.3     0.0        +2.7      --        0     15,660 cells, failed slew, levels
 B8    bracken_top       820f8dc  ECO        --        --         --        --        0     failed slew, stopped
-T16   bracken_top       c071da9  repair     --        --         --        --        0     15,660 cells, sign-off running
-B9    bracken_top       c071da9  repair     --        --         --        --        0     Revision B 1.2, sign-off running
+T16   bracken_top       c071da9  repair     +16.3     0.0        +2.7      --        0     15,660 cells, failed levels
+B9    bracken_top       c071da9  repair     +16.3     0.0        +2.8      --        0     15,644 cells, failed levels
 ====  ================  =======  =========  ========  =========  ========  ========  ====  =========================
 
 R1, R2 and T1 are the first full passes, from placement through the clock

@@ -118,3 +118,21 @@ bracken_top_revb_1_1,setup_slack_ns,0.018091
 bracken_top_revb_1_1,synth_cells,6383
 bracken_top_revb_1_1,timed_endpoints,8732
 bracken_top_revb_1_1,wire_length_um,263458
+bracken_top_revb_1_2,bench_eval_lanes,4
+bracken_top_revb_1_2,bench_ingest_cycles_per_sector,820
+bracken_top_revb_1_2,bench_interleave_cycles,136
+bracken_top_revb_1_2,cell_area_um2,2084.04
+bracken_top_revb_1_2,core_area_um2,194787
+bracken_top_revb_1_2,die_area_um2,196815
+bracken_top_revb_1_2,eco_changed_cells_pct,0
+bracken_top_revb_1_2,excepted_endpoints,3870
+bracken_top_revb_1_2,exceptions,17
+bracken_top_revb_1_2,hold_slack_ns,0.002796
+bracken_top_revb_1_2,interleave_cycle_lanes,544
+bracken_top_revb_1_2,max_delays_ns,18.941
+bracken_top_revb_1_2,period_ns,0.941
+bracken_top_revb_1_2,power_mw,4.75522
+bracken_top_revb_1_2,setup_slack_ns,0.016286
+bracken_top_revb_1_2,synth_cells,6325
+bracken_top_revb_1_2,timed_endpoints,10560
+bracken_top_revb_1_2,wire_length_um,265805

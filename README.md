@@ -54,8 +54,12 @@ for release 1.2.
 - Sign-off with `--record`: T15 gave SIGNOFF FAIL on electrical (five pins
   over the slew limit, worst 335.9 ps against 320 ps) and levels (the
   partitions' runs had written their reports outside build/signoff). After
-  the repair and the partitions' runs again, T16 and B9 were being judged
-  when this README was committed; their verdicts are not recorded here.
+  the routed slew repair, B9 passed every check but levels (SIGNOFF FAIL,
+  29 passed): its run had started while the partitions' runs were being
+  repeated into build/signoff, so the copy that it took held no partition
+  verdict. T16 likewise gave SIGNOFF FAIL, 29 passed, levels failed, with
+  setup +16.3 ps at SS and hold +2.7 ps at FF. Runs of levels alone
+  afterwards passed for both. Release 1.2 is therefore not signed off.
 - The ECO T15 changes 22 registers and adds 3 (the beat buffer's pin_stale
   and stale_count), adds 197 cells and removes 88, moves none: 1.27% of the
   top's 15,551 placed cells (goal 5%, aim 2%), 0 router violations. Five
@@ -239,8 +243,8 @@ R16 (record release_1_2).
 | Release 1.1 flat setup / hold, func | >= 0 (reported, not judged) | Revision A +20.3 / +2.5 ps, Revision B +17.4 / +2.5 ps | flow-flat-1-1, flow-flat-revb-1-1 in the release run |
 | Release 1.2 ECO share, top | <= 5%, aim 2% | 1.27% of 15,551 placed cells (197 added, 0 moved, 88 removed) | T15 |
 | Release 1.2 Revision B ECO share, against the release 1.2 top | <= 5% / 2% | 0 cells added or moved (66 pins moved, 12 cells swapped faster, one inverter swapped to LVT by the repair) | B8, B9 |
-| Release 1.2 top setup / hold | >= 0 | +16.3 ps / +2.7 ps (FF), +12.7 ps (SS), before the repair | T15 |
-| Release 1.2 Revision B setup / hold | >= 0 | not judged in full at this commit | B8, B9 |
+| Release 1.2 top setup / hold | >= 0 | +16.3 ps / +2.7 ps (FF), +12.7 ps (SS) | T16 |
+| Release 1.2 Revision B setup / hold, at its budgets | >= 0 | +16.3 ps / +2.8 ps (FF), +12.5 ps (SS) | B9 |
 | Release 1.2 flat setup / hold, func | >= 0 (reported, not judged) | Revision A +16.3 ps (SS) / +2.7 ps (FF), Revision B +16.3 / +2.8 ps; shift +610.8 ps (scan_en into the decoder) | flow-flat-1-2 on T15, flow-flat-revb-1-2 on B8 |
 
 The flow repeats exactly at a fixed thread count, so R10, R11, T8 and B4 give
@@ -285,8 +289,8 @@ record release_1_2, the partitions again under the new shift files.
 |---|---|---|---|
 | bracken_slice | R16 | SIGNOFF PASS, both modes, recorded | none |
 | bracken_decoder | R17 | SIGNOFF PASS, both modes, recorded | none |
-| bracken_top_1_2 | T16 | run not ended at this commit | the run |
-| bracken_top_revb_1_2 | B9 | run not ended at this commit | the run |
+| bracken_top_1_2 | T16 | SIGNOFF FAIL, 29 passed, failed: levels | levels |
+| bracken_top_revb_1_2 | B9 | SIGNOFF FAIL, 29 passed, levels failed (partitions' verdicts not yet in place; levels alone passed afterwards) | levels |
 
 signoff/pending is empty, and the lock check passed in every run. Revision
 B's frozen check counted 0 cells added or moved, 11 hold cells removed and 13
@@ -320,9 +324,12 @@ Closed:
   RELEASE=1.1 through both patched tops.
 
 Open:
-- Release 1.2 is not signed off at this commit: T15 failed electrical and
-  levels, and the runs of T16 and B9 had not ended. Its RTL mends, tests,
-  proof and ECO are in place (record release_1_2).
+- Release 1.2 is not signed off. B9 (and T16, likewise) failed only the
+  levels check, because their runs started before the partitions' runs
+  R16 and R17 had written their verdicts into build/signoff; a run of levels
+  alone afterwards passed. The full runs were not repeated for lack of
+  time, and no run used `--release`. The RTL mends, tests, proof and ECO are
+  in place (record release_1_2).
 - Release 1.2 has not been rebuilt by one `make signoff` from a clean
   checkout. Its tops were built and judged in the build folder that rebuilt
   release 1.1 (T13, T14), and judged with `--record`, not `--release`.
