@@ -131,7 +131,7 @@ bracken_top_revb_1_2,hold_slack_ns,0.002796
 bracken_top_revb_1_2,interleave_cycle_lanes,544
 bracken_top_revb_1_2,max_delays_ns,18.941
 bracken_top_revb_1_2,period_ns,0.941
-bracken_top_revb_1_2,power_mw,4.75522
+bracken_top_revb_1_2,power_mw,265.879
 bracken_top_revb_1_2,setup_slack_ns,0.016286
 bracken_top_revb_1_2,synth_cells,6325
 bracken_top_revb_1_2,timed_endpoints,10560
