@@ -215,6 +215,7 @@ a database net matched by signature alone. T15 moves the between-tracks
 logic into the beat buffer and copies the patched cones down to registers:
 22 registers changed and 3 added, 197 cells added and 88 removed, none
 moved, 1.27% of the top's placed cells, with 0 router violations.
-After the top's routed slew repair swapped one copied inverter to LVT
-(T16), its sign-off with `--record` gave SIGNOFF FAIL (levels failed), with setup
-+16.3 ps at SS and hold +2.7 ps at FF. It is not signed off.
+The top's routed slew repair then swapped one copied inverter to LVT,
+which had kept five pins of its net over the slew limit. `make flow-top-1-2`
+runs both steps; its run T17 repeated T15's cells, placements and routes
+exactly, with that one swap. Sign-off gave SIGNOFF PASS with `--record` and then with `--release` (31 checks passed): setup +16.3 ps at SS, hold +2.7 ps at FF.

@@ -156,11 +156,9 @@ section 3).
 ==============
 
 Release 1.2's Revision B is Revision B's ECO run again on the release 1.2
-Revision A top T15 (`make flow-top-revb-1-2`, variant revb_1_2), judged by
+Revision A top (`make flow-top-revb-1-2`, variant revb_1_2), judged by
 signoff/bracken_top_revb_1_2.toml, whose bench holds run faults and whose
-[frozen] start is T15 (record release_1_2).
-Run B8 moved the 66 correction-out pins 60 um east and swapped 12 cells
-faster, with 0 cells added or moved, and met T15's five slew misses. B9, B8
-with the same repair, passed every check of sign-off with `--record` but
-levels, whose run started before the partitions' verdicts were in place:
-setup +16.3 ps at SS and hold +2.8 ps at FF. It is not signed off.
+[frozen] start is that top (record release_1_2). Run B10, on T17, moved the
+66 correction-out pins 60 um east, swapped 12 cells faster and removed 11
+hold cells, with 0 cells added or moved. It equals B9, the same ECO on T15
+followed by the repair. Sign-off gave SIGNOFF PASS with `--record` and then with `--release` (31 checks passed): setup +16.3 ps at SS and hold +2.8 ps at FF at the Revision B budgets.

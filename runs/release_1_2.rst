@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
-.. release_1_2.rst  Runs T16 and B9: release 1.2 by ECO on release 1.1
+.. release_1_2.rst  Runs T17 and B10: release 1.2 by ECO on release 1.1
 .. ---------------------------------------------------------------------------
 
-===================================================
-Runs T16 and B9: release 1.2 by ECO on release 1.1
-===================================================
+====================================================
+Runs T17 and B10: release 1.2 by ECO on release 1.1
+====================================================
 
 1. Faults
 =========
@@ -79,6 +79,32 @@ nothing, and a beat between tracks never becomes a valid head beat, so it
 reaches no framing check, flag or pop, while every other beat reaches the
 head in order. The control (a copy whose close sets no flag) is refused at
 step 267. It takes about a minute.
+
+Two cases were added later (92c4e92). fault_cut_edge offers a sector's
+next beat at edge t + N + 1 after its previous beat (taken, the track ends
+with no flag) and, in a second track, at t + N + 2 (the sector is closed,
+its last four beats are dropped, and the protocol and sequence flags are
+set). fault_late_retry offers a lost record's first beat at t + N + 1 and
+t + N + 2 in the retry phase. Each was run on copies of release 1.2's
+ingest with one line changed, built as faults_on_1_1.sh builds the bench
+(the copies are not kept in the tree):
+
+=====================================  ================  ========================================
+Copy of bracken_ingest.v               New case          First error line
+=====================================  ================  ========================================
+sector close one counted cycle early   fault_cut_edge    record 0x10086 offered while 46
+                                       fails             corrections of pass 0 have not left
+sector close one counted cycle late    fault_cut_edge    correction pos 10 interleave 9 value
+                                       fails             0x243 in pass 1 is not expected
+record drop one counted cycle early    fault_late_retry  record 0x1000a offered while 4
+                                       fails             corrections of pass 1 have not left
+record drop one counted cycle late     fault_late_retry  record 0x10008 offered while 3
+                                       fails             corrections of pass 1 have not left
+=====================================  ================  ========================================
+
+Every older case of run `faults` passed on all four copies. On release 1.2's
+ingest the whole run passes (67,315 cycles), and `make
+release-1-2-faults-on-1-1` still fails every part on release 1.1's RTL.
 
 4. RTL forms tried
 ==================
@@ -186,12 +212,17 @@ As for B9 below, its run started (23:38) before R16 and R17 had written their
 verdicts into build/signoff. Its figures: setup +16.3 ps at SS and hold +2.7
 ps at FF (+12.7 ps at SS), 197 cells added, 88 removed and 0 moved against
 T14 (1.26% of 15,655 placed cells by sign-off's count), mutants
-93.3% and 95.0% (control). The worst setup path is an output's, 2.9
-ps under T14's (runs/reports/slack_t14_t15.txt, on T15); the cause was not
-traced. The project's checks passed on T15, before the one-cell repair:
-layout targets, scan shift through every chain, reset X on release 1.2's
-RTL and flat timing (runs/reports/flat_timing_summary_release_1_2.txt);
-they were not run again on T16.
+93.3% and 95.0% (control). The worst setup path is an output's (rh_valid),
+2.9 ps under T14's (runs/reports/slack_t14_t15.txt, on T15). Its launch
+path is T14's cell for cell, and so is the route of net14963 on it, but
+the ECO's new net16255, the input of the copied inverter eco_1_2_cell_49,
+runs beside that net and couples 2.96 fF to it. The net's load rises from
+11.85 to 13.34 fF, which slows wire14964 and place11886 by 4.1 ps, while
+the required time gains 1.2 ps from the port budgets' reference
+(runs/reports/rh_valid_t14_t16.txt). The loss was not recovered. The
+project's checks passed on T15, before the one-cell repair: layout targets,
+scan shift through every chain, reset X on release 1.2's RTL and flat
+timing. They were run again on T17 (section 9).
 
 6. Revision B, run B8
 =====================
@@ -221,8 +252,8 @@ the Revision B budgets, 0 cells added or moved, 11 hold cells removed and 12
 cells changed in Vt against T16's start, mutants 93.3% and 95.0% (control).
 The project's checks passed on B8, before the one-cell repair: layout
 targets, flat timing (setup +16.3 ps, hold +2.8 ps), scan shift through
-every chain, the hand-off views (build/handoff_1_2) and the pictures; they
-were not run again on B9.
+every chain, the hand-off views (build/handoff_1_2) and the pictures. They
+were run again on B10 (section 9).
 
 7. Scan enable
 ==============
@@ -255,18 +286,112 @@ R17): SIGNOFF PASS. Their main figures are unchanged apart from the timed
 endpoints (slice 18,372 to 22,197, decoder 28,446 to 35,588) and one
 exception fewer each.
 
-8. Not run or open
+8. Rebuild by make, T17 and B10
+===============================
+
+The build folder of this record was kept for a later session, and the
+release 1.2 tops were built again there by `make flow-top-1-2` and `make
+flow-top-revb-1-2` (RELEASE_1_2_ONLY = 1) at FLOW_CORES = 8, from T14 and
+the partitions R16 and R17 as before. T16's database was no longer there:
+a dry run (`make -n flow-top-1-2`) had run that target's recipe, which calls
+make and so runs under -n, and it emptied the variant before it was moved
+aside. T15 and B9 were kept.
+
+T17 is the ECO and the routed slew repair in one make target. It equals T15
+but for the repair's one swap, and B10, Revision B's ECO on T17, equals B9
+(eco/release_1_2/compare_routes.py, on the DEF and netlist of each run):
+
+::
+
+  # T15 against T17
+  components      T15   152354  T17   152354  equal   152353
+    T15: - eco_1_2_cell_49 INVx1_ASAP7_75t_R + PLACED ( 194130 152820 ) N ;
+    T17: - eco_1_2_cell_49 INVx1_ASAP7_75t_L + PLACED ( 194130 152820 ) N ;
+  nets with equal connections    17241, routed equally    17241, routed differently        0
+  # B9 against B10
+  components      B9   152365  B10   152365  equal   152365
+  nets with equal connections    17230, routed equally    17230, routed differently        0
+  netlist sha256  B9 76f0ed577b006b57  B10 76f0ed577b006b57  equal; as sorted lines equal
+
+The ECO script therefore repeats its placement and routing exactly, unlike
+release 1.1's (record release_1_1, section 3). The patched synthesis
+netlist is not byte-equal between T15 and T17: 14 lines name other copies
+of the reset pipe's merged registers (slice_stage1 bits). Its routed result
+is the same, and sign-off's equiv passed on both. The ECO picture of T17 is
+byte-equal to T15's (runs/pictures/bracken_top_eco_1_2_t15.png).
+
+The partitions were judged again with `--release` on R16's and R17's
+databases (SIGNOFF PASS each, record check passed; 2,428 s and 1,854 s).
+An earlier attempt through `make signoff-run-bracken_slice` and its decoder
+twin ran ORFS's finish, which found the stages out of date in this checkout
+and started the partitions' flows again from synthesis. It was stopped in
+global placement. The routed databases, GDS and views were untouched. The
+new synthesis netlists equal R16's and R17's byte for byte once the
+checkout's path in their source attributes is replaced, so the old bytes
+were put back, and the stopped run's other stage files were moved out of the
+results folders, where they had made the layout-target check refuse 6_final
+as older than 2_floorplan.
+
+T17's sign-off with `--release` passed 30 checks and failed record alone:
+
+::
+
+  FAIL  record       19 of 20 items passed, 0 s
+        fail power_mw: 265.88, recorded as 4.7533 (within 0.0951)
+  SIGNOFF FAIL bracken_top_1_2 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+The recorded rows of bracken_top_1_2 and bracken_top_revb_1_2 came from T16
+and B9, whose copies held no partition verdict, so their power counted the
+top's own 4.75 mW without the partitions' 261 mW. Both tops were therefore
+judged again with `--record`, and then with `--release` against the new rows.
+
+The sign-off runs of this section, in the order they ran, at 92c4e92 (the
+tops' bench with the two new cases):
+
+=========================  ==========  ====================================================  ========
+Level, run                 Flag        Verdict                                               Time
+=========================  ==========  ====================================================  ========
+bracken_decoder, R17       --release   SIGNOFF PASS, 28 passed                               1,854 s
+bracken_slice, R16         --release   SIGNOFF PASS, 29 passed                               2,428 s
+bracken_top_1_2, T17       --release   SIGNOFF FAIL, 30 passed, failed: record (power_mw)    3,842 s
+bracken_top_revb_1_2, B10  --release   SIGNOFF FAIL, 30 passed, failed: record (power_mw)    4,063 s
+bracken_top_1_2, T17       --record    SIGNOFF PASS, 30 passed                               5,332 s
+bracken_top_revb_1_2, B10  --record    SIGNOFF PASS, 30 passed                               5,221 s
+bracken_top_1_2, T17       --release   SIGNOFF PASS, 31 passed                               3,551 s
+bracken_top_revb_1_2, B10  --release   SIGNOFF PASS, 31 passed                               3,421 s
+=========================  ==========  ====================================================  ========
+
+The `--record` runs rewrote only the power row of each top in
+runs/signoff.csv (c13a24c, 0d7be0d). Their figures: T17 setup +16.3 ps at SS
+and hold +2.7 ps at FF, B10 +16.3 ps and +2.8 ps at the Revision B budgets,
+power 265.88 mW at TT, mutants 93.3% and 95.0% (control), and the frozen
+check's counts as in sections 5 and 6 (T17 197 added, 88 removed, 0 moved,
+1.26% of 15,655; B10 0 added or moved, 11 removed, 12 resized). The
+`--record` runs shared the machine with the CI rehearsal and took longer.
+The last two runs, with the release bars, passed every check, the record
+check among them, so both release 1.2 tops are signed off.
+
+The project's checks ran on T17 and B10 through `make signoff-checks-1-2-a`
+and `make signoff-checks-1-2-b`: scan shift through every chain of both tops,
+reset X on release 1.2's RTL, flat timing of both (the same figures as on
+T15 and B8, runs/reports/flat_timing_summary_release_1_2.txt), the hand-off
+views (every clock-to-output arc slowest at SS and fastest at FF) and the
+pictures passed. The layout targets failed at first on the stopped run's
+stage files and passed on both tops once those were moved (85 items each).
+
+9. Not run or open
 ==================
 
-- No `make signoff` from a clean checkout was run for release 1.2, and no
-  level was judged with `--release`. T15 and B8 were built in the folder
-  that rebuilt release 1.1 (R16, R17, T13, T14) and judged with `--record`.
+- No `make signoff` from a clean checkout was run for release 1.2. T17 and
+  B10 were built by make in the folder that rebuilt release 1.1 (R16, R17,
+  T13, T14).
 - At the top, scan_en's setup into the partitions is checked by flat timing
   alone (section 7).
-- The bench bounds, and does not hit, the edge of a sector's close. Late
-  beats in the retry phase are not tested. Two mutants of the close survive
-  a bounded check to depth 300 and are refused by the proof's induction.
+- The bench pins the close of a cut sector and the drop of a lost record in
+  the retry phase at N = 256 with an empty queue only; other settings are
+  bounded (section 3). Two mutants of the close survive a bounded check to
+  depth 300 and are refused by the proof's induction alone.
 - The model masks a SECTOR_LEN write to 12 bits, while the interface judges
   all 16; no case writes such a value.
-- Whether eco_release_1_2.tcl repeats its routing from run to run was not
-  tested.
+- The rh_valid output path keeps the 2.9 ps that the ECO's coupling took
+  from it (section 5).

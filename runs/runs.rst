@@ -74,6 +74,8 @@ T15   bracken_top       820f8dc  ECO 1.2    +16.3     0.0        +2.7      --   
 B8    bracken_top       820f8dc  ECO        --        --         --        --        0     failed slew, stopped
 T16   bracken_top       c071da9  repair     +16.3     0.0        +2.7      --        0     15,660 cells, failed levels
 B9    bracken_top       c071da9  repair     +16.3     0.0        +2.8      --        0     15,644 cells, failed levels
+T17   bracken_top       169cb03  ECO 1.2    +16.3     0.0        +2.7      --        0     15,655 cells, release 1.2
+B10   bracken_top       169cb03  ECO        +16.3     0.0        +2.8      --        0     15,644 cells, Revision B 1.2
 ====  ================  =======  =========  ========  =========  ========  ========  ====  =========================
 
 R1, R2 and T1 are the first full passes, from placement through the clock
@@ -163,8 +165,10 @@ files, which time scan_en. T13 is not judged, and T14's figures come from
 sign-off's timing checks alone (`--only timing`). T15a to T15e and T15 are
 release 1.2's functional ECO on T14, and B8 is Revision B's ECO on T15
 (record release_1_2); T15b to T15d ran on RTL forms that were not committed.
-T16 and B9 are T15 and B8 with the routed slew repair. Figures are
-sign-off's with `--record` (SS setup, FF hold).
+T16 and B9 are T15 and B8 with the routed slew repair. T17 and B10 are
+`make flow-top-1-2` (the ECO and the repair) and `make flow-top-revb-1-2`
+run again in the same folder: T17 equals T15 with the repair's one swap, and
+B10 equals B9. Figures are sign-off's with `--record` (SS setup, FF hold).
 
 P3b reshaped the decoder to a 0.73 aspect ratio, which took the top's global
 route from 17,985 overflows to none; its setup paths lie in the top's ingest
@@ -196,6 +200,7 @@ release_1_0        release 1.0, one clean `make signoff`: R10, R11, T8, B4
 make_signoff_m1    `make signoff` with the release bars: R12, R13, T9, B5
 eco_release_1_1    release 1.1 ECO, its fixes after T10a, and run M2: T10, B6
 release_1_1        release 1.1, one clean `make signoff`: R14, R15, T11, T12, B7
-release_1_2        release 1.2 ECO, its failed forms and scan_en timing: R16, R17,
-                   T13, T14, T15a to T15e, T15, B8
+release_1_2        release 1.2 ECO, failed forms, scan_en timing, rebuild by
+                   make: R16, R17, T13, T14, T15a to T15e, T15 to T17, B8 to
+                   B10
 =================  ==========================================================

@@ -21,7 +21,8 @@ B's as bracken_top_revb_routed_b3.png.
 
 ## Release 1.2
 
-Release 1.2 is the delivered release. It mends three faults that release 1.1
+Release 1.2 is the delivered release, signed off at every level with the
+release bars in the build folder of its record. It mends three faults that release 1.1
 shows at its ports, and sign-off now times the scan enable:
 
 - A taken sector whose next beat does not come within the wait limit is
@@ -45,32 +46,38 @@ again on the result. The partitions are unchanged.
 
 Release 1.2 was built in one build folder from commit 1c8cf54 (release 1.1,
 rebuilt: slice R16, decoder R17, release 1.0's top T13, release 1.1's top
-T14) and then from the release 1.2 commits: the ECO T15 (`make flow-top-1-2`
-on T14) with the routed slew repair (T16), and Revision B's ECO on T15 (B8)
-with the same repair (B9). The figures below come from those runs (record
-runs/release_1_2.rst). No `make signoff` from a clean checkout has been run
-for release 1.2.
+T14) and then by the release 1.2 make targets at FLOW_CORES = 8: `make
+flow-top-1-2` on T14, the ECO with the routed slew repair (T17), and `make
+flow-top-revb-1-2` on T17 (B10). The figures below come from those runs,
+judged from commit 92c4e92 on, whose successors change no design, bench,
+constraint or flow file (record release_1_2, sections 5 to 8). No
+`make signoff` from a clean checkout has been run for release 1.2.
 
-- Sign-off with `--record`: T15 gave SIGNOFF FAIL on electrical (five pins
-  over the slew limit, worst 335.9 ps against 320 ps) and levels (the
-  partitions' runs had written their reports outside build/signoff). After
-  the routed slew repair, B9 passed every check but levels (SIGNOFF FAIL,
-  29 passed): its run had started while the partitions' runs were being
-  repeated into build/signoff, so the copy that it took held no partition
-  verdict. T16 likewise gave SIGNOFF FAIL, 29 passed, levels failed, with
-  setup +16.3 ps at SS and hold +2.7 ps at FF. Runs of levels alone
-  afterwards passed for both. Release 1.2 is therefore not signed off.
-- The ECO T15 changes 22 registers and adds 3 (the beat buffer's pin_stale
-  and stale_count), adds 197 cells and removes 88, moves none: 1.27% of the
-  top's 15,551 placed cells (goal 5%, aim 2%), 0 router violations. Five
-  earlier attempts stopped on the share, in the script, or on equiv (record,
-  section 4).
+- Sign-off: T17 and B10 gave SIGNOFF PASS with `--record` (30 checks each,
+  record rows in runs/signoff.csv): setup +16.3 ps at SS, hold +2.7 ps
+  (T17) and +2.8 ps (B10) at FF, power 265.88 mW at TT. Judged again with `--release`, both gave
+  SIGNOFF PASS (31 checks each, record check passed).
+  The slice and the decoder, unchanged since R16 and R17, gave SIGNOFF PASS
+  with `--release` on those databases.
+- The ECO changes 22 registers and adds 3 (the beat buffer's pin_stale and
+  stale_count), adds 197 cells and removes 88, moves none: 1.26% of the
+  top's 15,655 placed cells by sign-off's count (goal 5%, aim 2%), 0 router
+  violations. The routed repair then swaps one copied inverter to LVT,
+  which kept five pins of its net over the slew limit (335.9 ps against
+  320 ps). T17 repeats the earlier run T15 exactly, but for that swap, and
+  B10 repeats B9: every component, connection and route is the same.
 - Tests: run `faults` of the top-level bench (parts cut, late and applied,
-  14 model-made cases) fails on release 1.1's RTL in every part and passes
+  16 model-made cases) fails on release 1.1's RTL in every part and passes
   on release 1.2's (`make release-1-2-faults-on-1-1`, in CI with `make
-  release-1-2-test`). `make release-1-2-formal` (in CI) proves the record
-  and sector waits and that no beat between tracks reaches the framing
-  check, with a control refused.
+  release-1-2-test`). Cases fault_cut_edge and fault_late_retry pin the
+  close of a cut sector and the drop of a lost record in the retry phase to
+  their exact edge: copies of the ingest that act one counted cycle early or
+  late fail them. `make release-1-2-formal` (in CI) proves the record and
+  sector waits and that no beat between tracks reaches the framing check,
+  with a control refused.
+- The project's checks passed on T17 and B10: layout targets, scan shift
+  through every chain, reset X on release 1.2's RTL, flat timing of both
+  modes, the hand-off views and the pictures.
 
 ## Release 1.0
 
@@ -202,9 +209,9 @@ at the slow corner SS with extracted parasitics and OCV; hold is at FF unless
 named. Layout targets come from `make flow-targets` in run M1. Bench figures
 are the same at every level. The release 1.1 rows come from the release run
 at c03c33c: sign-off of T12 and B7 with the release bars, and the checks
-that `make signoff` ran on them. The release 1.2 rows come from runs T15 and
-B8, the scan enable rows from R16, R17 and T14, and the slice's SRAM row from
-R16 (record release_1_2).
+that `make signoff` ran on them. The release 1.2 rows come from runs T17 and
+B10 and the checks on them, the scan enable rows from R16, R17 and T14, and
+the slice's SRAM row from R16 (record release_1_2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -241,11 +248,11 @@ R16 (record release_1_2).
 | Release 1.1 top setup / hold | >= 0, at least release 1.0's | +20.3 ps / +2.5 ps (FF), +14.7 ps (SS) | T12 |
 | Release 1.1 Revision B setup / hold | >= 0, at least release 1.0's | +17.4 ps / +2.5 ps (FF), +14.9 ps (SS); 1.3 ps under B4's setup, from the port budgets' reference (record release_1_1, section 3) | B7 |
 | Release 1.1 flat setup / hold, func | >= 0 (reported, not judged) | Revision A +20.3 / +2.5 ps, Revision B +17.4 / +2.5 ps | flow-flat-1-1, flow-flat-revb-1-1 in the release run |
-| Release 1.2 ECO share, top | <= 5%, aim 2% | 1.27% of 15,551 placed cells (197 added, 0 moved, 88 removed) | T15 |
-| Release 1.2 Revision B ECO share, against the release 1.2 top | <= 5% / 2% | 0 cells added or moved (66 pins moved, 12 cells swapped faster, one inverter swapped to LVT by the repair) | B8, B9 |
-| Release 1.2 top setup / hold | >= 0 | +16.3 ps / +2.7 ps (FF), +12.7 ps (SS) | T16 |
-| Release 1.2 Revision B setup / hold, at its budgets | >= 0 | +16.3 ps / +2.8 ps (FF), +12.5 ps (SS) | B9 |
-| Release 1.2 flat setup / hold, func | >= 0 (reported, not judged) | Revision A +16.3 ps (SS) / +2.7 ps (FF), Revision B +16.3 / +2.8 ps; shift +610.8 ps (scan_en into the decoder) | flow-flat-1-2 on T15, flow-flat-revb-1-2 on B8 |
+| Release 1.2 ECO share, top | <= 5%, aim 2% | 1.26% of 15,655 placed cells by sign-off's count (197 added, 0 moved, 88 removed) | T17 (T15 the same) |
+| Release 1.2 Revision B ECO share, against the release 1.2 top | <= 5% / 2% | 0 cells added or moved (66 pins moved, 12 cells swapped faster, 11 hold cells removed) | B10 |
+| Release 1.2 top setup / hold | >= 0 | +16.3 ps / +2.7 ps (FF), +12.7 ps (SS); setup 2.9 ps under T14's, on output rh_valid, from an ECO net's coupling (record release_1_2, section 5) | T17 |
+| Release 1.2 Revision B setup / hold, at its budgets | >= 0 | +16.3 ps / +2.8 ps (FF), +12.5 ps (SS) | B10 |
+| Release 1.2 flat setup / hold, func | >= 0 (reported, not judged) | Revision A +16.3 ps (SS) / +2.7 ps (FF), Revision B +16.3 / +2.8 ps; shift +610.8 ps (scan_en into the decoder) | flow-flat-1-2 on T17, flow-flat-revb-1-2 on B10 |
 
 The flow repeats exactly at a fixed thread count, so R10, R11, T8 and B4 give
 the figures of R8, R9, T7 and B3, and run M1 gives them again. The top's static drop is at the block's full
@@ -282,15 +289,17 @@ with those rows.
 | bracken_top_1_1 | T10 | SIGNOFF PASS, both modes, recorded | T12: SIGNOFF PASS | none |
 | bracken_top_revb_1_1 | B6 | SIGNOFF PASS, both modes, recorded | B7: SIGNOFF PASS | none |
 
-Release 1.2's levels were judged with `--record` in the build folder of
-record release_1_2, the partitions again under the new shift files.
+Release 1.2's levels were judged in the build folder of record release_1_2:
+the partitions with `--record` under the new shift files (R16, R17) and
+again with `--release`, the tops T17 and B10 with `--record` and then with
+`--release` against those rows.
 
-| Level | Run | Verdict, `--record` | Open items |
-|---|---|---|---|
-| bracken_slice | R16 | SIGNOFF PASS, both modes, recorded | none |
-| bracken_decoder | R17 | SIGNOFF PASS, both modes, recorded | none |
-| bracken_top_1_2 | T16 | SIGNOFF FAIL, 29 passed, failed: levels | levels |
-| bracken_top_revb_1_2 | B9 | SIGNOFF FAIL, 29 passed, levels failed (partitions' verdicts not yet in place; levels alone passed afterwards) | levels |
+| Level | Run | Verdict, `--record` | Verdict, `--release` | Open items |
+|---|---|---|---|---|
+| bracken_slice | R16 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | none |
+| bracken_decoder | R17 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | none |
+| bracken_top_1_2 | T17 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | none |
+| bracken_top_revb_1_2 | B10 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | none |
 
 signoff/pending is empty, and the lock check passed in every run. Revision
 B's frozen check counted 0 cells added or moved, 11 hold cells removed and 13
@@ -322,17 +331,26 @@ Closed:
   records.
 - The recording target for the tops: run M2 ran `make signoff-record` at
   RELEASE=1.1 through both patched tops.
+- Release 1.2, the mends of four faults found in release 1.1: the RTL,
+  the scan enable timed in the shift mode at every level, run `faults` and
+  its cases, which fail on release 1.1's RTL, the proof, and both tops by
+  ECO (T17, B10), signed off with `--record` and with `--release`, and checked by
+  the project's checks.
 
 Open:
-- Release 1.2 is not signed off. B9 (and T16, likewise) failed only the
-  levels check, because their runs started before the partitions' runs
-  R16 and R17 had written their verdicts into build/signoff; a run of levels
-  alone afterwards passed. The full runs were not repeated for lack of
-  time, and no run used `--release`. The RTL mends, tests, proof and ECO are
-  in place (record release_1_2).
 - Release 1.2 has not been rebuilt by one `make signoff` from a clean
-  checkout. Its tops were built and judged in the build folder that rebuilt
-  release 1.1 (T13, T14), and judged with `--record`, not `--release`.
+  checkout. Its tops were built by `make flow-top-1-2` and `make
+  flow-top-revb-1-2` in the build folder that rebuilt release 1.1 (R16,
+  R17, T13, T14), and each level was judged there (section Verdicts).
+- The ECO targets (flow-top-revb, flow-top-1-1, flow-top-1-2 and their
+  Revision B twins) call make inside one shell block, so `make -n` runs
+  their copies and removals: a dry run emptied T16's variant (record
+  release_1_2, section 8). Run them without -n.
+- Sign-off targets of the partitions (`make signoff-run-bracken_slice` and
+  its decoder twin) run the partitions' flows first. In a build folder
+  made from another checkout, ORFS found every stage out of date and
+  started again from synthesis (stopped; the cause was not traced). A kept
+  build folder was judged with `signoff run` directly.
 - At the top, sign-off checks scan_en's setup only on the top's own pins:
   the partitions' timing views carry no setup arc on scan_en, since the flow
   cuts its setup. The paths into the partitions are checked by each
@@ -344,12 +362,14 @@ Open:
 - Since the shift SDC is among Revision B's inputs, `make RELEASE=1.1
   signoff` now builds release 1.1's Revision B again with the new shift
   file, so it no longer gives B7's database.
-- The bench does not test the exact edge of a sector's close (t + N + 2):
-  its cases bound it (a pause of N - 128 cycles does not close a sector, a
-  gap of 2N + 128 does). The proof covers the N-th counted cycle on the
-  ingest. Late beats in the retry phase are not tested. The model masks a
-  SECTOR_LEN write to 12 bits while the interface judges all 16; no case
-  writes such a value.
+- The bench checks the exact edge of a sector's close (t + N + 2) and of a
+  record's drop in the retry phase only at N = 256 with an empty queue
+  (cases fault_cut_edge and fault_late_retry). With records queued behind
+  a cut sector, beats held in the block or other values of N, its cases
+  bound the close (a pause of N - 128 cycles does not close a sector, a gap
+  of 2N + 128 does); the proof covers the N-th counted cycle on the ingest.
+  The model masks a SECTOR_LEN write to 12 bits while the interface judges
+  all 16; no case writes such a value.
 - Two mutants of the close (the close leaving the sector open, or not
   restarting the count) survive a bounded check to depth 300 and are
   refused by the proof's induction alone.
@@ -362,8 +382,9 @@ Open:
   placements and connections of T10 and B6, but 554 and 580 nets are routed
   differently. By reading, the likely cause is the dead-gate sweep in
   eco_release_1_1.tcl, which visits instances in the order of their handles
-  (memory addresses). eco_release_1_2.tcl visits them by name; whether its
-  runs repeat was not tested. eco_release_1_1.tcl also keeps two faults
+  (memory addresses). eco_release_1_2.tcl visits them by name, and its run
+  T17 repeated T15's cells, placements and routes exactly.
+  eco_release_1_1.tcl also keeps two faults
   that release 1.2's copy mends: its hold step stops on a delay cell after a
   swap (EST-0104, T15a, T15b, T15d), which no release 1.1 run met, and it
   reuses a database net on a signature match that random words can leave
@@ -458,11 +479,11 @@ signed off.
 | `make revb-limits` | writes Revision B's limits from the locked top limits (`make revb-limits-check` in CI) |
 
 `make ci` (.ci/run with an empty HOME) passed as a rehearsal on a clean
-checkout of commit 820f8dc in 2,716 s, at the lowest priority beside two
-ECO runs and a sign-off run; it adds release 1.2's tests, case check, bench
-runs, run `faults` on both releases' RTL and the proof to release 1.1's.
-The commits after 820f8dc change the release 1.2 top's make recipe, runs/
-and this README, none of them a step of `make ci`.
+checkout of commit 625fbca in 3,455 s, at the lowest priority beside two
+sign-off runs of the release 1.2 tops. It runs release 1.2's tests, case
+check, bench runs (run `faults` with its 16 cases), run `faults` on both
+releases' RTL and the proof, beside release 1.1's. The commits after 625fbca
+change runs/ and this README, none of them a step of `make ci`.
 
 ## Hand-off views
 
