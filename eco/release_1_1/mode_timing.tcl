@@ -14,9 +14,11 @@ set libs    $::env([string toupper $corner]_LIB_FILES)
 file delete $out.fig
 file mkdir $out
 
-# A clock gate whose SE is held at 1 (scan_en in the shift mode) passes no
-# rising edge in OpenSTA, so the sequential views are read from copies without
-# that condition, as in scripts/flat_timing.tcl.
+# A clock gate whose SE is held at 1 passes no rising edge in OpenSTA. No mode
+# holds scan_en at 1 (the functional mode holds it at 0 and the shift mode by
+# no case analysis), and the sequential views are read from copies without
+# that condition, as in scripts/flat_timing.tcl, so that gated registers stay
+# timed whatever value scan_en takes.
 foreach lib $libs {
   if {[string match *_SEQ_* $lib]} {
     set file [open $lib]

@@ -55,7 +55,7 @@ constraint or flow file (record release_1_2, sections 5 to 8). No
 
 - Sign-off: T17 and B10 gave SIGNOFF PASS with `--record` (30 checks each,
   record rows in runs/signoff.csv): setup +16.3 ps at SS, hold +2.7 ps
-  (T17) and +2.8 ps (B10) at FF, power 265.88 mW at TT. Judged again with `--release`, both gave
+  (T17) and +2.8 ps (B10) at FF, power 265.88 mW at TT (an estimate: the SRAMs' view is typical only). Judged again with `--release`, both gave
   SIGNOFF PASS (31 checks each, record check passed).
   The slice and the decoder, unchanged since R16 and R17, gave SIGNOFF PASS
   with `--release` on those databases.
