@@ -21,9 +21,9 @@ B's as bracken_top_revb_routed_b3.png.
 
 ## Release 1.2
 
-Release 1.2 is the delivered release, signed off at every level with the
-release bars in the build folder of its record. It mends three faults that release 1.1
-shows at its ports, and sign-off now times the scan enable:
+Release 1.2 is not signed off: no `make signoff` from a clean checkout has
+passed for it. It mends three faults that release 1.1 shows at its ports,
+and sign-off now times the scan enable:
 
 - A taken sector whose next beat does not come within the wait limit is
   closed, with the protocol error flag, so a sector that the read path cuts
@@ -44,16 +44,17 @@ under build/release_1_2/src. It is made by a functional ECO on release 1.1's
 routed top (eco/release_1_2/eco_release_1_2.tcl), and Revision B's ECO runs
 again on the result. The partitions are unchanged.
 
-Release 1.2 was built in one build folder from commit 1c8cf54 (release 1.1,
-rebuilt: slice R16, decoder R17, release 1.0's top T13, release 1.1's top
-T14) and then by the release 1.2 make targets at FLOW_CORES = 8: `make
-flow-top-1-2` on T14, the ECO with the routed slew repair (T17), and `make
-flow-top-revb-1-2` on T17 (B10). The figures below come from those runs,
-judged from commit 92c4e92 on, whose successors change no design, bench,
-constraint or flow file (record release_1_2, sections 5 to 8). No
-`make signoff` from a clean checkout has been run for release 1.2.
+The figures below come from a kept build folder, not from a release run.
+That folder rebuilt release 1.1 from commit 1c8cf54 (slice R16, decoder R17,
+release 1.0's top T13, release 1.1's top T14); the release 1.2 make targets
+then built T17 (`make flow-top-1-2` on T14: the ECO with the routed slew
+repair) and B10 (`make flow-top-revb-1-2` on T17) at FLOW_CORES = 8, and
+`signoff run` judged them there (record release_1_2, sections 5 to 8).
+Release 1.1's ECO does not repeat its routing (open items), so a clean
+build starts release 1.2's ECO from another release 1.1 top, and these
+figures stand for that folder only.
 
-- Sign-off: T17 and B10 gave SIGNOFF PASS with `--record` (30 checks each,
+- Sign-off in that folder: T17 and B10 gave SIGNOFF PASS with `--record` (30 checks each,
   record rows in runs/signoff.csv): setup +16.3 ps at SS, hold +2.7 ps
   (T17) and +2.8 ps (B10) at FF, power 265.88 mW at TT (an estimate: the SRAMs' view is typical only). Judged again with `--release`, both gave
   SIGNOFF PASS (31 checks each, record check passed).
@@ -210,7 +211,7 @@ named. Layout targets come from `make flow-targets` in run M1. Bench figures
 are the same at every level. The release 1.1 rows come from the release run
 at c03c33c: sign-off of T12 and B7 with the release bars, and the checks
 that `make signoff` ran on them. The release 1.2 rows come from runs T17 and
-B10 and the checks on them, the scan enable rows from R16, R17 and T14, and
+B10 in a kept build folder, not a release run, and the checks on them, the scan enable rows from R16, R17 and T14, and
 the slice's SRAM row from R16 (record release_1_2).
 
 | Target | Limit | Measured | Run |
@@ -289,10 +290,10 @@ with those rows.
 | bracken_top_1_1 | T10 | SIGNOFF PASS, both modes, recorded | T12: SIGNOFF PASS | none |
 | bracken_top_revb_1_1 | B6 | SIGNOFF PASS, both modes, recorded | B7: SIGNOFF PASS | none |
 
-Release 1.2's levels were judged in the build folder of record release_1_2:
-the partitions with `--record` under the new shift files (R16, R17) and
-again with `--release`, the tops T17 and B10 with `--record` and then with
-`--release` against those rows.
+Release 1.2's levels were judged in the kept build folder of record
+release_1_2, not in a release run: the partitions with `--record` under the
+new shift files (R16, R17) and again with `--release`, the tops T17 and B10
+with `--record` and then with `--release` against those rows.
 
 | Level | Run | Verdict, `--record` | Verdict, `--release` | Open items |
 |---|---|---|---|---|
@@ -331,17 +332,16 @@ Closed:
   records.
 - The recording target for the tops: run M2 ran `make signoff-record` at
   RELEASE=1.1 through both patched tops.
-- Release 1.2, the mends of four faults found in release 1.1: the RTL,
-  the scan enable timed in the shift mode at every level, run `faults` and
-  its cases, which fail on release 1.1's RTL, the proof, and both tops by
-  ECO (T17, B10), signed off with `--record` and with `--release`, and checked by
-  the project's checks.
+- Release 1.2's mends of four faults found in release 1.1: the RTL, the
+  scan enable timed in the shift mode at every level, run `faults` and its
+  cases, which fail on release 1.1's RTL, and the proof.
 
 Open:
-- Release 1.2 has not been rebuilt by one `make signoff` from a clean
-  checkout. Its tops were built by `make flow-top-1-2` and `make
-  flow-top-revb-1-2` in the build folder that rebuilt release 1.1 (R16,
-  R17, T13, T14), and each level was judged there (section Verdicts).
+- Release 1.2 is not signed off: no `make signoff` from a clean checkout
+  has passed for it. Its tops T17 and B10 were built by `make
+  flow-top-1-2` and `make flow-top-revb-1-2` in a build folder kept from a
+  rebuild of release 1.1 (R16, R17, T13, T14), and each level was judged
+  there (section Verdicts).
 - The ECO targets (flow-top-revb, flow-top-1-1, flow-top-1-2 and their
   Revision B twins) call make inside one shell block, so `make -n` runs
   their copies and removals: a dry run emptied T16's variant (record
@@ -356,9 +356,6 @@ Open:
   cuts its setup. The paths into the partitions are checked by each
   partition's sign-off at its pins and by flat timing (+611.8 ps at SS on
   T14), which reports but does not fail on a negative slack.
-- eco/release_1_1/mode_timing.tcl, which both ECO scripts run, still says in
-  a comment that scan_en is held at 1 in the shift mode. It was left as it
-  is, since it is among the inputs that decide whether the ECOs run again.
 - Since the shift SDC is among Revision B's inputs, `make RELEASE=1.1
   signoff` now builds release 1.1's Revision B again with the new shift
   file, so it no longer gives B7's database.
