@@ -369,8 +369,8 @@ check's counts as in sections 5 and 6 (T17 197 added, 88 removed, 0 moved,
 1.26% of 15,655; B10 0 added or moved, 11 removed, 12 resized). The
 `--record` runs shared the machine with the CI rehearsal and took longer.
 The last two runs, with the release bars, passed every check, the record
-check among them. These verdicts hold for this kept folder only: release 1.2
-is signed off only by one `make signoff` from a clean checkout (section 9).
+check among them. These verdicts hold for this kept folder only; release
+1.2 is signed off by the release run at 65f70de (record release_1_2_run).
 
 The project's checks ran on T17 and B10 through `make signoff-checks-1-2-a`
 and `make signoff-checks-1-2-b`: scan shift through every chain of both tops,
@@ -383,10 +383,10 @@ stage files and passed on both tops once those were moved (85 items each).
 9. Not run or open
 ==================
 
-- Release 1.2 is not signed off: no `make signoff` from a clean checkout
-  has passed for it. T17 and B10 were built by make in the folder that
-  rebuilt release 1.1 (R16, R17, T13, T14), whose ECO does not repeat its
-  routing, so a clean build starts from another release 1.1 top.
+- T17 and B10 were built by make in the folder that rebuilt release 1.1
+  (R16, R17, T13, T14). Release 1.1's ECO does not repeat its routing, so
+  the release run's T20 and B11 have their cells with other routes (record
+  release_1_2_run).
 - At the top, scan_en's setup into the partitions is checked by flat timing
   alone (section 7).
 - The bench pins the close of a cut sector and the drop of a lost record in

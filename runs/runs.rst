@@ -76,6 +76,12 @@ T16   bracken_top       c071da9  repair     +16.3     0.0        +2.7      --   
 B9    bracken_top       c071da9  repair     +16.3     0.0        +2.8      --        0     15,644 cells, failed levels
 T17   bracken_top       169cb03  ECO 1.2    +16.3     0.0        +2.7      --        0     15,655 cells, release 1.2
 B10   bracken_top       169cb03  ECO        +16.3     0.0        +2.8      --        0     15,644 cells, Revision B 1.2
+R19   bracken_decoder   65f70de  GDS, ECO   +4.2      0.0        +9.4      0         0     45,561 cells, 56.4%
+R18   bracken_slice     65f70de  GDS, ECO   +16.9     0.0        +9.7      0         0     36,154 cells, 53.8%
+T18   bracken_top       65f70de  GDS, ECO   --        --         --        0         --    T13's netlist, not judged
+T19   bracken_top       65f70de  ECO 1.1    --        --         --        --        --    release 1.1's top, not judged
+T20   bracken_top       65f70de  ECO 1.2    +14.9     0.0        +2.7      --        0     15,655 cells, release 1.2
+B11   bracken_top       65f70de  ECO        +16.1     0.0        +2.8      --        0     15,644 cells, Revision B 1.2
 ====  ================  =======  =========  ========  =========  ========  ========  ====  =========================
 
 R1, R2 and T1 are the first full passes, from placement through the clock
@@ -170,6 +176,14 @@ T16 and B9 are T15 and B8 with the routed slew repair. T17 and B10 are
 run again in the same folder: T17 equals T15 with the repair's one swap, and
 B10 equals B9. Figures are sign-off's with `--record` (SS setup, FF hold).
 
+R19, R18, T18, T19, T20 and B11 are release 1.2's release run (record
+release_1_2_run): one `make signoff` at FLOW_CORES = 8 from a clean clone of
+65f70de with an empty build folder, with nothing restarted. R19, R18 and
+T18 repeat R17, R16 and T13 with the same routed netlists. T19 has T14's
+cells and connections with 528 nets routed differently, and T20 has T17's
+with 734. T18 and T19 are starts and are not judged. Figures are sign-off's
+with the release bars (SS setup, FF hold).
+
 P3b reshaped the decoder to a 0.73 aspect ratio, which took the top's global
 route from 17,985 overflows to none; its setup paths lie in the top's ingest
 logic (README, open items). Hold figures at placement are before any hold repair and are not judged.
@@ -203,4 +217,6 @@ release_1_1        release 1.1, one clean `make signoff`: R14, R15, T11, T12, B7
 release_1_2        release 1.2 ECO, failed forms, scan_en timing, rebuild by
                    make: R16, R17, T13, T14, T15a to T15e, T15 to T17, B8 to
                    B10
+release_1_2_run    release 1.2, one clean `make signoff`: R18, R19, T18 to
+                   T20, B11
 =================  ==========================================================

@@ -21,9 +21,16 @@ B's as bracken_top_revb_routed_b3.png.
 
 ## Release 1.2
 
-Release 1.2 is not signed off: no `make signoff` from a clean checkout has
-passed for it. It mends three faults that release 1.1 shows at its ports,
-and sign-off now times the scan enable:
+Release 1.2 is the delivered release, built from commit 65f70de. One `make
+signoff` at FLOW_CORES = 8 from a clean clone, with build/ linked to a new
+empty folder and the lock beside the checkout, built every level from
+synthesis to GDS, the ECOs included, and gave SIGNOFF PASS with the release
+bars (`signoff run --release`, record check passed) for bracken_slice
+(run R18), bracken_decoder (R19), bracken_top_1_2 (T20) and
+bracken_top_revb_1_2 (B11); every project check of both tops passed, and
+the run exited with status 0 (record release_1_2_run). To build release 1.2
+again, check out 65f70de and run `make signoff`. It mends three faults that
+release 1.1 shows at its ports, and sign-off now times the scan enable:
 
 - A taken sector whose next beat does not come within the wait limit is
   closed, with the protocol error flag, so a sector that the read path cuts
@@ -44,29 +51,21 @@ under build/release_1_2/src. It is made by a functional ECO on release 1.1's
 routed top (eco/release_1_2/eco_release_1_2.tcl), and Revision B's ECO runs
 again on the result. The partitions are unchanged.
 
-The figures below come from a kept build folder, not from a release run.
-That folder rebuilt release 1.1 from commit 1c8cf54 (slice R16, decoder R17,
-release 1.0's top T13, release 1.1's top T14); the release 1.2 make targets
-then built T17 (`make flow-top-1-2` on T14: the ECO with the routed slew
-repair) and B10 (`make flow-top-revb-1-2` on T17) at FLOW_CORES = 8, and
-`signoff run` judged them there (record release_1_2, sections 5 to 8).
-Release 1.1's ECO does not repeat its routing (open items), so a clean
-build starts release 1.2's ECO from another release 1.1 top, and these
-figures stand for that folder only.
+The figures below come from that run. Its partitions repeat R16 and R17 and
+its release 1.0 top T13; release 1.1's ECO repeats its cells but not its
+routing (T19 against T14), so T20 and B11 have the connections and cells
+of the earlier builds T17 and B10 (record release_1_2), but for one hold
+cell's Vt in B11, with other routes.
 
-- Sign-off in that folder: T17 and B10 gave SIGNOFF PASS with `--record` (30 checks each,
-  record rows in runs/signoff.csv): setup +16.3 ps at SS, hold +2.7 ps
-  (T17) and +2.8 ps (B10) at FF, power 265.88 mW at TT (an estimate: the SRAMs' view is typical only). Judged again with `--release`, both gave
-  SIGNOFF PASS (31 checks each, record check passed).
-  The slice and the decoder, unchanged since R16 and R17, gave SIGNOFF PASS
-  with `--release` on those databases.
+- Sign-off: setup +14.9 ps at SS (T20) and +16.1 ps (B11, at the Revision B
+  budgets), hold +2.7 ps (T20) and +2.8 ps (B11) at FF, power 265.88 mW at TT
+  (an estimate: the SRAMs' view is typical only).
 - The ECO changes 22 registers and adds 3 (the beat buffer's pin_stale and
   stale_count), adds 197 cells and removes 88, moves none: 1.26% of the
   top's 15,655 placed cells by sign-off's count (goal 5%, aim 2%), 0 router
   violations. The routed repair then swaps one copied inverter to LVT,
   which kept five pins of its net over the slew limit (335.9 ps against
-  320 ps). T17 repeats the earlier run T15 exactly, but for that swap, and
-  B10 repeats B9: every component, connection and route is the same.
+  320 ps).
 - Tests: run `faults` of the top-level bench (parts cut, late and applied,
   16 model-made cases) fails on release 1.1's RTL in every part and passes
   on release 1.2's (`make release-1-2-faults-on-1-1`, in CI with `make
@@ -76,9 +75,9 @@ figures stand for that folder only.
   late fail them. `make release-1-2-formal` (in CI) proves the record and
   sector waits and that no beat between tracks reaches the framing check,
   with a control refused.
-- The project's checks passed on T17 and B10: layout targets, scan shift
-  through every chain, reset X on release 1.2's RTL, flat timing of both
-  modes, the hand-off views and the pictures.
+- The project's checks passed on T20 and B11 in the same run: layout
+  targets, scan shift through every chain, reset X on release 1.2's RTL,
+  flat timing of both modes, the hand-off views and the pictures.
 
 ## Release 1.0
 
@@ -210,8 +209,8 @@ at the slow corner SS with extracted parasitics and OCV; hold is at FF unless
 named. Layout targets come from `make flow-targets` in run M1. Bench figures
 are the same at every level. The release 1.1 rows come from the release run
 at c03c33c: sign-off of T12 and B7 with the release bars, and the checks
-that `make signoff` ran on them. The release 1.2 rows come from runs T17 and
-B10 in a kept build folder, not a release run, and the checks on them, the scan enable rows from R16, R17 and T14, and
+that `make signoff` ran on them. The release 1.2 rows come from the release
+run at 65f70de (T20, B11) and the checks that it ran on them, the scan enable rows from R16, R17 and T14, and
 the slice's SRAM row from R16 (record release_1_2).
 
 | Target | Limit | Measured | Run |
@@ -249,11 +248,11 @@ the slice's SRAM row from R16 (record release_1_2).
 | Release 1.1 top setup / hold | >= 0, at least release 1.0's | +20.3 ps / +2.5 ps (FF), +14.7 ps (SS) | T12 |
 | Release 1.1 Revision B setup / hold | >= 0, at least release 1.0's | +17.4 ps / +2.5 ps (FF), +14.9 ps (SS); 1.3 ps under B4's setup, from the port budgets' reference (record release_1_1, section 3) | B7 |
 | Release 1.1 flat setup / hold, func | >= 0 (reported, not judged) | Revision A +20.3 / +2.5 ps, Revision B +17.4 / +2.5 ps | flow-flat-1-1, flow-flat-revb-1-1 in the release run |
-| Release 1.2 ECO share, top | <= 5%, aim 2% | 1.26% of 15,655 placed cells by sign-off's count (197 added, 0 moved, 88 removed) | T17 (T15 the same) |
-| Release 1.2 Revision B ECO share, against the release 1.2 top | <= 5% / 2% | 0 cells added or moved (66 pins moved, 12 cells swapped faster, 11 hold cells removed) | B10 |
-| Release 1.2 top setup / hold | >= 0 | +16.3 ps / +2.7 ps (FF), +12.7 ps (SS); setup 2.9 ps under T14's, on output rh_valid, from an ECO net's coupling (record release_1_2, section 5) | T17 |
-| Release 1.2 Revision B setup / hold, at its budgets | >= 0 | +16.3 ps / +2.8 ps (FF), +12.5 ps (SS) | B10 |
-| Release 1.2 flat setup / hold, func | >= 0 (reported, not judged) | Revision A +16.3 ps (SS) / +2.7 ps (FF), Revision B +16.3 / +2.8 ps; shift +610.8 ps (scan_en into the decoder) | flow-flat-1-2 on T17, flow-flat-revb-1-2 on B10 |
+| Release 1.2 ECO share, top | <= 5%, aim 2% | 1.26% of 15,655 placed cells by sign-off's count (197 added, 0 moved, 88 removed) | T20 |
+| Release 1.2 Revision B ECO share, against the release 1.2 top | <= 5% / 2% | 0 cells added or moved (66 pins moved, 12 cells swapped faster, 11 hold cells removed) | B11 |
+| Release 1.2 top setup / hold | >= 0 | +14.9 ps / +2.7 ps (FF), +14.5 ps (SS); 1.4 ps of setup under the earlier build T17, whose routes differ (record release_1_2_run, section 3) | T20 |
+| Release 1.2 Revision B setup / hold, at its budgets | >= 0 | +16.1 ps / +2.8 ps (FF) | B11 |
+| Release 1.2 flat setup / hold, func | >= 0 (reported, not judged) | Revision A +14.9 ps (SS) / +2.7 ps (FF), Revision B +14.9 / +2.8 ps; shift +610.6 ps (Revision B) | flow-flat-1-2 on T20, flow-flat-revb-1-2 on B11 in the release run |
 
 The flow repeats exactly at a fixed thread count, so R10, R11, T8 and B4 give
 the figures of R8, R9, T7 and B3, and run M1 gives them again. The top's static drop is at the block's full
@@ -290,17 +289,17 @@ with those rows.
 | bracken_top_1_1 | T10 | SIGNOFF PASS, both modes, recorded | T12: SIGNOFF PASS | none |
 | bracken_top_revb_1_1 | B6 | SIGNOFF PASS, both modes, recorded | B7: SIGNOFF PASS | none |
 
-Release 1.2's levels were judged in the kept build folder of record
-release_1_2, not in a release run: the partitions with `--record` under the
-new shift files (R16, R17) and again with `--release`, the tops T17 and B10
-with `--record` and then with `--release` against those rows.
+Release 1.2's rows were recorded in the build folder of record release_1_2
+(R16, R17, T17, B10, with `--record`). The release run at 65f70de rebuilt
+every level from a clean checkout and judged each with `--release`, whose
+record check compared it with those rows.
 
-| Level | Run | Verdict, `--record` | Verdict, `--release` | Open items |
+| Level | Recorded | Verdict, `--record` | Release run at 65f70de, `--release` | Open items |
 |---|---|---|---|---|
-| bracken_slice | R16 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | none |
-| bracken_decoder | R17 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | none |
-| bracken_top_1_2 | T17 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | none |
-| bracken_top_revb_1_2 | B10 | SIGNOFF PASS, both modes, recorded | SIGNOFF PASS | none |
+| bracken_slice | R16 | SIGNOFF PASS, both modes, recorded | R18: SIGNOFF PASS | none |
+| bracken_decoder | R17 | SIGNOFF PASS, both modes, recorded | R19: SIGNOFF PASS | none |
+| bracken_top_1_2 | T17 | SIGNOFF PASS, both modes, recorded | T20: SIGNOFF PASS | none |
+| bracken_top_revb_1_2 | B10 | SIGNOFF PASS, both modes, recorded | B11: SIGNOFF PASS | none |
 
 signoff/pending is empty, and the lock check passed in every run. Revision
 B's frozen check counted 0 cells added or moved, 11 hold cells removed and 13
@@ -332,16 +331,16 @@ Closed:
   records.
 - The recording target for the tops: run M2 ran `make signoff-record` at
   RELEASE=1.1 through both patched tops.
-- Release 1.2's mends of four faults found in release 1.1: the RTL, the
-  scan enable timed in the shift mode at every level, run `faults` and its
-  cases, which fail on release 1.1's RTL, and the proof.
+- Release 1.2 (65f70de): the mends of four faults found in release 1.1
+  (the RTL, the scan enable timed in the shift mode at every level, run
+  `faults` and its cases, which fail on release 1.1's RTL, and the proof),
+  with every level rebuilt by one `make signoff` from a clean checkout that
+  gave SIGNOFF PASS with the release bars at every level (R18, R19, T20,
+  B11) and passed the project's checks on both tops.
 
 Open:
-- Release 1.2 is not signed off: no `make signoff` from a clean checkout
-  has passed for it. Its tops T17 and B10 were built by `make
-  flow-top-1-2` and `make flow-top-revb-1-2` in a build folder kept from a
-  rebuild of release 1.1 (R16, R17, T13, T14), and each level was judged
-  there (section Verdicts).
+- T20's setup margin is 1.4 ps under T17's, the earlier build in a kept
+  folder with other routes from release 1.1's ECO; the path was not traced.
 - The ECO targets (flow-top-revb, flow-top-1-1, flow-top-1-2 and their
   Revision B twins) call make inside one shell block, so `make -n` runs
   their copies and removals: a dry run emptied T16's variant (record
