@@ -479,7 +479,8 @@ checkout of commit 625fbca in 3,455 s, at the lowest priority beside two
 sign-off runs of the release 1.2 tops. It runs release 1.2's tests, case
 check, bench runs (run `faults` with its 16 cases), run `faults` on both
 releases' RTL and the proof, beside release 1.1's. The commits after 625fbca
-change runs/ and this README, none of them a step of `make ci`.
+change runs/, this README and a comment in eco/release_1_1/mode_timing.tcl,
+which only the ECO scripts read, none of them a step of `make ci`.
 
 ## Hand-off views
 
